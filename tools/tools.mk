@@ -18,10 +18,12 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(KIT_DIR)/lef/$(macro).lef)
 KIT_VIEWS = $(STD_LIBS) $(DRIVER_LIB) $(MACRO_LIBS) $(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)
 
 # COMMANDS
-SYNTH = gatesyn tools/synth.tcl
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH = gatesyn $(SYNTH_SCRIPT)
 PNR = laypnr -exit -no_splash -threads $(THREADS)
 SIM = poppy sim
-EQUIV = python3 tools/eqcheck.py
+EQUIV_SCRIPT = tools/eqcheck.py
+EQUIV = python3 $(EQUIV_SCRIPT)
 
 # VERSIONS
 # Part of every stage's content stamp, so a new tool reruns the stage
