@@ -1,0 +1,161 @@
+TOP = manatee_ddc
+BUILD ?= build
+THREADS ?= 8
+MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64
+
+DESIGN = design.json
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
+FUNC_SDC = constraints/$(TOP)_func.sdc
+SHIFT_SDC = constraints/$(TOP)_shift.sdc
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+STAMPS = $(BUILD)/stamps
+
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+include tools/tools.mk
+
+.PHONY: all model synth floorplan place cts route gds bench early eqcheck eqcheck-synth floorplan-check signoff ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: gds
+
+# CONTENT STAMPS
+# A stamp changes only when the content of its inputs or its settings
+# changes, so a stage reruns on a real change and not on a touched file.
+# $(call content_stamp,NAME,FILES,SETTINGS)
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@for file in $(2); do test -f $$$$file || { echo "$(1): missing input $$$$file"; exit 1; }; done
+	@{ sha256sum $(2); echo '$(subst ','',$(3))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# LAYOUT STAGES
+# $(call layout_stage,NAME,RESULT,SCRIPT,INPUT,MORE_INPUTS)
+# The script runs in the place and route tool. It reads STAGE_INPUT, the
+# result of the stage before, and writes RESULT (STAGE_RESULT) and whatever
+# else it wants into the same folder (STAGE_DIR).
+define layout_stage
+$(call content_stamp,$(1),$(4) $(3) $(5),$(PNR_ENV) $(PNR) $(TOOL_VERSIONS))
+$(STAMPS)/$(1).sha: | $(4)
+$(2): $(STAMPS)/$(1).sha
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@echo "$(1): $(3), log in $$(@D)/$(1).log"
+	@$(PNR_ENV) STAGE_INPUT='$(4)' STAGE_RESULT='$$@' STAGE_DIR='$$(@D)' FUNC_SDC='$(FUNC_SDC)' SHIFT_SDC='$(SHIFT_SDC)' \
+		$(PNR) $(3) > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
+	@test -f $$@ || { echo "$(1): $(3) did not write $$@"; exit 1; }
+$(1): $(2)
+endef
+
+# FLOW SETTINGS
+# flow/flow.mk may set the results, scripts and inputs below, add stages with
+# layout_stage, or list in FLOW_OWN_STAGES the stages whose rules it writes.
+-include flow/flow.mk
+
+PNR_DIR ?= $(BUILD)/pnr
+FLOORPLAN_RESULT ?= $(PNR_DIR)/1_floorplan.odb
+PLACE_RESULT ?= $(PNR_DIR)/3_place.odb
+PLACE_DEF ?= $(PNR_DIR)/3_place.def
+PLACE_NETLIST ?= $(PNR_DIR)/3_place.v
+CTS_RESULT ?= $(PNR_DIR)/4_cts.odb
+ROUTE_RESULT ?= $(PNR_DIR)/5_route.odb
+GDS_RESULT ?= $(PNR_DIR)/6_final.gds
+
+FLOW_SHARED ?= $(wildcard flow/settings*.tcl flow/common*.tcl)
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PLACE_SCRIPT ?= flow/place.tcl
+CTS_SCRIPT ?= flow/cts.tcl
+ROUTE_SCRIPT ?= flow/route.tcl
+GDS_SCRIPT ?= flow/gds.tcl
+FLOORPLAN_INPUTS ?= $(FUNC_SDC) $(FLOW_SHARED)
+PLACE_INPUTS ?= $(FUNC_SDC) $(FLOW_SHARED)
+CTS_INPUTS ?= $(FUNC_SDC) $(FLOW_SHARED)
+ROUTE_INPUTS ?= $(FUNC_SDC) $(FLOW_SHARED)
+GDS_INPUTS ?= $(FLOW_SHARED)
+
+FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py $(PLACE_DEF)
+MODEL_COMMAND ?= python3 model/run.py
+FLOW_OWN_STAGES ?=
+
+# $(call default_stage,NAME,RESULT,SCRIPT,INPUT,MORE_INPUTS)
+default_stage = $(if $(filter $(1),$(FLOW_OWN_STAGES)),,$(eval $(call layout_stage,$(1),$(2),$(3),$(4),$(5))))
+$(call default_stage,floorplan,$(FLOORPLAN_RESULT),$(FLOORPLAN_SCRIPT),$(SYNTH_NETLIST),$(FLOORPLAN_INPUTS))
+$(call default_stage,place,$(PLACE_RESULT),$(PLACE_SCRIPT),$(FLOORPLAN_RESULT),$(PLACE_INPUTS))
+$(call default_stage,cts,$(CTS_RESULT),$(CTS_SCRIPT),$(PLACE_RESULT),$(CTS_INPUTS))
+$(call default_stage,route,$(ROUTE_RESULT),$(ROUTE_SCRIPT),$(CTS_RESULT),$(ROUTE_INPUTS))
+$(call default_stage,gds,$(GDS_RESULT),$(GDS_SCRIPT),$(ROUTE_RESULT),$(GDS_INPUTS))
+
+# The placed DEF and netlist come with the placed database
+$(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_RESULT)
+
+# MODEL
+model:
+	@test -f model/run.py || { echo "model: model/run.py is missing, so there is no reference model to run"; exit 1; }
+	$(MODEL_COMMAND)
+
+# SYNTHESIS
+$(eval $(call content_stamp,synth,$(DESIGN) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_ENV) $(SYNTH) $(TOOL_VERSIONS)))
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files, $(DESIGN) is missing or lists none"; exit 1; }
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	@echo "synthesis of $(TOP), log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_ENV) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	python3 flow/cell_count.py $@ > $(SYNTH_DIR)/cell_count.txt
+	@cat $(SYNTH_DIR)/cell_count.txt
+
+# EQUIVALENCE
+# The last netlist of the flow through placement, or the synthesized one
+EQUIV_INPUTS = $(DESIGN) $(RTL_FILES) $(EQUIV_SCRIPT) tools/tools.mk
+$(eval $(call content_stamp,equivalence_place,$(PLACE_NETLIST) $(EQUIV_INPUTS),$(EQUIV_ENV) $(EQUIV) $(TOOL_VERSIONS)))
+$(eval $(call content_stamp,equivalence_synth,$(SYNTH_NETLIST) $(EQUIV_INPUTS),$(EQUIV_ENV) $(EQUIV) $(TOOL_VERSIONS)))
+$(STAMPS)/equivalence_place.sha: | $(PLACE_NETLIST)
+$(STAMPS)/equivalence_synth.sha: | $(SYNTH_NETLIST)
+
+eqcheck: $(BUILD)/equivalence/place/passed
+eqcheck-synth: $(BUILD)/equivalence/synth/passed
+
+$(BUILD)/equivalence/place/passed: $(STAMPS)/equivalence_place.sha
+	$(EQUIV_ENV) $(EQUIV) $(PLACE_NETLIST) $(@D) --hints $(SYNTH_DIR)/stages
+	touch $@
+
+$(BUILD)/equivalence/synth/passed: $(STAMPS)/equivalence_synth.sha
+	$(EQUIV_ENV) $(EQUIV) $(SYNTH_NETLIST) $(@D) --hints $(SYNTH_DIR)/stages
+	touch $@
+
+# SIGN-OFF
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
+
+signoff: $(GDS_RESULT)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+floorplan-check: $(PLACE_DEF)
+	$(FLOORPLAN_CHECK)
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after an earlier one failed, and the last line counts them.
+CI_STEPS = bench place eqcheck early floorplan-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/equivalence $(BUILD)/signoff $(STAMPS)
