@@ -1,0 +1,226 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, before design work, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Each finding below has the case that fails, the fix
+now in the specification, and what covers it. A second round on the revised
+plan added five cases, at the end of the table. "Covered by" names a bench run
+(``test=NAME``), a section of the model report (``make model``), or a flow
+run. It says what exercises the case, not that it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An 11-tap halfband keeps 9 live words and a 7-tap one 6, against the
+       7 and 4 planned, so H = 7 needed 78 words of the 64 a subband owns.
+       With consecutive samples in consecutive banks, taps 0 and 8 share a
+       bank and the read takes two cycles.
+     - critical
+     - 7-tap halfbands throughout. Even and odd phases in different banks,
+       3K live words for a (4K-1)-tap halfband, so 42 words for seven, 4 for
+       the resampler and 18 for the compensation filter.
+     - ``make model`` (word counts and bank conflicts) and ``test=mixed``
+       at 4 kS/s
+   * - DR-2
+     - At 2 MS/s the resampler ran at 2.15 MS/s (``rho`` = 0.93). A tone at
+       0.37 of that rate came out with spurs at -13 dBc and a gain of 0.56.
+     - major
+     - The resampler moved ahead of the last two decimate-by-2 stages, so it
+       always sees at least four times oversampling. R = 8 is allowed for
+       2 MS/s.
+     - ``make model``, filter responses (resampler spurious level and
+       passband per class)
+   * - DR-3
+     - Beat B is on the port and ``tready`` drops for one cycle. A registered
+       ready still reads 1, so the port loads C and loses B, or holds B and
+       sends it twice.
+     - critical
+     - Raw ``tready`` drives only the output flops' load enable. The
+       registered ready feeds a 2-entry skid buffer behind them.
+     - ``test=backpressure``
+   * - DR-4
+     - Subband 5 at 2 MS/s decimates at 16j + 5, so its samples sit 5 to 21
+       input samples from where the tag puts them, differently per subband.
+     - major
+     - Every decimation phase is tied to the sample index. Each subband
+       records its grid origin, and the tag and the resampler's position
+       count from it.
+     - ``test=mixed`` (impulse at a known index into subbands of different
+       slots)
+   * - DR-5
+     - The CIC droop at the band edge differs by configuration (1.5 dB at
+       R = 16, H = 0 in the old chain, near 0 at H of 2 or more), so one
+       coefficient set leaves a tilt somewhere.
+     - minor
+     - The new chain shrinks the droop, and the compensation filter takes a
+       coefficient set per H class.
+     - ``make model``, filter responses (passband ripple per class)
+   * - DR-6
+     - A read waits when ``sample_rst_n`` falls, the FIFOs empty and nothing
+       answers it. Writes posted in the flag's synchronizer lag get OKAY and
+       vanish. The flag clears before the 256-cycle sweep ends, and a write
+       meets the sweep.
+     - major
+     - The flag is set by an asynchronous catcher on the reset port and
+       cleared only by the synchronized sweep-done. A waiting read ends with
+       ERROR. Writes lost in the lag are specified.
+     - ``test=sample_reset``
+   * - DR-7
+     - A register group behind a clock gate enabled by its write strobe gets
+       no edge during reset and leaves reset with its power-up value.
+     - major
+     - Every clock gate's enable includes its unit's reset and the sweep.
+     - ``test=sample_reset`` and ``test=workload`` on the synthesized
+       netlist from random state
+   * - DR-8
+     - A read of a predict bank is past the request FIFO when ``hresetn``
+       pulses for two cycles. Its response lands after both FIFOs were
+       emptied, and every later read returns the one before.
+     - major
+     - Requests past the FIFO are voided and their responses discarded. The
+       slave takes no transfer until the crossing reports idle.
+     - ``test=fabric_reset``
+   * - DR-9
+     - Beat 4 of 8 waits with ``tready`` low when ``sample_rst_n`` falls.
+       ``tvalid`` drops, and after reset the next packet joins the sink's
+       open frame.
+     - major
+     - The sample reset is the stream's ARESETn, shared with the sink. The
+       first header after it carries RESTART and sequence 0, as the
+       integration notes state.
+     - ``test=sample_reset``
+   * - DR-10
+     - A 265 x 132 um core less macros and cells at 53% of the free area left
+       1.3 um of halo per macro. Two 84 um buffers were stacked in 132 um,
+       and scan adds 1,600 um2 after sizing.
+     - critical
+     - Utilization taken as the flow takes it (cells and macros over the
+       core), which gives about 308 x 154 um with the cells at 32% of the
+       free area. Macros hang from the long edges in facing pairs.
+     - floorplan check script, and the outline derived again from the first
+       synthesis
+   * - DR-11
+     - Input flops at the west edge and 131 stream flops 265 um east, 60 ps
+       apart, put the input group 48 ps from the mean, outside sign-off's
+       window of about 45 ps. The ECO's 131 extra sinks slow frozen leaves by
+       about 9 ps.
+     - major
+     - Port flops within 25 ps of the domain's mean at every corner. Spare
+       leaf load in the north strip, which has leaves from the start.
+     - early sign-off on the placed design (clocks check), then the ECO
+       revision's sign-off
+   * - DR-12
+     - 50 ps of skew plus macros 40 ps early is 90 ps, over the limit, and
+       the offset halves at the fast corner, so hold at macro inputs still
+       fails by 3 to 8 ps.
+     - major
+     - 2,000 to 6,000 hold cells budgeted with room in each pin channel,
+       write masks tied, early macro clocking capped at 20 ps.
+     - hold at the fast corner in the first placed and routed runs, with the
+       hold-cell count in the run table
+   * - DR-13
+     - The targets stand at 0.63 V, where 3% is 18.9 mV, not the 21 mV
+       taken at 0.7 V.
+     - major
+     - Grid derived at 0.63 V and analysed at the slow corner. The request
+       to share the 3% with the chip grid was not taken, because the block
+       is flat and the requirements give it the whole 3%.
+     - ir check
+   * - DR-14a
+     - A write-back 16 cycles after its read meets the next read of the same
+       entry.
+     - minor
+     - At most 15 cycles from read to write-back.
+     - ``test=workload`` (every slot busy in every rotation)
+   * - DR-14b
+     - The 48-bit index wraps after 47 days.
+     - minor
+     - Every index comparison is modulo 2^48.
+     - ``test=ports`` (wrap from a preset index)
+   * - DR-14c
+     - A macro turned by 90 degrees needs wrong-way M4 pin access and runs
+       its rails parallel to the M5 straps.
+     - minor
+     - Orientations R0, MX, MY and R180 only.
+     - floorplan check script
+   * - DR-14d
+     - A grid from M6 to M8 has no M7 landing for its vias.
+     - minor
+     - Sparse M7 straps carry the via stacks.
+     - ir check
+   * - DR-14e
+     - A commit count could overtake its entry on the way to the bank.
+     - minor
+     - Host requests execute in order.
+     - ``test=predict``
+   * - DR-14f
+     - A full-scale input rotated by 45 degrees exceeds 16 bits.
+     - minor
+     - The mixer keeps 20 bits, at most 370,552 against 524,287.
+     - no run drives that corner, and the bound is derived over every table
+       phase in the specification
+   * - DR-14g
+     - Segments shorter than 3 samples in a row fall behind.
+     - minor
+     - The lag is bounded (two rotations from the previous segment) and
+       flagged LATE, and no segment is skipped.
+     - ``test=predict``
+   * - DR-14h
+     - Changing R on a running subband breaks its stagger.
+     - minor
+     - Configuration writes to an enabled subband are refused and flagged.
+     - ``test=ports`` (REFUSED)
+   * - 2-1
+     - At 1.1 MS/s (R = 8, H = 0, ``rho`` = 0.512) a strong tone 4.2 MHz above
+       the subband centre folds to 0.2 MHz below it, inside the output band,
+       and the cubic resampler barely attenuates it.
+     - major
+     - A 7-tap non-decimating halfband ahead of the resampler whenever
+       ``rho`` is below 0.625 and H is below 6. Its group delay enters the
+       tag.
+     - ``test=alias`` and ``make model`` (alias rejection with and without
+       the prefilter)
+   * - 2-2
+     - With the origin taken when the host enables, the same subband
+       enabled a few samples apart gives tags on different grids, and the
+       first tag depends on host timing.
+     - major
+     - The origin is the first sample delivered to the resampler, always on
+       the grid ``n = k mod D`` at or after START.
+     - ``test=reconfig`` (one subband enabled at different START values) and
+       ``test=mixed``
+   * - 2-3
+     - A subband disabled with 13 samples in its filling half never sends
+       them, or sends them inside the next enable's packet under the old
+       sequence number.
+     - minor
+     - 2048 cycles after the disable the half is closed as a short packet
+       with its count. Enable is refused while BUSY and restarts with
+       RESTART and sequence 0.
+     - ``test=reconfig``
+   * - 2-4
+     - A short sample reset leaves the synchronized sweep-done high, and a
+       level-cleared flag clears at once, so host writes meet the sweep. A
+       pulse shorter than an ``hclk`` period can be missed.
+     - major
+     - An asynchronous catcher followed by two ``hclk`` flops sets the flag.
+       Only a rising edge of the synchronized sweep-done after the flag was
+       set clears it.
+     - ``test=sample_reset``
+   * - 2-5
+     - The ECO revision signed off with the base configuration would check
+       455 ps stream delays and no limit on touched instances.
+     - major
+     - The ECO revision has its own configuration with the locked limits,
+       591 ps ``m_axis_*`` delays, at most 3% touched standard-cell instances
+       and a frozen table. The ECO is not built yet.
+     - the ECO revision's early sign-off and sign-off, once it is built
