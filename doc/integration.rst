@@ -1,0 +1,172 @@
+Integration notes
+=================
+
+Manatee-DDC is delivered as one hard block, ``manatee_ddc``, which the
+receiver chip places four times, once per IF feed. The copies share nothing
+but supplies. Each takes its front-end DDC's samples on the west edge, sends
+its packets to the recorder's network engine on the east edge (or the north
+edge in the ECO revision), and is programmed by the host fabric on the south
+edge. ``make`` builds the hand-off views for each revision: GDS, LEF,
+Liberty, netlist, SPEF and SDC.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Setup and hold uncertainty
+   * - ``sample_clk``
+     - 909 ps (1.1 GHz, the ADC rate)
+     - 10 ns
+     - 25 ps and 8 ps
+   * - ``hclk``
+     - 2 ns (500 MHz)
+     - 10 ns
+     - 60 ps and 8 ps
+
+The two clocks are asynchronous, and the block needs no phase relation
+between them. Every crossing inside is synchronized. The stream and sample
+ports are in the ``sample_clk`` domain, the AHB-Lite ports in the ``hclk``
+domain. The block's own trees start at its clock pins, its port flops
+arrive within 25 ps of each domain's mean latency, and the Liberty view gives
+the timing at every port.
+
+
+Resets
+------
+
+``sample_rst_n`` and ``hresetn`` are asynchronous, active low, and may be
+asserted and released in any order and at any time. Each is synchronized
+inside the block, and each domain can be reset alone.
+
+- Sample reset alone: samples are ignored, ``m_axis_tvalid`` stays low, and
+  the AHB slave answers every access except ``ID`` and ``HOST_STATUS`` with
+  ERROR until the reset and the 256-cycle memory sweep behind it are over.
+  ``HOST_STATUS`` bit 0 shows this. The host then programs the block again.
+- Fabric reset alone: sample processing and the stream go on. After
+  ``hresetn`` rises the slave inserts wait states until its crossing is idle,
+  then serves transfers normally.
+
+``sample_rst_n`` is also the ARESETn of the AXI4-Stream. The sink must take it
+from the same source, as AXI4-Stream expects. A packet cut by the reset is
+never finished, so the sink drops the frame it has open when ARESETn
+asserts. After the reset the first header of each subband carries the RESTART
+flag and sequence number 0.
+
+
+Port budgets
+------------
+
+The budgets below are the specification's, as they stand in
+``signoff/manatee_ddc.limits.toml``. External delays are given from the
+domain's mean clock arrival at the block's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+   * - ``smp_*``
+     - function
+     - 410 ps
+     -
+   * - ``m_axis_*``
+     - function
+     - 455 ps (591 ps in the ECO revision)
+     - 455 ps (591 ps in the ECO revision)
+   * - ``h*`` (AHB-Lite)
+     - function
+     - 800 ps
+     - 800 ps
+   * - other ports
+     - function
+     - 410 ps
+     - 455 ps
+   * - every port
+     - shift
+     - 3.0 ns
+     - 3.0 ns
+
+Every input is assumed driven by ``BUFx2_ASAP7_75t_R`` and every output
+loads 4 fF. Every functional port is registered inside the block, next to
+its pin.
+
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``smp_valid``, ``smp_i[15:0]``, ``smp_q[15:0]``, ``smp_pps``,
+       ``sample_clk``, ``sample_rst_n``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+   * - south
+     - ``hclk``, ``hresetn`` and the AHB-Lite ports
+   * - east
+     - ``m_axis_tdata[127:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tready`` (base revision)
+   * - north
+     - the same 131 stream ports over the east part of the edge, in the ECO
+       revision only
+
+The outline is about 2:1 with the long edges north and south, about 308 x
+154 um before it is frozen from the first synthesis. The LEF gives the
+final size and pin places. Signal pins are on M4 to M7 and signals inside use
+M1 to M7.
+
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the slow
+corner. Its pins are the straps of an M8 and M9 mesh over the whole block,
+and the chip grid connects to them from above along their length. The block
+spends the full 3% static drop (18.9 mV) inside itself, from those pins down
+to the cells. Because the drops of the levels add, the chip grid must hold
+the pins of each copy within its own budget. The macro power in the drop
+analysis is an estimate (76 mW per copy). The standard-cell power is taken
+from the sustained workload run.
+
+
+Macros
+------
+
+Each copy holds 21 macros of the kit: four ``fakeram_256x128`` (predict and
+packet buffers), eight ``fakeram_256x64`` (filter history), one
+``fakeram7_64x256`` (comb state) and eight ``fakeregfile_64x64`` (integrator
+state). They are placed inside the block and need nothing at the chip level.
+Their timing views are typical-only, so the block's timing and power figures
+that rest on them are estimates.
+
+
+Scan
+----
+
+The block has full scan in 16 chains, from ``scan_in[15:0]`` to
+``scan_out[15:0]``, shifted at 100 MHz with ``scan_en`` high and both clocks
+from their own ports. The ``hclk`` flops have chains of their own, so the
+chains need no lockup latches. ``scan_en`` must be low in function mode.
+
+
+ECO revision
+------------
+
+The recorder's network engine may move on the chip floorplan, so both
+revisions ship. Their RTL is the same. In the ECO revision the 131 stream
+pins stand on the north edge, over the east part of the block, in the order
+that the ECO script writes into the LEF, and their input and output delays
+are 591 ps. Everything else is as in the base revision: outline, macros,
+power grid, clock tree, the other pins and their budgets. The integrator
+picks the revision that matches the chip floorplan, and the two are
+interchangeable otherwise.
