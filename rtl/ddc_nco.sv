@@ -1,0 +1,66 @@
+// NCO state of the 16 subbands of a lane in a register ring that advances one subband per slot.
+module ddc_nco (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        sweep_active,
+  input  logic        advance,
+  input  logic        apply,
+  input  logic [47:0] segment_frequency,
+  input  logic [31:0] segment_rate,
+  output logic [47:0] phase
+);
+
+  // RING
+  // The head holds the subband of the current slot. The ring advances once
+  // per slot, and a rotation has exactly 16 slots, so every subband is back
+  // at the head for its next slot with its update done.
+  logic [15:0][47:0] ring_phase;
+  logic [15:0][63:0] ring_frequency;
+  logic [15:0][31:0] ring_rate;
+
+  assign phase = ring_phase[0];
+
+  // UPDATE
+  logic [63:0] frequency_used;
+  logic [31:0] rate_used;
+  logic [47:0] phase_next;
+  logic [63:0] frequency_next;
+
+  assign frequency_used = apply ? {segment_frequency, 16'd0} : ring_frequency[0];
+  assign rate_used = apply ? segment_rate : ring_rate[0];
+  assign phase_next = ring_phase[0] + frequency_used[63:16];
+  assign frequency_next = frequency_used + {{32{rate_used[31]}}, rate_used};
+
+  // Reset and the sweep shift zeros in for far more than 16 cycles, which
+  // clears every entry without a reset term on each flop.
+  logic clear;
+  logic ring_clk;
+
+  assign clear = rst || sweep_active;
+
+  ddc_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (advance || clear),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    for (int e = 0; e < 15; e++) begin
+      ring_phase[e]     <= ring_phase[e + 1];
+      ring_frequency[e] <= ring_frequency[e + 1];
+      ring_rate[e]      <= ring_rate[e + 1];
+    end
+    if (clear) begin
+      ring_phase[15]     <= '0;
+      ring_frequency[15] <= '0;
+      ring_rate[15]      <= '0;
+    end else begin
+      ring_phase[15]     <= phase_next;
+      ring_frequency[15] <= frequency_next;
+      ring_rate[15]      <= rate_used;
+    end
+  end
+
+endmodule

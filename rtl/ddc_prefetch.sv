@@ -1,0 +1,272 @@
+// Predict bank of a lane, next-segment prefetch for its 16 subbands, and host access to the bank.
+module ddc_prefetch (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic              sweep_active,
+  input  logic [7:0]        sweep_addr,
+  input  logic [15:0][4:0]  commit,
+  input  logic [3:0]        lookup_slot,
+  output logic              segment_loaded,
+  output logic [47:0]       segment_start,
+  output logic [47:0]       segment_frequency,
+  output logic [31:0]       segment_rate,
+  input  logic              consume_valid,
+  input  logic [3:0]        consume_slot,
+  input  logic              pred_req,
+  input  logic              pred_write,
+  input  logic [7:0]        pred_addr,
+  input  logic [127:0]      pred_wdata,
+  output logic              pred_ack,
+  output logic [127:0]      pred_rdata,
+  output logic [15:0][4:0]  rd_count,
+  output logic [15:0]       next_loaded
+);
+
+  logic clear;
+
+  assign clear = rst || sweep_active;
+
+  // BANK CYCLES
+  // The bank inputs are registers. In a cycle with prefetch_turn set they
+  // are loaded for a prefetch read, otherwise for the host, so the bank
+  // alternates between the two.
+  logic prefetch_turn;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefetch_turn <= 1'b0;
+    end else begin
+      prefetch_turn <= !prefetch_turn;
+    end
+  end
+
+  // ARBITRATION
+  // The grant is found in the host turn and used in the prefetch turn. Any
+  // read issued two cycles earlier has already set its pending bit.
+  logic [15:0] pending;
+  logic [15:0] candidate;
+  logic [15:0] candidate_upper;
+  logic [3:0]  pointer;
+  logic        grant_found;
+  logic [3:0]  grant_slot;
+  logic        grant_valid;
+  logic [3:0]  grant_slot_q;
+
+  for (genvar s = 0; s < 16; s++) begin : g_candidate
+    assign candidate[s] = !next_loaded[s] && !pending[s] && (rd_count[s] != commit[s]);
+  end
+
+  assign candidate_upper = candidate & (16'hFFFF << pointer);
+
+  always_comb begin
+    grant_found = 1'b0;
+    grant_slot = 4'd0;
+    for (int s = 15; s >= 0; s--) begin
+      if (candidate[s]) begin
+        grant_found = 1'b1;
+        grant_slot = 4'(s);
+      end
+    end
+    for (int s = 15; s >= 0; s--) begin
+      if (candidate_upper[s]) begin
+        grant_slot = 4'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      grant_valid <= 1'b0;
+    end else begin
+      grant_valid <= !prefetch_turn && grant_found;
+    end
+    grant_slot_q <= grant_slot;
+  end
+
+  logic issue_prefetch;
+
+  assign issue_prefetch = prefetch_turn && grant_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pointer  <= 4'd0;
+      rd_count <= '0;
+    end else if (issue_prefetch) begin
+      pointer <= grant_slot_q + 4'd1;
+      rd_count[grant_slot_q] <= rd_count[grant_slot_q] + 5'd1;
+    end
+  end
+
+  // HOST REQUEST
+  logic         host_pending;
+  logic         host_write;
+  logic [7:0]   host_addr;
+  logic [127:0] host_wdata;
+  logic         issue_host;
+  logic         host_clk;
+
+  assign issue_host = !prefetch_turn && host_pending;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      host_pending <= 1'b0;
+    end else if (pred_req) begin
+      host_pending <= 1'b1;
+    end else if (issue_host) begin
+      host_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pred_req) begin
+      host_write <= pred_write;
+      host_addr  <= pred_addr;
+    end
+  end
+
+  // The write data register drives the bank directly and holds zero
+  // through the sweep, which writes it everywhere.
+  ddc_clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (pred_req || clear),
+    .test_enable (scan_en),
+    .gated_clk   (host_clk)
+  );
+
+  always_ff @(posedge host_clk) begin
+    if (clear) begin
+      host_wdata <= '0;
+    end else begin
+      host_wdata <= pred_wdata;
+    end
+  end
+
+  // BANK
+  logic         bank_ce;
+  logic         bank_we;
+  logic [7:0]   bank_addr;
+  logic [127:0] bank_rdata;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_ce   <= 1'b0;
+      bank_we   <= 1'b0;
+      bank_addr <= 8'd0;
+    end else if (sweep_active) begin
+      bank_ce   <= 1'b1;
+      bank_we   <= 1'b1;
+      bank_addr <= sweep_addr;
+    end else if (issue_prefetch) begin
+      bank_ce   <= 1'b1;
+      bank_we   <= 1'b0;
+      bank_addr <= {grant_slot_q, rd_count[grant_slot_q][3:0]};
+    end else if (issue_host) begin
+      bank_ce   <= 1'b1;
+      bank_we   <= host_write;
+      bank_addr <= host_addr;
+    end else begin
+      bank_ce   <= 1'b0;
+      bank_we   <= 1'b0;
+    end
+  end
+
+  ddc_predict_ram u_predict_ram (
+    .clk   (clk),
+    .ce    (bank_ce),
+    .we    (bank_we),
+    .addr  (bank_addr),
+    .wdata (host_wdata),
+    .rdata (bank_rdata)
+  );
+
+  // RETURN
+  // access_1 marks the bank cycle, access_2 the cycle of the read data,
+  // access_3 the cycle after it, when the data sits in a register.
+  logic       prefetch_1;
+  logic       prefetch_2;
+  logic       prefetch_3;
+  logic       host_1;
+  logic       host_2;
+  logic [3:0] slot_1;
+  logic [3:0] slot_2;
+  logic [3:0] slot_3;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      prefetch_1 <= 1'b0;
+      prefetch_2 <= 1'b0;
+      prefetch_3 <= 1'b0;
+      host_1     <= 1'b0;
+      host_2     <= 1'b0;
+      pred_ack   <= 1'b0;
+    end else begin
+      prefetch_1 <= issue_prefetch;
+      prefetch_2 <= prefetch_1;
+      prefetch_3 <= prefetch_2;
+      host_1     <= issue_host;
+      host_2     <= host_1;
+      pred_ack   <= host_2;
+    end
+    slot_1 <= grant_slot_q;
+    slot_2 <= slot_1;
+    slot_3 <= slot_2;
+  end
+
+  // Shared by the host answer and the prefetch; the host data is valid in
+  // the cycle of pred_ack only.
+  always_ff @(posedge clk) begin
+    pred_rdata <= bank_rdata;
+  end
+
+  // NEXT SEGMENT REGISTERS
+  logic [15:0]       entry_clk;
+  logic [15:0][127:0] entry;
+
+  for (genvar s = 0; s < 16; s++) begin : g_entry
+    ddc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((prefetch_3 && (slot_3 == 4'(s))) || clear),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[s])
+    );
+
+    logic [127:0] value;
+
+    always_ff @(posedge entry_clk[s]) begin
+      value <= pred_rdata;
+    end
+
+    assign entry[s] = value;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        next_loaded[s] <= 1'b0;
+        pending[s]     <= 1'b0;
+      end else begin
+        if (prefetch_3 && (slot_3 == 4'(s))) begin
+          next_loaded[s] <= 1'b1;
+          pending[s]     <= 1'b0;
+        end else if (consume_valid && (consume_slot == 4'(s))) begin
+          next_loaded[s] <= 1'b0;
+        end
+        if (issue_prefetch && (grant_slot_q == 4'(s))) begin
+          pending[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // LOOKUP
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      segment_loaded <= 1'b0;
+    end else begin
+      segment_loaded <= next_loaded[lookup_slot];
+    end
+    segment_start     <= entry[lookup_slot][47:0];
+    segment_frequency <= entry[lookup_slot][95:48];
+    segment_rate      <= entry[lookup_slot][127:96];
+  end
+
+endmodule
