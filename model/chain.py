@@ -48,11 +48,13 @@ class Resampler:
 class Chain:
     """Filter chain of one subband after the CIC integrators, for I and Q."""
 
-    def __init__(self, rcode, h, step):
+    def __init__(self, rcode, h, step, prefilter=None):
         self.shift = comb_shift(rcode)
         self.delays = [[0, 0, 0], [0, 0, 0]]
         self.stages = [[Stage(True) for _ in range(h)] for _ in range(2)]
-        if prefilter_on(step, h):
+        if prefilter is None:
+            prefilter = prefilter_on(step, h)
+        if prefilter:
             for part in self.stages:
                 part.append(Stage(False))
         self.resampler = [Resampler(step), Resampler(step)]

@@ -33,8 +33,8 @@ def output_msps(epoch):
     return total
 
 
-def write_vectors(case, run, epochs):
-    folder = os.path.join(VECTORS, case["name"])
+def write_vectors(case, run, epochs, root=VECTORS):
+    folder = os.path.join(root, case["name"])
     os.makedirs(folder, exist_ok=True)
     samples = [(gap << 48) | (pps << 32) | ((q & 0xFFFF) << 16) | (i & 0xFFFF)
                for gap, i, q, pps in run.stream]
@@ -83,6 +83,7 @@ def summary(case, epochs, msps):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", action="store_true", help="also print and write the analysis report")
+    parser.add_argument("--vectors", default=VECTORS, help="folder for the vectors (default tb/vectors)")
     parser.add_argument("cases", nargs="*", help="case names (default: every tests/cases/*.json)")
     args = parser.parse_args()
     paths = sorted(glob.glob(os.path.join(CASES, "*.json")))
@@ -93,7 +94,7 @@ def main():
         case = load(path)
         run = Run(case, warn=warnings.append)
         epochs = run.simulate()
-        msps = write_vectors(case, run, epochs)
+        msps = write_vectors(case, run, epochs, args.vectors)
         print(summary(case, epochs, msps))
     for text in warnings:
         print("WARNING " + text)
