@@ -4,6 +4,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gen_tables  # noqa: E402
 from dsp import INDEX_RATE  # noqa: E402
 from scenario import Run, load  # noqa: E402
 
@@ -86,6 +87,7 @@ def main():
     parser.add_argument("--vectors", default=VECTORS, help="folder for the vectors (default tb/vectors)")
     parser.add_argument("cases", nargs="*", help="case names (default: every tests/cases/*.json)")
     args = parser.parse_args()
+    gen_tables.main()
     paths = sorted(glob.glob(os.path.join(CASES, "*.json")))
     if args.cases:
         paths = [os.path.join(CASES, name + ".json") for name in args.cases]
