@@ -75,14 +75,18 @@ module ddc_integrator #(
     state <= read_data[227:0];
   end
 
-  // FIRST STAGE
-  // The state counts as zero at the first sample of a run.
+  // SUMS
+  // The state counts as zero at the first sample of a run. The three stages
+  // are summed side by side from the old state, i1 = s1 + x, i2 = s2 + s1 + x
+  // and i3 = s3 + s2 + s1 + x, so no adder waits for another.
   logic [37:0] state_i1;
   logic [37:0] state_q1;
   logic [37:0] state_i2;
   logic [37:0] state_q2;
   logic [37:0] state_i3;
   logic [37:0] state_q3;
+  logic [37:0] input_i;
+  logic [37:0] input_q;
 
   assign state_i1 = first ? '0 : state[37:0];
   assign state_q1 = first ? '0 : state[75:38];
@@ -90,73 +94,26 @@ module ddc_integrator #(
   assign state_q2 = first ? '0 : state[151:114];
   assign state_i3 = first ? '0 : state[189:152];
   assign state_q3 = first ? '0 : state[227:190];
+  assign input_i = {{18{mix_i[19]}}, mix_i};
+  assign input_q = {{18{mix_q[19]}}, mix_q};
 
-  logic        valid_1;
-  logic [3:0]  slot_1;
-  logic        first_1;
-  logic        decimate_1;
-  logic [37:0] i1_1;
-  logic [37:0] q1_1;
-  logic [37:0] i2_1;
-  logic [37:0] q2_1;
-  logic [37:0] i3_1;
-  logic [37:0] q3_1;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_1 <= 1'b0;
-    end else begin
-      valid_1 <= valid;
-    end
-    slot_1     <= slot;
-    first_1    <= first;
-    decimate_1 <= decimate;
-    i1_1       <= state_i1 + {{18{mix_i[19]}}, mix_i};
-    q1_1       <= state_q1 + {{18{mix_q[19]}}, mix_q};
-    i2_1       <= state_i2;
-    q2_1       <= state_q2;
-    i3_1       <= state_i3;
-    q3_1       <= state_q3;
-  end
-
-  // SECOND STAGE
-  logic        valid_2;
-  logic [3:0]  slot_2;
-  logic        first_2;
-  logic        decimate_2;
-  logic [37:0] i1_2;
-  logic [37:0] q1_2;
-  logic [37:0] i2_2;
-  logic [37:0] q2_2;
-  logic [37:0] i3_2;
-  logic [37:0] q3_2;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_2 <= 1'b0;
-    end else begin
-      valid_2 <= valid_1;
-    end
-    slot_2     <= slot_1;
-    first_2    <= first_1;
-    decimate_2 <= decimate_1;
-    i1_2       <= i1_1;
-    q1_2       <= q1_1;
-    i2_2       <= i2_1 + i1_1;
-    q2_2       <= q2_1 + q1_1;
-    i3_2       <= i3_1;
-    q3_2       <= q3_1;
-  end
-
-  // THIRD STAGE AND WRITE-BACK
-  // The write registers drive the files directly; the sweep takes them over
-  // to write zeros.
+  logic [37:0] i1_next;
+  logic [37:0] q1_next;
+  logic [37:0] i2_next;
+  logic [37:0] q2_next;
   logic [37:0] i3_next;
   logic [37:0] q3_next;
 
-  assign i3_next = i3_2 + i2_2;
-  assign q3_next = q3_2 + q2_2;
+  assign i1_next = state_i1 + input_i;
+  assign q1_next = state_q1 + input_q;
+  assign i2_next = state_i2 + state_i1 + input_i;
+  assign q2_next = state_q2 + state_q1 + input_q;
+  assign i3_next = state_i3 + state_i2 + state_i1 + input_i;
+  assign q3_next = state_q3 + state_q2 + state_q1 + input_q;
 
+  // WRITE-BACK
+  // The write registers drive the files directly; the sweep takes them over
+  // to write zeros.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_enable <= 1'b0;
@@ -169,13 +126,13 @@ module ddc_integrator #(
       write_data   <= '0;
       cic_valid    <= 1'b0;
     end else begin
-      write_enable <= valid_2;
-      write_addr   <= {2'd0, slot_2};
-      write_data   <= {28'd0, q3_next, i3_next, q2_2, i2_2, q1_2, i1_2};
-      cic_valid    <= valid_2 && decimate_2;
+      write_enable <= valid;
+      write_addr   <= {2'd0, slot};
+      write_data   <= {28'd0, q3_next, i3_next, q2_next, i2_next, q1_next, i1_next};
+      cic_valid    <= valid && decimate;
     end
-    cic_first   <= first_2;
-    cic_subband <= 5'(LANE * 16) + {1'b0, slot_2};
+    cic_first   <= first;
+    cic_subband <= 5'(LANE * 16) + {1'b0, slot};
   end
 
   assign cic_i = write_data[189:152];

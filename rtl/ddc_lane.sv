@@ -231,8 +231,8 @@ module ddc_lane #(
   );
 
   // SINE AND COSINE (D TO G)
-  logic signed [17:0] sine;
-  logic signed [17:0] cosine;
+  logic [1:0][17:0] sine;
+  logic [1:0][17:0] cosine;
 
   ddc_sincos u_sincos (
     .clk    (clk),
@@ -241,14 +241,14 @@ module ddc_lane #(
     .cosine (cosine)
   );
 
-  // CONTROL PIPELINE (D TO J)
-  // Stage 0 is C; stage 4 meets the sine and cosine, stage 5 reads the
-  // integrator files, stage 7 meets the mixer output and the file data.
-  logic [7:0]      run_pipe;
-  logic [7:0][3:0] slot_pipe;
-  logic [7:0]      first_pipe;
-  logic [7:0]      decimate_pipe;
-  logic [4:0]      parity_pipe;
+  // CONTROL PIPELINE (D TO I)
+  // Stage 0 is C. Stage 4 meets the sine and cosine and reads the
+  // integrator files, stage 6 meets the mixer output and the file data.
+  logic [6:0]      run_pipe;
+  logic [6:0][3:0] slot_pipe;
+  logic [6:0]      first_pipe;
+  logic [6:0]      decimate_pipe;
+  logic [3:0]      parity_pipe;
 
   assign run_pipe[0] = c_run;
   assign slot_pipe[0] = c_slot;
@@ -258,22 +258,26 @@ module ddc_lane #(
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      run_pipe[7:1] <= '0;
+      run_pipe[6:1] <= '0;
     end else begin
-      run_pipe[7:1] <= run_pipe[6:0];
+      run_pipe[6:1] <= run_pipe[5:0];
     end
-    slot_pipe[7:1]     <= slot_pipe[6:0];
-    first_pipe[7:1]    <= first_pipe[6:0];
-    decimate_pipe[7:1] <= decimate_pipe[6:0];
-    parity_pipe[4:1]   <= parity_pipe[3:0];
+    slot_pipe[6:1]     <= slot_pipe[5:0];
+    first_pipe[6:1]    <= first_pipe[5:0];
+    decimate_pipe[6:1] <= decimate_pipe[5:0];
+    parity_pipe[3:1]   <= parity_pipe[2:0];
   end
 
-  // MIXER (H TO J)
+  // MIXER (H TO I)
+  // The sample is taken from its bank a stage early, so the products start
+  // from a plain register.
   logic [31:0]        sample;
   logic signed [19:0] mix_i;
   logic signed [19:0] mix_q;
 
-  assign sample = sample_bank[parity_pipe[4]];
+  always_ff @(posedge clk) begin
+    sample <= sample_bank[parity_pipe[3]];
+  end
 
   ddc_mixer u_mixer (
     .clk      (clk),
@@ -285,7 +289,7 @@ module ddc_lane #(
     .mix_q    (mix_q)
   );
 
-  // INTEGRATORS (K TO M)
+  // INTEGRATORS (J)
   ddc_integrator #(
     .LANE (LANE)
   ) u_integrator (
@@ -293,12 +297,12 @@ module ddc_lane #(
     .rst          (rst_q),
     .sweep_active (sweep_active),
     .sweep_addr   (sweep_addr),
-    .read_valid   (run_pipe[5]),
-    .read_slot    (slot_pipe[5]),
-    .valid        (run_pipe[7]),
-    .slot         (slot_pipe[7]),
-    .first        (first_pipe[7]),
-    .decimate     (decimate_pipe[7]),
+    .read_valid   (run_pipe[4]),
+    .read_slot    (slot_pipe[4]),
+    .valid        (run_pipe[6]),
+    .slot         (slot_pipe[6]),
+    .first        (first_pipe[6]),
+    .decimate     (decimate_pipe[6]),
     .mix_i        (mix_i),
     .mix_q        (mix_q),
     .cic_valid    (cic_valid),

@@ -1,10 +1,10 @@
-// Complex down-conversion mixer: four 16x18 products, rounded to 20 bits.
+// Complex down-conversion mixer: four 16x18 products, rounded to 20 bits, in two stages.
 module ddc_mixer (
   input  logic               clk,
   input  logic signed [15:0] sample_i,
   input  logic signed [15:0] sample_q,
-  input  logic signed [17:0] sine,
-  input  logic signed [17:0] cosine,
+  input  logic        [1:0][17:0] sine,
+  input  logic        [1:0][17:0] cosine,
   output logic signed [19:0] mix_i,
   output logic signed [19:0] mix_q
 );
@@ -31,40 +31,40 @@ module ddc_mixer (
   logic signed [26:0] i_sine_high;
   logic signed [26:0] i_sine_low;
 
-  always_ff @(posedge clk) begin
-    i_cosine_high <= cosine * i_high;
-    i_cosine_low  <= cosine * i_low;
-    q_sine_high   <= sine * q_high;
-    q_sine_low    <= sine * q_low;
-    q_cosine_high <= cosine * q_high;
-    q_cosine_low  <= cosine * q_low;
-    i_sine_high   <= sine * i_high;
-    i_sine_low    <= sine * i_low;
-  end
+  // Copy 0 of the sine and cosine serves the I sample, copy 1 the Q sample
+  logic signed [17:0] sine_i;
+  logic signed [17:0] sine_q;
+  logic signed [17:0] cosine_i;
+  logic signed [17:0] cosine_q;
 
-  // PRODUCTS
-  // The rounding constant 2^13 rides on one product of each sum, and the
-  // +1 of the Q subtraction on the other.
-  localparam logic signed [34:0] HALF = 35'sd8192;
-
-  logic signed [34:0] i_cosine;
-  logic signed [34:0] q_sine;
-  logic signed [34:0] q_cosine;
-  logic signed [34:0] i_sine;
+  assign sine_i = sine[0];
+  assign sine_q = sine[1];
+  assign cosine_i = cosine[0];
+  assign cosine_q = cosine[1];
 
   always_ff @(posedge clk) begin
-    i_cosine <= (35'(i_cosine_high) <<< 8) + 35'(i_cosine_low) + HALF;
-    q_sine   <= (35'(q_sine_high) <<< 8) + 35'(q_sine_low);
-    q_cosine <= (35'(q_cosine_high) <<< 8) + 35'(q_cosine_low) + HALF + 35'sd1;
-    i_sine   <= (35'(i_sine_high) <<< 8) + 35'(i_sine_low);
+    i_cosine_high <= cosine_i * i_high;
+    i_cosine_low  <= cosine_i * i_low;
+    q_sine_high   <= sine_q * q_high;
+    q_sine_low    <= sine_q * q_low;
+    q_cosine_high <= cosine_q * q_high;
+    q_cosine_low  <= cosine_q * q_low;
+    i_sine_high   <= sine_i * i_high;
+    i_sine_low    <= sine_i * i_low;
   end
 
   // SUMS
+  // Each output adds four half products and the rounding constant 2^13 in
+  // one carry-save tree; the Q subtraction is an inversion plus one.
+  localparam logic signed [34:0] HALF = 35'sd8192;
+
   logic signed [34:0] sum_i;
   logic signed [34:0] sum_q;
 
-  assign sum_i = i_cosine + q_sine;
-  assign sum_q = q_cosine + ~i_sine;
+  assign sum_i = (35'(i_cosine_high) <<< 8) + 35'(i_cosine_low)
+               + (35'(q_sine_high) <<< 8) + 35'(q_sine_low) + HALF;
+  assign sum_q = (35'(q_cosine_high) <<< 8) + 35'(q_cosine_low)
+               + ~(35'(i_sine_high) <<< 8) + ~35'(i_sine_low) + HALF + 35'sd2;
 
   always_ff @(posedge clk) begin
     mix_i <= sum_i[33:14];

@@ -15,11 +15,20 @@ module ddc_nco (
   // The head holds the subband of the current slot. The ring advances once
   // per slot, and a rotation has exactly 16 slots, so every subband is back
   // at the head for its next slot with its update done.
+  // The kit's flops have only an inverted output, so every other entry is
+  // stored inverted and a shift needs no inverter. Entry 15 holds the state
+  // as it is, the head (entry 0) holds it inverted.
   logic [15:0][47:0] ring_phase;
   logic [15:0][63:0] ring_frequency;
   logic [15:0][31:0] ring_rate;
+  logic [47:0]       head_phase;
+  logic [63:0]       head_frequency;
+  logic [31:0]       head_rate;
 
-  assign phase = ring_phase[0];
+  assign head_phase = ~ring_phase[0];
+  assign head_frequency = ~ring_frequency[0];
+  assign head_rate = ~ring_rate[0];
+  assign phase = head_phase;
 
   // UPDATE
   logic [63:0] frequency_used;
@@ -27,13 +36,14 @@ module ddc_nco (
   logic [47:0] phase_next;
   logic [63:0] frequency_next;
 
-  assign frequency_used = apply ? {segment_frequency, 16'd0} : ring_frequency[0];
-  assign rate_used = apply ? segment_rate : ring_rate[0];
-  assign phase_next = ring_phase[0] + frequency_used[63:16];
+  assign frequency_used = apply ? {segment_frequency, 16'd0} : head_frequency;
+  assign rate_used = apply ? segment_rate : head_rate;
+  assign phase_next = head_phase + frequency_used[63:16];
   assign frequency_next = frequency_used + {{32{rate_used[31]}}, rate_used};
 
   // Reset and the sweep shift zeros in for far more than 16 cycles, which
-  // clears every entry without a reset term on each flop.
+  // clears every entry (in its own polarity) without a reset term on each
+  // flop.
   logic clear;
   logic ring_clk;
 
@@ -48,9 +58,9 @@ module ddc_nco (
 
   always_ff @(posedge ring_clk) begin
     for (int e = 0; e < 15; e++) begin
-      ring_phase[e]     <= ring_phase[e + 1];
-      ring_frequency[e] <= ring_frequency[e + 1];
-      ring_rate[e]      <= ring_rate[e + 1];
+      ring_phase[e]     <= ~ring_phase[e + 1];
+      ring_frequency[e] <= ~ring_frequency[e + 1];
+      ring_rate[e]      <= ~ring_rate[e + 1];
     end
     if (clear) begin
       ring_phase[15]     <= '0;

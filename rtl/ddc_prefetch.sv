@@ -99,12 +99,12 @@ module ddc_prefetch (
   end
 
   // HOST REQUEST
-  logic         host_pending;
-  logic         host_write;
-  logic [7:0]   host_addr;
-  logic [127:0] host_wdata;
-  logic         issue_host;
-  logic         host_clk;
+  // The request fields stay unchanged from pred_req until pred_ack, so the
+  // write data goes to the bank from the register that sends it.
+  logic       host_pending;
+  logic       host_write;
+  logic [7:0] host_addr;
+  logic       issue_host;
 
   assign issue_host = !prefetch_turn && host_pending;
 
@@ -125,27 +125,12 @@ module ddc_prefetch (
     end
   end
 
-  // The write data register drives the bank directly and holds zero
-  // through the sweep, which writes it everywhere.
-  ddc_clock_gate u_host_gate (
-    .clk         (clk),
-    .enable      (pred_req || clear),
-    .test_enable (scan_en),
-    .gated_clk   (host_clk)
-  );
-
-  always_ff @(posedge host_clk) begin
-    if (clear) begin
-      host_wdata <= '0;
-    end else begin
-      host_wdata <= pred_wdata;
-    end
-  end
-
   // BANK
   logic         bank_ce;
   logic         bank_we;
   logic [7:0]   bank_addr;
+  logic         bank_zero;
+  logic [127:0] bank_wdata;
   logic [127:0] bank_rdata;
 
   always_ff @(posedge clk) begin
@@ -171,12 +156,18 @@ module ddc_prefetch (
     end
   end
 
+  always_ff @(posedge clk) begin
+    bank_zero <= sweep_active;
+  end
+
+  assign bank_wdata = bank_zero ? '0 : pred_wdata;
+
   ddc_predict_ram u_predict_ram (
     .clk   (clk),
     .ce    (bank_ce),
     .we    (bank_we),
     .addr  (bank_addr),
-    .wdata (host_wdata),
+    .wdata (bank_wdata),
     .rdata (bank_rdata)
   );
 

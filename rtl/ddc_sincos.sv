@@ -2,8 +2,8 @@
 module ddc_sincos (
   input  logic               clk,
   input  logic        [47:0] theta,
-  output logic signed [17:0] sine,
-  output logic signed [17:0] cosine
+  output logic        [1:0][17:0] sine,
+  output logic        [1:0][17:0] cosine
 );
 
   import ddc_tables_pkg::SIN_TABLE;
@@ -34,31 +34,37 @@ module ddc_sincos (
     slope_1        <= fine_product[25:10];
   end
 
-  // HALF PRODUCTS
+  // PARTIAL PRODUCTS
+  // The slope is cut into 6, 5 and 5 bits, so each product of the first
+  // stage is a short 17x6 or 17x5 one.
   logic [1:0]  quadrant_2;
   logic [16:0] table_sine_2;
   logic [16:0] table_cosine_2;
-  logic [24:0] cosine_slope_high_2;
-  logic [24:0] cosine_slope_low_2;
-  logic [24:0] sine_slope_high_2;
-  logic [24:0] sine_slope_low_2;
+  logic [22:0] cosine_slope_high_2;
+  logic [21:0] cosine_slope_middle_2;
+  logic [21:0] cosine_slope_low_2;
+  logic [22:0] sine_slope_high_2;
+  logic [21:0] sine_slope_middle_2;
+  logic [21:0] sine_slope_low_2;
 
   always_ff @(posedge clk) begin
-    quadrant_2          <= quadrant_1;
-    table_sine_2        <= table_sine_1;
-    table_cosine_2      <= table_cosine_1;
-    cosine_slope_high_2 <= table_cosine_1 * slope_1[15:8];
-    cosine_slope_low_2  <= table_cosine_1 * slope_1[7:0];
-    sine_slope_high_2   <= table_sine_1 * slope_1[15:8];
-    sine_slope_low_2    <= table_sine_1 * slope_1[7:0];
+    quadrant_2            <= quadrant_1;
+    table_sine_2          <= table_sine_1;
+    table_cosine_2        <= table_cosine_1;
+    cosine_slope_high_2   <= table_cosine_1 * slope_1[15:10];
+    cosine_slope_middle_2 <= table_cosine_1 * slope_1[9:5];
+    cosine_slope_low_2    <= table_cosine_1 * slope_1[4:0];
+    sine_slope_high_2     <= table_sine_1 * slope_1[15:10];
+    sine_slope_middle_2   <= table_sine_1 * slope_1[9:5];
+    sine_slope_low_2      <= table_sine_1 * slope_1[4:0];
   end
 
   // CORRECTIONS
   logic [32:0] cosine_slope;
   logic [32:0] sine_slope;
 
-  assign cosine_slope = {cosine_slope_high_2, 8'd0} + {8'd0, cosine_slope_low_2};
-  assign sine_slope = {sine_slope_high_2, 8'd0} + {8'd0, sine_slope_low_2};
+  assign cosine_slope = {cosine_slope_high_2, 10'd0} + {6'd0, cosine_slope_middle_2, 5'd0} + {11'd0, cosine_slope_low_2};
+  assign sine_slope = {sine_slope_high_2, 10'd0} + {6'd0, sine_slope_middle_2, 5'd0} + {11'd0, sine_slope_low_2};
 
   logic [1:0]  quadrant_3;
   logic [16:0] table_sine_3;
@@ -95,25 +101,36 @@ module ddc_sincos (
   assign cosine_positive = cosine_table - cosine_correction;
   assign cosine_negative = cosine_correction - cosine_table;
 
-  always_ff @(posedge clk) begin
+  logic signed [17:0] sine_next;
+  logic signed [17:0] cosine_next;
+
+  always_comb begin
     case (quadrant_3)
       2'd0: begin
-        sine   <= sine_positive;
-        cosine <= cosine_positive;
+        sine_next   = sine_positive;
+        cosine_next = cosine_positive;
       end
       2'd1: begin
-        sine   <= cosine_positive;
-        cosine <= sine_negative;
+        sine_next   = cosine_positive;
+        cosine_next = sine_negative;
       end
       2'd2: begin
-        sine   <= sine_negative;
-        cosine <= cosine_negative;
+        sine_next   = sine_negative;
+        cosine_next = cosine_negative;
       end
       default: begin
-        sine   <= cosine_negative;
-        cosine <= sine_positive;
+        sine_next   = cosine_negative;
+        cosine_next = sine_positive;
       end
     endcase
+  end
+
+  // Two equal copies of each output halve the load on the mixer's products.
+  always_ff @(posedge clk) begin
+    sine[0]   <= sine_next;
+    sine[1]   <= sine_next;
+    cosine[0] <= cosine_next;
+    cosine[1] <= cosine_next;
   end
 
 endmodule
