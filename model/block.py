@@ -178,6 +178,9 @@ class Block:
                 if n != start:
                     sub.late_sticky = 1
                     sub.late_pending = 1
+                    if sub.usable_from == number:
+                        self.warn(f"subband {sub.k}: segment of index {start} applied at {n} by the model's "
+                                  f"prefetch timing rule, which the block may not follow exactly")
                 self.prefetch(sub, number)
         theta = sub.phase
         sub.phase = (sub.phase + (frequency >> 16)) & MASK48
