@@ -23,49 +23,66 @@ module ddc_tagger (
   // Lane 0 owns subbands 0 to 15 and lane 1 subbands 16 to 31.
   logic [1:0]       origin_valid;
   logic [1:0][4:0]  origin_subband;
-  logic [1:0][3:0]  origin_slot;
   logic [1:0][47:0] origin_index;
 
   assign origin_valid = {origin1_valid, origin0_valid};
   assign origin_subband = {origin1_subband, origin0_subband};
-  assign origin_slot = {origin1_subband[3:0], origin0_subband[3:0]};
   assign origin_index = {origin1_index, origin0_index};
 
-  // ORIGIN STAGE 1: CONFIGURATION
+  // ORIGIN STAGE 1: CAPTURE
+  logic [1:0]       capture_valid;
+  logic [1:0][4:0]  capture_subband;
+  logic [1:0][47:0] capture_index;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (rst) begin
+        capture_valid[lane] <= 1'b0;
+      end else begin
+        capture_valid[lane] <= origin_valid[lane];
+      end
+      if (origin_valid[lane]) begin
+        capture_subband[lane] <= origin_subband[lane];
+        capture_index[lane] <= origin_index[lane];
+      end
+    end
+  end
+
+  // ORIGIN STAGE 2: CONFIGURATION
   logic [1:0]       fetch_valid;
   logic [1:0][4:0]  fetch_subband;
   logic [1:0][47:0] fetch_index;
   logic [1:0][31:0] fetch_step;
   logic [1:0][1:0]  fetch_rcode;
   logic [1:0][3:0]  fetch_shift;      // log2(D) - 3
-  logic [1:0]       fetch_prefilter;
+  logic [1:0]       fetch_last_h;     // H = 6, never prefiltered
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       if (rst) begin
         fetch_valid[lane] <= 1'b0;
       end else begin
-        fetch_valid[lane] <= origin_valid[lane];
+        fetch_valid[lane] <= capture_valid[lane];
       end
-      if (origin_valid[lane]) begin
-        fetch_subband[lane] <= origin_subband[lane];
-        fetch_index[lane] <= origin_index[lane];
-        fetch_step[lane] <= step[{1'(lane), origin_slot[lane]}];
-        fetch_rcode[lane] <= rcode[{1'(lane), origin_slot[lane]}];
-        fetch_shift[lane] <= {2'b00, rcode[{1'(lane), origin_slot[lane]}]} + {1'b0, h[{1'(lane), origin_slot[lane]}]};
-        fetch_prefilter[lane] <= (step[{1'(lane), origin_slot[lane]}] > PREFILTER_STEP) && (h[{1'(lane), origin_slot[lane]}] != 3'd6);
+      if (capture_valid[lane]) begin
+        fetch_subband[lane] <= capture_subband[lane];
+        fetch_index[lane] <= capture_index[lane];
+        fetch_step[lane] <= step[{1'(lane), capture_subband[lane][3:0]}];
+        fetch_rcode[lane] <= rcode[{1'(lane), capture_subband[lane][3:0]}];
+        fetch_shift[lane] <= {2'b00, rcode[{1'(lane), capture_subband[lane][3:0]}]} + {1'b0, h[{1'(lane), capture_subband[lane][3:0]}]};
+        fetch_last_h[lane] <= (h[{1'(lane), capture_subband[lane][3:0]}] == 3'd6);
       end
     end
   end
 
-  // ORIGIN STAGE 2: 72 STEP AND THE WHOLE-SAMPLE DELAY
-  // G = 2^31 (6D (1 + pre) - 3R - 3) + 72 STEP D, in units of 2^-32 sample.
+  // ORIGIN STAGE 3: 72 STEP AND THE PREFILTER
   logic [1:0]       scale_valid;
   logic [1:0][4:0]  scale_subband;
   logic [1:0][47:0] scale_index;
   logic [1:0][38:0] scale_step;       // 72 STEP
+  logic [1:0][1:0]  scale_rcode;
   logic [1:0][3:0]  scale_shift;
-  logic [1:0][15:0] scale_offset;     // 6D (1 + pre) - 3R - 3
+  logic [1:0]       scale_prefilter;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -78,13 +95,38 @@ module ddc_tagger (
         scale_subband[lane] <= fetch_subband[lane];
         scale_index[lane] <= fetch_index[lane];
         scale_step[lane] <= {1'b0, fetch_step[lane], 6'b0} + {4'b0, fetch_step[lane], 3'b0};
+        scale_rcode[lane] <= fetch_rcode[lane];
         scale_shift[lane] <= fetch_shift[lane];
-        scale_offset[lane] <= ((fetch_prefilter[lane] ? 16'd96 : 16'd48) << fetch_shift[lane]) - ((16'd24 << fetch_rcode[lane]) + 16'd3);
+        scale_prefilter[lane] <= (fetch_step[lane] > PREFILTER_STEP) && !fetch_last_h[lane];
       end
     end
   end
 
-  // ORIGIN STAGE 3: GROUP DELAY
+  // ORIGIN STAGE 4: 72 STEP D AND THE WHOLE-SAMPLE DELAY
+  // G = 2^31 (6D (1 + pre) - 3R - 3) + 72 STEP D, in units of 2^-32 sample.
+  logic [1:0]       align_valid;
+  logic [1:0][4:0]  align_subband;
+  logic [1:0][47:0] align_index;
+  logic [1:0][51:0] align_step;       // 72 STEP D
+  logic [1:0][15:0] align_offset;     // 6D (1 + pre) - 3R - 3
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (rst) begin
+        align_valid[lane] <= 1'b0;
+      end else begin
+        align_valid[lane] <= scale_valid[lane];
+      end
+      if (scale_valid[lane]) begin
+        align_subband[lane] <= scale_subband[lane];
+        align_index[lane] <= scale_index[lane];
+        align_step[lane] <= {13'b0, scale_step[lane]} << (scale_shift[lane] + 4'd3);
+        align_offset[lane] <= ((scale_prefilter[lane] ? 16'd96 : 16'd48) << scale_shift[lane]) - ((16'd24 << scale_rcode[lane]) + 16'd3);
+      end
+    end
+  end
+
+  // ORIGIN STAGE 5: GROUP DELAY
   logic [1:0]       delay_valid;
   logic [1:0][4:0]  delay_subband;
   logic [1:0][47:0] delay_index;
@@ -95,12 +137,12 @@ module ddc_tagger (
       if (rst) begin
         delay_valid[lane] <= 1'b0;
       end else begin
-        delay_valid[lane] <= scale_valid[lane];
+        delay_valid[lane] <= align_valid[lane];
       end
-      if (scale_valid[lane]) begin
-        delay_subband[lane] <= scale_subband[lane];
-        delay_index[lane] <= scale_index[lane];
-        delay_total[lane] <= ({13'b0, scale_step[lane]} << (scale_shift[lane] + 4'd3)) + {5'b0, scale_offset[lane], 31'b0};
+      if (align_valid[lane]) begin
+        delay_subband[lane] <= align_subband[lane];
+        delay_index[lane] <= align_index[lane];
+        delay_total[lane] <= align_step[lane] + {5'b0, align_offset[lane], 31'b0};
       end
     end
   end
@@ -157,6 +199,6 @@ module ddc_tagger (
     end
   end
 
-  assign active = |{fetch_valid, scale_valid, delay_valid, advance_valid};
+  assign active = |{capture_valid, fetch_valid, scale_valid, align_valid, delay_valid, advance_valid};
 
 endmodule
