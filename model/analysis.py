@@ -377,6 +377,19 @@ def report():
                 alias, image = Configuration(r, h, rho, prefilter=False).folded()
                 add(f"{r:2d}  {h}  {rho:5.3f}  {alias:8.1f}  {image:8.1f}")
     add("")
+    add("Prefilter threshold: STEP > 0x66666666 turns it on below rho = 0.625. Alias rejection in dB")
+    add("without and with it above that threshold, and the engine load with all 32 subbands at R = 8, H = 0:")
+    add(" rho    R 8 H 0 off/on   R 8 H 3 off/on   R 16 H 1 off/on   load off/on")
+    for rho in (0.63, 0.7, 0.8, 0.85, 0.88, 0.9):
+        cells = []
+        for r, h in ((8, 0), (8, 3), (16, 1)):
+            off = Configuration(r, h, rho, prefilter=False).folded()[0]
+            on = Configuration(r, h, rho, prefilter=True).folded()[0]
+            cells.append(f"{off:5.1f} / {on:4.1f}")
+        load_off = 100 * mean_load(8, 0, rho, False)
+        load_on = 100 * mean_load(8, 0, rho, True)
+        add(f" {rho:4.2f}   {cells[0]}     {cells[1]}     {cells[2]}      {load_off:4.1f}% / {load_on:4.1f}%")
+    add("")
     add("ALIAS CASE OF THE DESIGN REVIEW (bit-exact chain)")
     add("R = 8, H = 0, rho = 0.512 (1.1 MS/s): tone of 0.5 full scale 4.2 MHz above the centre,")
     add("wanted tone of 0.01 full scale 0.1 MHz above it; the strong tone folds to -0.2 MHz.")
