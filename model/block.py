@@ -9,7 +9,7 @@ FLUSH_CYCLES = 2048
 ID_VALUE = 0x4D444443
 
 # Model timing rules (see the report of model/run.py)
-APPLY_GAP = 2          # rotations from one segment's application to the next one's
+APPLY_GAP = 3          # rotations from one segment's application to the next one's
 COMMIT_GAP = 3         # samples from a COMMIT write to the first use of its entry
 BUSY_MARGIN = 512      # cycles after the flush wait that a drain may still take
 HCLK_TO_SAMPLE = 2.2   # sample-clock cycles per hclk cycle

@@ -134,11 +134,14 @@ module ddc_lane #(
   logic        apply;
   logic        aligned;
   logic        begin_run;
+  logic [15:0][1:0] apply_hold;  // rotations left before the next segment may apply
 
   assign subband = SUBBAND_BASE + {8'd0, b_slot};
   assign segment_offset = b_index - segment_start;
   assign start_offset = b_index - b_start;
-  assign apply = segment_loaded && !segment_offset[47];
+  // A segment applies no sooner than three rotations after the previous one,
+  // so its timing never depends on how fast the prefetcher refilled.
+  assign apply = segment_loaded && !segment_offset[47] && (apply_hold[b_slot] == 2'd0);
   assign aligned = ((b_index[11:0] ^ subband) & b_decimation_mask) == 12'd0;
   assign begin_run = b_enable && !b_running && aligned && !start_offset[47];
 
@@ -177,6 +180,20 @@ module ddc_lane #(
 
   assign origin_subband = 5'(SUBBAND_BASE) + {1'b0, c_slot};
   assign late_subband = origin_subband;
+
+  for (genvar s = 0; s < 16; s++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (rst_q) begin
+        apply_hold[s] <= 2'd0;
+      end else if (c_valid && (c_slot == 4'(s))) begin
+        if (c_apply) begin
+          apply_hold[s] <= 2'd2;
+        end else if (apply_hold[s] != 2'd0) begin
+          apply_hold[s] <= apply_hold[s] - 2'd1;
+        end
+      end
+    end
+  end
 
   // Running drops in any cycle with enable low, so a disable is never
   // missed while no rotation runs.

@@ -180,8 +180,8 @@ def late_faults(block_class):
         after = block.subbands[4].next_entry
         if before[0] and (not block.subbands[4].next_valid or after != before[1]):
             applied.append(n)
-    # entry 0 on time at 40, then two rotations apart: 42 (late), 44 (late), 47 (on time)
-    if applied != [40, 42, 44, 47]:
+    # entry 0 on time at 40, then three rotations apart: 43, 46 and 49, all late
+    if applied != [40, 43, 46, 49]:
         return [f"segments applied at {applied}"]
     if not block.subbands[4].late_sticky:
         return ["LATE not set"]
