@@ -148,7 +148,7 @@ module ddc_tagger (
   end
 
   // ORIGIN TAG
-  logic [1:0][79:0] origin_tag;
+  logic [1:0][79:0] origin_tag;       // low six bits are zero
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -156,10 +156,10 @@ module ddc_tagger (
     end
   end
 
-  // SAMPLE STAGE 1: INCREMENT 16 STEP D
+  // SAMPLE STAGE 1: INCREMENT
   logic        advance_valid;
   logic [4:0]  advance_subband;
-  logic [47:0] advance_step;
+  logic [41:0] advance_step;         // 16 STEP D / 64
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -169,21 +169,23 @@ module ddc_tagger (
     end
     if (sample_valid) begin
       advance_subband <= sample_subband;
-      advance_step <= {16'b0, step[sample_subband]} << ({3'b000, rcode[sample_subband]} + {2'b00, h[sample_subband]} + 5'd7);
+      advance_step <= {10'b0, step[sample_subband]} << ({2'b00, rcode[sample_subband]} + {1'b0, h[sample_subband]} + 4'd1);
     end
   end
 
   // SAMPLE STAGE 2: TAG OUT AND ADVANCE
-  logic [31:0][79:0] accumulator;
-  logic [79:0]       advance_current;
-  logic [79:0]       advance_next;
+  // G and 16 STEP D are multiples of 64, so every tag is too, and the
+  // accumulators leave out the six low bits.
+  logic [31:0][73:0] accumulator;
+  logic [73:0]       advance_current;
+  logic [73:0]       advance_next;
 
   assign advance_current = accumulator[advance_subband];
   assign advance_next = advance_current + {32'b0, advance_step};
 
   always_ff @(posedge clk) begin
     if (advance_valid) begin
-      tag <= advance_current;
+      tag <= {advance_current, 6'b0};
     end
   end
 
@@ -192,7 +194,7 @@ module ddc_tagger (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 32; k++) begin
       if (delay_valid[k / 16] && delay_subband[k / 16] == 5'(k)) begin
-        accumulator[k] <= origin_tag[k / 16];
+        accumulator[k] <= origin_tag[k / 16][79:6];
       end else if (advance_valid && advance_subband == 5'(k)) begin
         accumulator[k] <= advance_next;
       end
