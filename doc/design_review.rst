@@ -27,9 +27,9 @@ run. It says what exercises the case, not that it has passed.
      - critical
      - 7-tap halfbands throughout. Even and odd phases in different banks,
        3K live words for a (4K-1)-tap halfband, so 42 words for seven, 4 for
-       the resampler and 18 for the compensation filter.
-     - ``make model`` (word counts and bank conflicts) and ``test=mixed``
-       at 4 kS/s
+       the resampler and 16 for the compensation filter, two in every bank.
+     - ``make model`` (history words and bank conflicts) and
+       ``test=mixed`` at 4 kS/s
    * - DR-2
      - At 2 MS/s the resampler ran at 2.15 MS/s (``rho`` = 0.93). A tone at
        0.37 of that rate came out with spurs at -13 dBc and a gain of 0.56.
@@ -37,8 +37,7 @@ run. It says what exercises the case, not that it has passed.
      - The resampler moved ahead of the last two decimate-by-2 stages, so it
        always sees at least four times oversampling. R = 8 is allowed for
        2 MS/s.
-     - ``make model``, filter responses (resampler spurious level and
-       passband per class)
+     - ``make model`` (filter responses, resampler spurious level)
    * - DR-3
      - Beat B is on the port and ``tready`` drops for one cycle. A registered
        ready still reads 1, so the port loads C and loses B, or holds B and
@@ -63,7 +62,7 @@ run. It says what exercises the case, not that it has passed.
      - minor
      - The new chain shrinks the droop, and the compensation filter takes a
        coefficient set per H class.
-     - ``make model``, filter responses (passband ripple per class)
+     - ``make model`` (filter responses, ripple per class)
    * - DR-6
      - A read waits when ``sample_rst_n`` falls, the FIFOs empty and nothing
        answers it. Writes posted in the flag's synchronizer lag get OKAY and
@@ -186,9 +185,10 @@ run. It says what exercises the case, not that it has passed.
      - major
      - A 7-tap non-decimating halfband ahead of the resampler whenever
        ``rho`` is below 0.625 and H is below 6. Its group delay enters the
-       tag.
-     - ``test=alias`` and ``make model`` (alias rejection with and without
-       the prefilter)
+       tag. Rejection stays weak from 0.625 to about 0.85 and at H = 6, which
+       is open in the specification.
+     - ``test=alias`` and ``make model`` (alias case of the design review,
+       filter responses with and without the prefilter)
    * - 2-2
      - With the origin taken when the host enables, the same subband
        enabled a few samples apart gives tags on different grids, and the

@@ -1,0 +1,1157 @@
+Manatee-DDC specification
+=========================
+
+Manatee-DDC is the open-loop radio-science channelizer of a deep-space ground
+receiver. It takes the front-end DDC's complex samples (16-bit I and Q, one
+every 16 sample-clock cycles, 68.75 MS/s, with a one-second marker) and splits
+them into 32 subbands. Each subband follows a predicted Doppler profile, is
+decimated to its own recording rate between 4 kS/s and 2 MS/s, and leaves as
+time-tagged packets on a 128-bit AXI4-Stream. A host programs the block over
+AHB-Lite. The receiver chip carries four copies, one per IF feed.
+
+We build it flat, as one level and top module named ``manatee_ddc``, in ASAP7
+at a 1.1 GHz sample clock (909 ps). The ports and registers are specified in
+the interface notes (``doc/interface.rst``). This document gives the data path
+bit-exactly, the memory maps, the reset behaviour, and the floorplan, clocking,
+power grid and timing budgets that the layout scripts follow.
+
+Throughout, ``x >>> s`` is an arithmetic right shift of a signed integer
+(floor division by 2^s). ``sat24`` clamps to [-2^23, 2^23 - 1] and ``sat16``
+to [-32768, 32767]. Complex operations act on I and Q separately with the same
+formula.
+
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 18
+
+   * - Unit
+     - Job
+     - Memories
+     - Load
+   * - input
+     - port registers, 2-entry buffer, 48-bit sample index, marker, rotation
+     - none
+     - one sample per 16 cycles
+   * - lane 0, lane 1
+     - predict prefetch, NCO, sine/cosine, mixer, CIC integrators for 16
+       subbands each
+     - per lane: predict 256x128, four integrator files 64x64
+     - one subband-sample a cycle
+   * - filter engine
+     - comb, halfbands, prefilter, resampler fetch, compensation filter of
+       all 32 subbands
+     - comb 64x256, eight history banks 256x64
+     - at most one job a cycle
+   * - resampler
+     - cubic Farrow datapath, called by the engine
+     - none
+     - 256 MS/s in all at 2 MS/s per subband
+   * - tagger, packetizer, stream port
+     - tags, packets, drain, AXI4-Stream register slice
+     - two packet buffers 256x128
+     - under 2% of the stream
+   * - host interface
+     - AHB-Lite slave on ``hclk``, crossing FIFOs, registers in the sample
+       domain, reset control and initialization sweep
+     - none
+     -
+
+Subband ``k`` is served by lane ``k >> 4`` in slot ``s = k mod 16``. The lane
+count is the top's parameter ``LANES``, planned 2 and accepted from 1 to 3.
+Two lanes give the 21 macros and the 32 subbands for which the engine's
+memories are sized.
+
+The widths along the chain are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Width (I and Q each)
+     - Rate
+   * - input sample
+     - 16 bits
+     - 68.75 MS/s
+   * - mixer output
+     - 20 bits
+     - 68.75 MS/s
+   * - CIC integrators and combs
+     - 38 bits, wrapping
+     - 68.75 MS/s, combs at 1/R of it
+   * - comb output, halfbands, prefilter, resampler, HB7, compensation
+     - 24 bits, saturating
+     - falling by 2 per halfband
+   * - output sample
+     - 16 bits
+     - 68.75 MS/s x rho / (4 D)
+
+Here ``D = R 2^H`` and ``rho = 2^30 / STEP`` are set per subband. The chain has
+unity gain (0.9995 from the table amplitude), so a complex tone keeps its
+amplitude from the input to the packets.
+
+
+Sample index and input
+----------------------
+
+``smp_valid``, ``smp_i``, ``smp_q`` and ``smp_pps`` are registered once at the
+port. A registered valid sample is accepted when the sample domain is out of
+reset and the initialization sweep is done. Each accepted sample takes the
+index ``next_index`` (48 bits, 0 after reset), which then increments modulo
+2^48. Valid may fall on any cycle.
+
+An accepted sample goes into a 2-entry buffer. A sample that finds the buffer
+full is dropped, its index is still used, and the saturating 16-bit overflow
+count increments. ``smp_pps`` is read only with ``smp_valid``. The accepted
+sample's index is kept as the marker index, and the 16-bit marker count
+increments.
+
+A host write of ``INDEX_HI`` sets ``next_index`` to the high word and the
+staged low word. Samples already in the buffer keep their index.
+
+Rotation
+~~~~~~~~
+
+When no rotation is running and the buffer holds a sample, a rotation starts.
+The oldest sample is popped and carried to both lanes for 16 consecutive
+cycles, with slot 0 to 15, its index, I and Q. Rotations may follow back to
+back. With no sample waiting no slot is issued, and no subband state moves.
+Each subband's NCO and integrator recurrences therefore close once per
+rotation, which leaves up to 15 cycles from reading a subband's state to
+writing it back. At 16 the write would meet the next read of the same entry.
+
+This is the time-sliced schedule of *Ein konfigurierbarer ASIC für
+nachrichtentechnische Anwendungen*, section 5.3.1 (Beispiel einer
+Ablaufsteuerung mit Hilfe der FSM), where a 16-state controller gives 16
+slots, one channel each.
+
+
+NCO and predict segments
+------------------------
+
+Every subband has an NCO that advances at every rotation, enabled or not. Its
+state is a 48-bit phase ``P``, a 64-bit frequency ``F`` (48 integer and 16
+fraction bits of phase step) and a signed 32-bit rate ``A`` (in 2^-16 phase
+LSB per sample per sample). The state lives in a 16-entry register ring per
+lane and is cleared only by the sample reset.
+
+Each subband also holds the prefetched next segment: a valid bit ``NV`` and an
+entry with start index ``S`` (48 bits), frequency ``G`` (48 bits) and rate
+``B`` (32 bits). At slot ``s`` of the rotation of sample ``n``:
+
+1. ``apply = NV and ((n - S) mod 2^48) < 2^47``, so ``S`` is at or before
+   ``n`` in modular order.
+2. If ``apply``: ``Fu = G << 16``, ``Au = B``, ``NV = 0``, and the subband's
+   LATE event fires when ``n != S``. Otherwise ``Fu = F`` and ``Au = A``.
+3. The mixing phase of sample ``n`` is ``theta = P``.
+4. ``P = (P + Fu[63:16]) mod 2^48``, ``F = (Fu + sign_extend(Au)) mod 2^64``,
+   ``A = Au``.
+
+A new segment's frequency and rate therefore act on the boundary sample's
+update itself, and the phase carries on without a step. Because all indices
+compare modulo 2^48, the wrap after 47.4 days changes nothing. A start more
+than 2^47 samples (23.7 days) in the past reads as a future one, and the host
+never commits such an entry.
+
+Boundary timing
+~~~~~~~~~~~~~~~
+
+The terms of a new segment must be in the NCO accumulators within 8 cycles of
+the boundary sample's slot, predict read included. We meet this by reading the
+segment ahead: the bank read happens at least one rotation before the
+boundary, and at the slot the terms come from registers. The lane's pipeline
+writes ``F`` and ``A`` back into the ring within 8 cycles of the slot, well
+inside the 15-cycle limit of the rotation. A boundary shared by all 16
+subbands of a lane in one rotation needs no bank read at all.
+
+Predict bank and prefetcher
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's predict bank (256x128) holds 16 entries per subband at address
+``{s[3:0], e[3:0]}``. An entry holds ``S`` in bits [47:0], ``G`` in [95:48] and
+``B`` in [127:96]. Per subband, the host writes a 5-bit commit count ``C``, and the
+lane keeps a 5-bit read count ``RD`` (0 after reset). Entries ``RD`` to ``C -
+1`` (modulo 32, address ``count[3:0]``) are committed, and the host owns the
+others. The host keeps ``(C - RD) mod 32 <= 16``.
+
+The bank is single-port. A free-running lane cycle counter gives even cycles
+to the prefetcher and odd cycles to host accesses, so the two never meet in
+one cycle. On an even cycle the prefetcher takes, round robin, one subband with
+``NV = 0`` and ``RD != C``, reads entry ``RD[3:0]``, and increments ``RD``. The
+data sets ``NV`` when it returns. With no next segment committed, the current
+segment simply continues.
+
+Short and late segments
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The prefetcher makes up to 8 reads a rotation, so it refills all 16 subbands
+of a lane within two rotations of their last application. A segment that
+starts at least 3 samples after the previous boundary, and whose ``COMMIT``
+landed at least 3 samples before its start, is therefore never late. A shorter
+segment (1 or 2 samples) is applied at the latest two rotations after the
+previous one, and is flagged LATE when that is after its own start. The exact
+sample within that bound depends on the round-robin position, so checks hold
+the bound and the flag rather than one sample.
+
+No segment is skipped. ``NV`` holds one entry, it is cleared only when that
+entry is applied, and the next entry is read only after that. A run of overdue
+segments is thus applied one per refill, in order, each with its LATE event.
+The LATE event sets the subband's sticky ``SUB_STATUS.LATE`` and the LATE flag
+of its next packet header.
+
+Host writes and the commit count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A predict entry is written as four words, and the fourth sends the whole entry
+as one request. Host requests execute in order in the sample domain, so a
+``COMMIT`` write that follows an entry's write can never reach the lane before
+the entry is in the bank. A host write to a committed entry is a host error,
+and the prefetcher then holds whichever data was in the bank at its read cycle.
+
+
+Sine and cosine
+---------------
+
+The phase ``theta`` splits into the quadrant ``q = theta[47:46]``, the coarse
+index ``c = theta[45:38]`` and the fine part ``d = theta[37:28]``. Two
+quarter-wave tables of 256 entries each, in logic, give the coarse angle:
+
+.. code-block:: text
+
+   SIN_TABLE[c] = round(131008 sin(2 pi c / 1024))
+   COS_TABLE[c] = round(131008 cos(2 pi c / 1024))      c = 0..255, 17 bits unsigned
+
+Rounding is half away from zero. Each value corrects the other by a
+first-order Taylor term over the fine bits:
+
+.. code-block:: text
+
+   m  = (d * 51472) >> 10                      16 bits; 51472 = round(2 pi 2^13)
+   s0 = SIN_TABLE[c] + ((COS_TABLE[c] * m) >> 23)
+   c0 = COS_TABLE[c] - ((SIN_TABLE[c] * m) >> 23)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant ``q``
+     - sin
+     - cos
+   * - 0
+     - ``s0``
+     - ``c0``
+   * - 1
+     - ``c0``
+     - ``-s0``
+   * - 2
+     - ``-s0``
+     - ``-c0``
+   * - 3
+     - ``-c0``
+     - ``s0``
+
+Both outputs are 18-bit signed. Over every phase the result stays within 3.9
+LSB of ``131008 sin`` and ``131008 cos``, and its magnitude never exceeds
+131,010. The quarter-wave table with mirrored halves and a sine/cosine pair,
+held in logic rather than ROM, follows *Ein konfigurierbarer ASIC für
+nachrichtentechnische Anwendungen*, section 3.8 (Implementationsmöglichkeiten
+und Ergebnisse). Section 3.7.2 there notes that a Taylor correction needs no
+second table, because the derivative of each function is the other's table.
+
+
+Complex mixer
+-------------
+
+The mixer turns sample ``x = smp_i + j smp_q`` down by ``theta``:
+
+.. code-block:: text
+
+   pI = smp_i cos + smp_q sin          exact, 35 bits
+   pQ = smp_q cos - smp_i sin
+   mix_I = (pI + 2^13) >>> 14          20 bits signed
+   mix_Q = (pQ + 2^13) >>> 14
+
+Four 16x18 multipliers and two adders form the complex product, as in *Ein
+konfigurierbarer ASIC für nachrichtentechnische Anwendungen*, section 5.2
+(Realisierung der komplexwertigen Hardwarestruktur). We pipeline it over
+three stages.
+
+The 20 bits need no saturation. The worst case is a full-scale input on both
+rails (``smp_i = smp_q = -32768``) rotated by 45 degrees, where sine and cosine
+are both about 92,640. Then ``|pI| <= 32768 (|sin| + |cos|) <= 32768 x 185,276``,
+and after the shift ``|mix| <= 370,552``, found by running every table phase
+and every corner of the input square. The 20-bit range reaches 524,287, so
+about 3 dB of headroom is left. A complex tone of amplitude ``a`` gives
+``|mix|`` of about ``8a``.
+
+
+CIC integrators and the subband life
+------------------------------------
+
+Each subband has a configuration that is stable while it is enabled: the R
+code ``rc`` (``R = 8 << rc``, so 8, 16, 32 or 64), the halfband count ``H``
+(0 to 6), ``STEP`` (32 bits, 2.30 unsigned, 0x40000000 to 0x80000000) and
+``START`` (48 bits). ``D = R 2^H``.
+
+A subband is DISABLED, ARMED or RUNNING:
+
+- An enable (``CTRL.ENABLE`` rising) makes it ARMED.
+- An ARMED subband starts at the first rotation with index ``n`` for which
+  ``n mod D == k mod D`` and ``((n - START) mod 2^48) < 2^47``. That ``n`` is
+  ``n_first``, the subband's grid origin. The lane sends one origin event
+  (subband and ``n_first``) to the tagger, and the subband is RUNNING.
+- A RUNNING subband integrates at every rotation. Clearing ``ENABLE`` stops
+  the integration at the next rotation and drops ARMED and RUNNING.
+
+The integrators are third order, 38 bits (20 + 3 log2 64) with two's-complement
+wrap, and their state is taken as zero at ``n_first``:
+
+.. code-block:: text
+
+   i1 = i1 + mix ;  i2 = i2 + i1 ;  i3 = i3 + i2      each on the new value before it
+
+When ``((n - n_first) mod R) == 0``, ``n_first`` included, the lane pushes
+``i3`` (I and Q) to the engine with the subband number and a ``first`` bit set
+at ``n_first``. Because ``n_first`` is congruent to ``k`` modulo ``D``, the
+decimation instants of different subbands are staggered by their number, so
+the engine sees an even load. The grid origin is always on the index grid
+``n = k mod D``, and it is the instant of the first sample that reaches the
+resampler, because every later stage's first output also falls at ``n_first``.
+Each tag is computed from ``n_first`` and gives the true instant of its
+sample, so it does not depend on the cycle in which the enable write landed.
+With ``START`` in the future, ``n_first`` and every output instant are fixed
+by ``START`` alone. The largest comb output, ``370,552 x 64^3``, is
+below 2^37, so the wrap is harmless.
+
+The six 38-bit words of a subband (three stages, I and Q, 228 bits) are
+striped over the lane's four 64x64 integrator files at address ``s``, as the
+concatenation ``{i3_Q, i3_I, i2_Q, i2_I, i1_Q, i1_I}`` padded to 256 bits,
+file ``f`` holding bits ``[64f+63 : 64f]``. Entries 16 to 63 are unused. Both
+clock pins of every file are on ``sample_clk``.
+
+
+Filter chain
+------------
+
+Each subband runs the chain CIC (R) -> H halfbands -> prefilter (when
+``rho`` is low) -> cubic Farrow resampler (``rho`` between 0.5 and 1) ->
+seventh halfband (HB7) -> compensation filter. HB7 and the compensation filter
+each decimate by 2, so the resampler always sees its output band oversampled
+at least four times. The output rate is ``68.75 MS/s x rho / (4 D)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - R
+     - H
+     - STEP
+     - rho
+   * - 2 MS/s
+     - 8
+     - 0
+     - 1153320971 (0x44BE480B)
+     - 0.931
+   * - 4 kS/s
+     - 64
+     - 6
+     - 1126696562 (0x43280672)
+     - 0.953
+
+Every sequence of a subband starts at zero at its first CIC output. The
+``first`` bit clears that subband's comb, history and resampler state, and no
+word written before counts.
+
+Comb
+~~~~
+
+Order 3, differential delay 1, modulo 2^38, with ``d1``, ``d2``, ``d3`` zero at
+the first output:
+
+.. code-block:: text
+
+   c1 = x - d1 ;  c2 = c1 - d2 ;  c3 = c2 - d3 ;  then d1 = x ; d2 = c1 ; d3 = c2
+   sh = 3 log2(R) - 3                               6, 9, 12, 15 for R = 8 .. 64
+   v  = sat24((signed38(c3) + 2^(sh-1)) >>> sh)
+
+The CIC gain ``R^3`` and the shift leave a gain of 8, so a full-scale mixer
+output becomes at most 2,964,416, inside 24 bits.
+
+Halfbands
+~~~~~~~~~
+
+Halfbands 1 to H each decimate by 2 with the 7-tap maximally flat response
+(-1, 0, 9, 16, 9, 0, -1)/32. On input ``x[0], x[1], ...`` output ``y[m]`` is
+computed when ``x[2m]`` arrives:
+
+.. code-block:: text
+
+   y[m] = sat24((-x[2m] + 9 x[2m-2] + 16 x[2m-3] + 9 x[2m-4] - x[2m-6] + 16) >>> 5)
+
+with ``x`` zero at negative indices. This is the cascade of decimate-by-two
+stages that *Ein konfigurierbarer ASIC für nachrichtentechnische
+Anwendungen*, section 5.1 (Aufbau und Einbindung der Multiratenfilterkaskade),
+uses to gain steep edges from few coefficients.
+
+Prefilter
+~~~~~~~~~
+
+The prefilter is the same 7-tap filter without decimation:
+
+.. code-block:: text
+
+   y[n] = sat24((-x[n] + 9 x[n-2] + 16 x[n-3] + 9 x[n-4] - x[n-6] + 16) >>> 5)
+
+It runs when ``pre = (STEP > 0x66666666) and (H != 6)``, which is ``rho`` below
+0.625. It settles the alias folding at low ``rho`` found in the second review
+round. At 1.1 MS/s (R = 8, H = 0, ``rho`` = 0.512) the resampler's input runs
+at 8.59 MS/s and its output at 4.4 MS/s, so a strong tone 4.2 MHz above the
+subband centre folds to 0.2 MHz below it, inside the output band, and the
+cubic interpolator alone attenuates it little. The prefilter's zero at half
+its input rate removes it before the resampler. In the bit-exact chain, a tone
+at half full scale in that place leaves an alias 17.7 dB below it without the
+prefilter and 108.2 dB below it with the prefilter. At H = 6 the prefilter
+would need the history words of halfband 6, so it is never used there.
+
+Resampler
+~~~~~~~~~
+
+On its input sequence ``u[0], u[1], ...`` (zero at negative indices) output
+``j`` has the position ``p_j = j STEP`` in units of 2^-30 input samples. With
+``k = p_j >> 30`` and ``mu = (p_j >> 14) & 0xFFFF``, it is computed as soon as
+``u[k+2]`` exists, from ``y0 = u[k-1]``, ``y1 = u[k]``, ``y2 = u[k+1]``,
+``y3 = u[k+2]``:
+
+.. code-block:: text
+
+   a3 = -y0 + 3 y1 - 3 y2 + y3
+   a2 = 3 y0 - 6 y1 + 3 y2
+   a1 = -2 y0 - 3 y1 + 6 y2 - y3
+   v2 = ((a3 mu) >>> 16) + a2
+   v1 = ((v2 mu) >>> 16) + a1
+   v0 = (v1 mu) >>> 16
+   w[j] = sat24(y1 + ((v0 10923 + 32768) >>> 16))
+
+This is the cubic Lagrange interpolator in Farrow form, with 10923/65536 for
+1/6. One input gives 0, 1 or 2 outputs. The datapath uses eight multipliers
+(three Horner steps and the scale, I and Q).
+
+HB7, compensation filter and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+HB7 is the decimating halfband above, applied to ``w[j]``, giving ``z[r]``.
+The compensation filter has 16 symmetric taps and decimates by 2. ``o[q]`` is
+computed when ``z[2q]`` arrives:
+
+.. code-block:: text
+
+   o[q] = sat24((sum_{j=0..7} c[j] (z[2q-j] + z[2q-15+j]) + 2^16) >>> 17)
+
+Its coefficient set is chosen by the subband's H class, to undo that class's
+CIC and halfband droop. Each set sums to 65536, so the DC gain is 1. The
+passband is +-0.35 of the output rate and the stopband begins at 0.65.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - H
+     - c[0] .. c[7]
+   * - 0
+     - 0
+     - -1034, -893, 3122, 3347, -7339, -9959, 19443, 58849
+   * - 1
+     - 1
+     - -1003, -858, 3036, 3211, -7179, -9506, 19552, 58283
+   * - 2
+     - 2 to 6
+     - -993, -847, 3008, 3167, -7128, -9361, 19587, 58103
+
+The output sample is ``out = sat16((o + 32) >>> 6)`` on I and Q, packed as the
+32-bit word ``{out_Q, out_I}``. Samples of one subband leave the engine in
+order.
+
+Configuration classes and responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model (``make model``, section "filter responses" of its report)
+measures every R, H and prefilter setting at ``rho`` of 0.5, 0.624, 0.626,
+0.931 and 1. Gains run from the mixer output to the final output. Ripple is
+taken over +-0.35 of the output rate, alias rejection is the worst component
+folded into that band from outside it, and the image figure is the worst
+resampler image of an in-band tone. The worst figures over every R and
+``rho`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Passband ripple
+     - Resampler image
+   * - 0 (H = 0)
+     - 0.342 dB
+     - 65.7 dB below
+   * - 1 (H = 1)
+     - 0.258 dB
+     - 65.7 dB below
+   * - 2 (H = 2 to 6)
+     - 0.249 dB
+     - 65.7 dB below
+
+Alias rejection depends mostly on ``rho``. The figures below are the worst
+over R, in dB, with the prefilter on in the first two columns except at
+H = 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - rho 0.500
+     - 0.624
+     - 0.626
+     - 0.931
+     - 1.000
+   * - 0 (H = 0)
+     - 41.2
+     - 38.5
+     - 19.4
+     - 43.9
+     - 44.0
+   * - 1 (H = 1)
+     - 40.2
+     - 36.5
+     - 16.7
+     - 43.0
+     - 43.7
+   * - 2 (H = 2 to 5)
+     - 39.8
+     - 35.6
+     - 15.1
+     - 41.7
+     - 43.2
+   * - H = 6, no prefilter
+     - 10.1
+     - 15.0
+     - 15.1
+     - 41.7
+     - 43.2
+
+Note that the rejection is weak just above the prefilter's threshold, and at
+H = 6 below it. Between ``rho`` of 0.63 and 0.90 the model gives 15 to 41 dB
+without the prefilter and 34 to 43 dB with it, but keeping the prefilter on up
+to 0.9 would raise the worst engine load from 81% to 95%. We keep the
+threshold at 0.625 for now. A recording rate whose ``rho`` falls between 0.625
+and about 0.85 then gets less than 34 dB, and so does one at H = 6 below
+0.625. This stays open until the engine's measured load shows whether the
+prefilter can run up to 0.9. For a given rate ``D`` and ``rho`` are fixed, so
+the host cannot move away from these bands.
+
+In the bit-exact chain with a single tone at half full scale (section
+"resampler spurious level"), the largest other output component lies 68.0 to
+76.1 dB below the tone, and the gain stays within +0.08 and -0.26 dB up to
+0.35 of the output rate.
+
+Filter engine
+-------------
+
+The engine takes decimated integrator values from two lane queues and runs
+comb, halfband, prefilter, resampler, HB7 and compensation jobs for all
+subbands on one datapath. It issues at most one job a cycle. Earlier stages go
+first: comb, then halfbands 1 to 6, prefilter, resampler, HB7 and
+compensation. Which lane queue goes first when both hold a comb job is free,
+because the outputs of each subband keep their order either way. The global order of
+packets of different subbands is not specified.
+
+A comb job reads the subband's entry and writes it back, two port cycles. A
+halfband job reads every nonzero tap in one cycle from the history banks,
+rotates the words into tap order, pre-adds symmetric pairs, multiplies in
+eight 25x18 multipliers, sums and rounds. Results are written to banks that
+the issued job does not read, through a small buffer per bank.
+
+At 2 MS/s on all 32 subbands the engine issues 275 M comb jobs, 256 M
+resampler jobs, 128 M HB7 jobs and 64 M compensation jobs a second. A
+compensation job takes two issue cycles and a comb job two cycles of the comb
+memory, so 71.5% of the issue cycles and 50% of the comb memory's cycles are
+busy. The model's cycle-level simulation of this issue rule (section "engine
+load and queues" of its report, with a job latency of 6 cycles, 3 for the
+comb) gives the worst depths, in jobs, which size the lane queues and the
+stage buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - All 32 subbands at
+     - Load
+     - Lane queue
+     - Stage queues
+     - CIC output to final output
+   * - R = 8, H = 0, ``rho`` 0.931 (2.000 MS/s)
+     - 71.5%
+     - 2
+     - resampler 2, HB7 2, compensation 14
+     - 84 cycles
+   * - R = 8, H = 0, ``rho`` 1.000 (2.148 MS/s)
+     - 75.0%
+     - 2
+     - resampler 2, HB7 2, compensation 14
+     - 84 cycles
+   * - R = 8, H = 0, ``rho`` 0.624, prefilter (1.341 MS/s)
+     - 81.2%
+     - 2
+     - prefilter 2, resampler 4, HB7 6, compensation 28
+     - 213 cycles
+
+If a lane push ever finds its queue full, the entry is dropped and the sticky
+``ENGINE_OVERRUN`` bit of ``INPUT_STATUS`` is set. At the specified rates this
+never happens.
+
+Memory maps
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Memory
+     - Address
+     - Contents
+   * - predict (per lane)
+     - ``{s, e}``
+     - entry ``e`` of slot ``s``: ``S`` [47:0], ``G`` [95:48], ``B`` [127:96]
+   * - integrator files 0 to 3 (per lane)
+     - ``s`` (0 to 15)
+     - 64-bit slices of ``{i3_Q, i3_I, i2_Q, i2_I, i1_Q, i1_I}``
+   * - comb
+     - ``k`` (0 to 31)
+     - ``{d3_Q, d3_I, d2_Q, d2_I, d1_Q, d1_I}``, 38 bits each, bits
+       [255:228] zero
+   * - history banks 0 to 7
+     - ``{k[4:0], w[2:0]}``
+     - ``{16'b0, Q[23:0], I[23:0]}``, word ``w`` of subband ``k``
+   * - packet (per lane)
+     - ``s*16 + h*8 + b``
+     - beat ``b`` of half ``h`` of slot ``s`` (0 header, 1 to 7 payload)
+
+Each subband owns 8 words in every history bank, 64 in all. A 7-tap
+decimating halfband keeps 3 even and 3 odd words, the even ones in three banks
+and the odd ones in banks that the even ones do not use, so one job reads all
+its taps in one cycle. The prefilter keeps 6 words in 6 banks and takes the
+place of halfband 6, with which it is never used. The resampler keeps 4 words
+in 4 banks. The compensation filter keeps 8 even and 8 odd words, two in every
+bank, and reads them in two cycles. A ring of 18 words, as the plan had it,
+cannot be placed, since some bank would hold three words that one job reads.
+The largest subband (H = 6, or H = 5 with the prefilter) uses 62 words, at
+most 8 in a bank. The model checks the word counts and bank conflicts for
+every H and prefilter setting (section "history words and bank conflicts" of
+its report). Entries 32 to 63 of the comb memory and 16 to 63
+of the integrator files are unused.
+
+
+Tags
+----
+
+Each subband has an 80-bit tag accumulator ``T`` (index in bits [79:32],
+fraction in [31:0], modulo 2^80), in units of 2^-32 sample index. On the origin
+event, ``T = (n_first << 32) - G`` with the chain's group delay
+
+.. code-block:: text
+
+   G = 2^32 (3 (R-1)/2 + 3 R (2^H - 1) + (pre ? 3 D : 0)) + 72 STEP D
+
+The terms are the CIC's delay, the halfbands', the prefilter's, and 18
+resampler output spacings for HB7 (3) and the compensation filter (15). One
+resampler output spacing is ``4 STEP D`` in these units. Each final output
+sample, kept or dropped, takes the tag ``T`` and then advances it by
+``16 STEP D``. A packet's tag is the tag of its first sample. For example, at
+2 MS/s (R = 8, H = 0) ``G`` is 165.17 samples, and at 4 kS/s (R = 64, H = 6)
+it is 89,554.6 samples.
+
+
+Packets and the stream
+----------------------
+
+A packet is one header beat and seven payload beats of 128 bits, 28 samples.
+Payload beat ``b`` holds samples ``4(b-1)`` to ``4(b-1)+3``, sample ``i`` in
+bits ``[32(i mod 4)+31 : 32(i mod 4)]``. A short packet has fewer samples and
+zero in its unused words.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - sequence number of the subband (0 after reset and after enable, +1 per
+       packet closed)
+   * - [20:16]
+     - subband ``k``
+   * - [23:21]
+     - 0
+   * - [24]
+     - GAP: samples of this subband were dropped since the previous packet
+   * - [25]
+     - LATE: a predict segment was applied late since the previous header
+   * - [26]
+     - RESTART: first packet after the sample reset or after an enable
+   * - [31:27]
+     - 0
+   * - [39:32]
+     - sample count, 28, or 1 to 27 for a short packet
+   * - [47:40]
+     - samples dropped since the previous packet, saturating at 255
+   * - [95:48]
+     - tag index
+   * - [127:96]
+     - tag fraction
+
+Each subband owns 16 beats of its lane's packet buffer as two 8-beat halves.
+After reset or enable, half 0 is FILLING and half 1 FREE. Samples go into the
+FILLING half, with partial beats assembled in registers and written whole. At
+28 samples the header is written, the half is queued for draining, and the
+other half becomes FILLING if it is FREE. Queued halves drain in the order they
+were queued, 8 beats with ``tlast`` on the last. A drained half becomes FREE,
+and FILLING at once if the subband has no FILLING half.
+
+Drops
+~~~~~
+
+When a half fills while the other still waits to drain, the subband has no
+FILLING half. Its new samples are dropped and counted, and each dropped
+sample still advances the tag. The next header sets GAP and carries the count.
+The 16-bit ``SUB_STATUS`` count holds the drops since enable. With ``tready``
+held high no drop can happen, since the stream drains far faster than the
+subbands fill.
+
+Disable and short packets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples that reach the packetizer while a subband is disabled are discarded.
+2048 sample-clock cycles after ``ENABLE`` falls, a FILLING half that holds
+1 to 27 samples is closed as a short packet, its header giving the count, and
+queued. ``CTRL.BUSY`` is set while the subband is disabled and the flush wait,
+a queued half or a draining half is pending. An enable write while BUSY is
+refused. A new enable clears the sequence number, the drop count and GAP,
+keeps a pending LATE, sets RESTART for the next header, and starts with half 0
+FILLING.
+
+Stream port
+~~~~~~~~~~~
+
+``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast`` come from flops at
+the port. The raw ``m_axis_tready`` drives only their load enable
+(``load = tready or not tvalid``), through a buffered fan-out of 131. Behind
+them sits a 2-entry skid buffer, and the ready toward the packetizer is
+registered. This register slice loses or repeats no beat under any pattern of
+``tready``.
+
+
+Resets and the initialization sweep
+-----------------------------------
+
+Both resets assert asynchronously at their port and deassert through a
+two-flop synchronizer in their own domain. All other logic uses synchronous
+reset, carried to each unit by registered fan-out, because the kit's scan
+flops have no asynchronous pins. Every clock gate's enable includes its unit's
+reset and the sweep, so gated registers see the reset too. Memories are not
+reset.
+
+Sample domain alone
+~~~~~~~~~~~~~~~~~~~
+
+While ``sample_rst_n`` is low, the input port ignores ``smp_valid``, the
+stream holds ``tvalid`` low, and all sample-domain state clears. The sample
+reset is also the stream's ARESETn, shared with the sink: a packet cut by it is
+never finished, and the first header of each subband afterwards carries RESTART
+and sequence 0.
+
+When the reset ends, the initialization sweep runs for 256 cycles with
+``sweep_addr`` from 0 to 255. Every unit writes zero into every word of its
+memories at that address, truncated to the memory's depth. Only then does the
+input port accept samples and ``INPUT_STATUS`` show sweep done. Gate-level
+runs start from random state, so nothing may depend on a memory word that the
+sweep did not write.
+
+On the ``hclk`` side an in-reset flag follows the sample reset. A catcher flop
+is set asynchronously by ``sample_rst_n`` low, and its output passes two plain
+``hclk`` flops. Only that synchronized value sets the flag. ``sweep_done``
+reaches ``hclk`` through its own two-flop synchronizer, and the flag is cleared
+only by a rising edge of the synchronized ``sweep_done`` seen after the flag
+was set. A high level left over from before the reset never clears it, so a
+short reset pulse cannot slip through. While the flag is set, every request to
+the sample domain gets ERROR, a read already waiting ends with ERROR, the
+``hclk`` side of both crossing FIFOs is held empty, and posted writes not yet
+executed are lost. ``ID`` and ``HOST_STATUS`` stay readable. The host programs
+the block again after the flag clears.
+
+Fabric domain alone
+~~~~~~~~~~~~~~~~~~~
+
+While ``hresetn`` is low, processing in the sample domain continues. The reset
+is synchronized into the sample domain, holds the sample side of both FIFOs
+empty, and voids a request in execution, whose response is discarded. After
+``hresetn`` ends, the slave holds every transfer with wait states until the
+sample side reports the crossing idle, through a synchronized idle flag that
+the ``hclk`` reset clears first. The first transfer after either reset is then
+served normally.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is taken as the flow takes it, as synthesized standard cells and
+macros over the core area, before scan, taps and repair. The 21 macros cover
+14,665 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128`` (predict, packet)
+     - 4
+     - 16.72 x 84.0
+     - 5,618
+   * - ``fakeram_256x64`` (history)
+     - 8
+     - 16.72 x 42.0
+     - 5,618
+   * - ``fakeram7_64x256`` (comb)
+     - 1
+     - 33.25 x 46.8
+     - 1,556
+   * - ``fakeregfile_64x64`` (integrators)
+     - 8
+     - 8.36 x 28.0
+     - 1,873
+
+With the plan's estimate of about 10,500 um2 of standard cells and 53%
+utilization, the core is (10,500 + 14,665) / 0.53 = 47,480 um2. At 2:1 with
+the long edges north and south that is about 308 x 154 um, or 570 rows of
+0.27 um. The cells then fill 32% of the area outside the macros, 38% once 2 um
+halos are taken off, which leaves room for scan flops, hold cells, the clock
+tree and repair. The cell area is recomputed from the first synthesis, the
+outline is derived again from it by the same rule, and it is frozen at RTL
+freeze.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+   * - west
+     - ``smp_*``, ``sample_clk``, ``sample_rst_n``, ``scan_en``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 69
+   * - south
+     - AHB-Lite, ``hclk``, ``hresetn``
+     - 99
+   * - east
+     - ``m_axis_*`` (base revision)
+     - 131
+   * - north
+     - ``m_axis_*`` over the east band (ECO revision only)
+     - 131
+
+East and west pins are on the horizontal layers M4 and M6, north and south
+pins on M5 and M7. The sample pins sit mid-west, so the broadcast to both lanes
+runs along the middle band.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Data flows west to east, and the macros hang from the north and south edges in
+facing pairs. Every macro has its pins on one vertical side, so each pair turns
+those sides toward one shared pin channel that opens into the middle band,
+where the logic sits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Macros
+     - Edge
+     - Place
+   * - lane 0 predict, lane 0 integrator files (two pairs)
+     - north, west band
+     - predict bank at the west end, integrator pairs east of it
+   * - lane 1 integrator files (two pairs), lane 1 predict
+     - south, west band
+     - predict bank staggered east of lane 0's, so the two 84 um banks do not
+       overlap in y
+   * - comb
+     - middle band
+     - between the lanes and the engine datapath
+   * - history banks 0 to 3 and 4 to 7
+     - north and south of the engine
+     - two facing pairs on each edge, so the datapath takes its 512 read bits
+       from channels of similar length
+   * - packet buffers
+     - south, east band
+     - one facing pair
+   * - none
+     - north strip of the east band
+     - kept free of macros, halos and blockages for the ECO
+
+Orientations are R0, MX, MY and R180 only. Turned by 90 degrees, a macro's M4
+pins would need wrong-way access and its M4 supply rails would run parallel to
+the M5 straps. Every macro is placed by a script that finds it by query, on the
+manufacturing grid, with halos of at least 2 um.
+
+Pin channels start from a track count. The vertical layers M3, M5 and M7 give
+about 64 tracks per um, and we plan on half of them, 32 per um. A packet pair
+brings about 530 signals (write data, read data, address and controls, with
+the write masks tied), so its channel starts at 18 um. A history or integrator
+pair brings about 280 and starts at 10 um, as does the channel beside each
+predict bank. The congestion map of the first placement then sets the final
+widths. Each channel also keeps room for the hold cells at the macro inputs.
+
+The north strip of the east band holds some packetizer registers from the
+start, so the base clock tree already has leaves there, and those leaves keep
+spare load for the 131 relocated stream flops of the ECO revision.
+
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Sinks
+   * - ``sample_clk``
+     - ``sample_clk`` (west)
+     - 909 ps in ``func``, 10 ns in ``shift``
+     - about 21,000 flops, clock gates, 29 macro clock pins
+   * - ``hclk``
+     - ``hclk`` (south)
+     - 2 ns in ``func``, 10 ns in ``shift``
+     - about 1,500 flops
+
+The clocks are asynchronous. Every crossing goes through a two-flop
+synchronizer or the Gray-coded FIFOs, and is bounded to one sample-clock
+period in the constraints.
+
+``sample_clk`` has one tree for flops, clock gates and the clock pins of all 21
+macros (both pins of each integrator file), hung on the register tree rather
+than a tree of its own. Skew is held to 50 ps at clock-tree synthesis against
+the 80 ps limit. Port registers on the west and east edges arrive within 25 ps
+of the domain's mean at every corner, inside sign-off's window for port
+registers. Macros may be clocked at most 20 ps early, inside the skew limit.
+Trunks run on M5 to M7 with double width and spacing. ``hclk`` has its own
+tree in the south.
+
+Clock gates are ICG cells behind a wrapper, with their test enable on
+``scan_en``: per lane, per engine job class, for the resampler and the
+packetizer, and per register group that the host writes. Synchronizers are
+never gated.
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
+clocks at 100 MHz from their own ports). Full scan uses 16 chains. The ``hclk``
+flops have chains of their own, so no chain mixes clocks and no lockup latch is
+needed. Every flop except the synchronizer stages and the in-reset catcher is
+on a chain. Flops are swapped to scan flops after the floorplan and stitched by
+location after global placement.
+
+
+Power grid
+----------
+
+The supply limit is a static drop of 3% of 0.63 V, 18.9 mV, at the slow
+corner where the targets stand. The block is flat, so the whole 3% is its own.
+Macro power is estimated at 6 mW per 256x128, 4 mW per 256x64 and 64x256, and
+2 mW per 64x64, 76 mW in all. For the standard cells we assume 80 mW until the
+workload run gives the figure, so the grid carries about 156 mW, 248 mA per
+rail. Over the core that is 5.2 uA/um2 on average, and we size for twice that
+(10.4 uA/um2) to cover the dense lane and engine logic.
+
+The grid has M1 and M2 rails on the rows, straps on M5 and M6, sparse M7
+straps that carry the via stacks, and a mesh on M8 and M9 that holds the
+block's ``VDD`` and ``VSS`` pins. Supply enters over those pins on their top
+layer, so every drop below is from the M9 straps downward. For a line of
+resistance ``r`` per um that carries ``i`` per um and is fed every ``P`` um,
+the worst drop is ``i r P^2 / 8``. Resistances are those of the kit's RC table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Pitch (um)
+     - Drop (mV)
+   * - M1 and M2 rails, fed by M5
+     - 0.018
+     - 0.27 (rows)
+     - 0.3
+   * - V1 to V4 stack at each rail crossing
+     - single cut
+     -
+     - 1.0
+   * - M5 straps, fed by M6
+     - 0.24
+     - 5.4
+     - 0.4
+   * - V5, 4 cuts
+     -
+     -
+     - 0.9
+   * - M6 straps, fed by M7
+     - 0.288
+     - 5.4
+     - 1.1
+   * - V6, 8 cuts
+     -
+     -
+     - 0.6
+   * - M7 straps, fed by M8
+     - 0.288
+     - 10.8
+     - 2.3
+   * - V7, 16 cuts
+     -
+     -
+     - 0.6
+   * - M8 mesh, fed by M9
+     - 1.0
+     - 10.8
+     - 2.6
+   * - V8, 32 cuts
+     -
+     -
+     - 0.5
+   * - total
+     -
+     -
+     - 10.3
+
+The sum is conservative, since the worst points of the levels do not coincide,
+and it leaves 8.6 mV of the 18.9 mV for uneven load. The pitches are per
+``VDD`` and ``VSS`` pair, and the straps take about 13% of the M5 tracks, 14% of
+M6 and 7% of M7. The M5 straps cross the macros' M4 supply rails at right
+angles and connect to them. Sign-off's ir check measures the drop at the
+workload's power on the routed grid.
+
+
+Timing budgets
+--------------
+
+The targets stand at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold also
+at the fast corner. Setup uncertainty is 25 ps on ``sample_clk`` and 60 ps on
+``hclk``, hold uncertainty 8 ps. A scan flop has about 70 ps clock-to-Q and 30
+ps setup at the slow corner. The macros have typical-only timing views, with a
+218 ps clock-to-Q and 50 ps setup and hold, so we derate them by 10% (240 ps).
+Figures that rest on them are estimates. Clock OCV on the unshared part of the
+two clock paths costs about 15 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Path
+     - Budget
+     - Logic and wire
+   * - register to register, ``sample_clk``
+     - 1.05 (70 + L) + 30 + 25 + 15 <= 909
+     - 729 ps
+   * - register to macro
+     - 1.05 (70 + L) + 50 + 25 + 15 <= 909
+     - 710 ps
+   * - macro to register
+     - 1.05 (240 + L) + 30 + 25 + 15 <= 909
+     - 559 ps
+   * - register to register, ``hclk``
+     - 1.05 (70 + L) + 30 + 60 + 15 <= 2000
+     - 1,735 ps
+
+We plan 700 ps of logic a stage and keep the rest for wire uncertainty before
+placement. A memory output goes to a register before any arithmetic, and
+multipliers take two stages. A 48-bit adder fits in one stage, but two wide adds
+are never chained in one.
+
+Every fakeram input needs 50 ps of hold at every corner. With write masks tied
+that is about 2,000 inputs, and we budget one to three hold cells each (2,000
+to 6,000 cells), placed in the pin channels.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays are measured from the domain's mean clock arrival, and every
+interface is registered at the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Left inside
+   * - ``smp_*`` inputs
+     - 410 ps
+     - 909 - 410 - 25 - 30 = 444 ps of wire to the port flops
+   * - ``m_axis_*`` outputs
+     - 455 ps (591 ps in the ECO revision)
+     - 429 ps (293 ps) for clock-to-Q and wire
+   * - ``m_axis_tready``
+     - 455 ps (591 ps)
+     - 399 ps (263 ps) for the buffered fan-out to 131 load enables
+   * - AHB inputs and outputs
+     - 800 ps of 2 ns
+     - 1,140 ps
+   * - every port in ``shift``
+     - 3.0 ns of 10 ns
+     -
+
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
+The ECO figures are why the relocated stream flops must sit at the north pins
+and the ``tready`` fan-out must stay a shallow tree next to them.
+
+
+ECO revision
+------------
+
+The recorder's network engine may move on the top floorplan, so both revisions
+ship. In the ECO revision the 131 stream pins move to the north edge over the
+east band, in the order that the ECO script writes, and their input and output
+delays rise to 591 ps. The RTL is unchanged.
+
+The ECO is a script on the base routed database. Clock tree, macro placement,
+power grid and outline stay frozen. The stream flops and their buffers move
+into the north strip, join existing clock leaves there and keep their scan
+positions. At most 3% of the standard-cell instances may be added, moved or
+resized. The ECO is proved equivalent to the frozen RTL.
+
+It is signed off with its own configuration, which includes the same locked
+limits and adds its own targets: the ``m_axis_*`` input and output delays of
+591 ps, at most 3% touched standard-cell instances, and a ``[frozen]`` table
+for the frozen parts. The ECO is not built yet, and this is the rule it will
+be held to. Its report gives the touched-instance count and a clock-tree
+comparison with the base.
+
+
+Cases settled after the second review
+-------------------------------------
+
+- Alias folding at low ``rho`` is removed by the prefilter (section
+  "Prefilter").
+- The grid origin is the first sample delivered to the resampler, always on
+  the index grid ``n = k mod D`` (section "CIC integrators and the subband
+  life").
+- A partly filled packet on disable is closed as a short packet after 2048
+  cycles, and the next enable restarts with RESTART and sequence 0 (section
+  "Disable and short packets").
+- The in-reset flag is set through two ``hclk`` flops and cleared only by a
+  rising edge of the synchronized sweep-done after it was set (section
+  "Sample domain alone").
+- The ECO revision is signed off with its own configuration, 591 ps stream
+  delays and at most 3% touched instances (section "ECO revision").
