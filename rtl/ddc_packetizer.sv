@@ -196,8 +196,7 @@ module ddc_packetizer (
   logic [15:0] sequence_next;
   logic [7:0]  packet_drops_next;
   logic [15:0] total_drops_next;
-  logic [7:0]  close_samples;
-  logic [47:0] header_fields;
+  logic [4:0]  close_samples;
 
   assign current = stage2_subband;
   assign current_enable = enable[current];
@@ -244,8 +243,7 @@ module ddc_packetizer (
   assign sequence_next = sequence_number[current] + 16'd1;
   assign packet_drops_next = packet_drops[current] + {7'b0, packet_drops[current] != 8'hFF};
   assign total_drops_next = total_drops[current] + {15'b0, total_drops[current] != 16'hFFFF};
-  assign close_samples = take ? 8'd28 : {3'b0, current_count};
-  assign header_fields = {packet_drops[current], close_samples, 5'b0, restart[current], late[current], gap[current], 3'b0, current, sequence_number[current]};
+  assign close_samples = take ? 5'd28 : current_count;
 
   // Write request for the packet buffer, performed in the next cycle.
   logic         write_valid;
@@ -375,28 +373,29 @@ module ddc_packetizer (
   // first sample wrote, so no subband keeps a first tag in flops.
   logic        close_empty;
   logic        close_pop;
-  logic [53:0] close_head;
+  logic [37:0] close_head;
   logic [4:0]  closing_subband;
   logic        closing_half;
   logic [47:0] closing_fields;
 
   ddc_packet_fifo #(
-    .WIDTH (54),
+    .WIDTH (38),
     .DEPTH (CLOSE_DEPTH)
   ) u_close_queue (
     .clk       (gated_clk),
     .rst       (rst_local),
     .push      (close),
-    .push_data ({current, current_half, header_fields}),
+    .push_data ({current, current_half, packet_drops[current], close_samples, restart[current], late[current], gap[current], sequence_number[current]}),
     .pop       (close_pop),
     .head      (close_head),
     .empty     (close_empty),
     .count     (close_count)
   );
 
-  assign closing_subband = close_head[53:49];
-  assign closing_half = close_head[48];
-  assign closing_fields = close_head[47:0];
+  // Header bits 47 to 0 from the queue entry
+  assign closing_subband = close_head[37:33];
+  assign closing_half = close_head[32];
+  assign closing_fields = {close_head[31:24], 3'b0, close_head[23:19], 5'b0, close_head[18:16], 3'b0, closing_subband, close_head[15:0]};
 
   typedef enum logic [2:0] {
     CLOSE_IDLE,
