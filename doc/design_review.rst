@@ -170,8 +170,8 @@ run. It says what exercises the case, not that it has passed.
    * - DR-14g
      - Segments shorter than 3 samples in a row fall behind.
      - minor
-     - The lag is bounded (two rotations from the previous segment) and
-       flagged LATE, and no segment is skipped.
+     - A segment applies at its start, or at the earliest three rotations
+       after the previous one, then flagged LATE. No segment is skipped.
      - ``test=predict``
    * - DR-14h
      - Changing R on a running subband breaks its stagger.

@@ -339,9 +339,9 @@ Where requests meet
      - the prefetcher compares ``RD`` with ``C`` as it stands at its grant. New
        entries are read from the next grant on, and none is skipped.
    * - ``COMMIT`` write against a segment boundary
-     - a segment committed at least 3 samples before its start is applied on
-       time. One committed later may be applied late, and is then flagged
-       LATE.
+     - a segment committed at least 3 samples before its start, and at least 3
+       samples after the previous boundary, is applied at its start. One
+       committed later may be applied late, and is then flagged LATE.
    * - ``PREDICT_STATUS`` read and a prefetch read
      - returns ``RD`` and ``NV`` as they are when the read executes, so the
        order is free

@@ -138,14 +138,16 @@ fraction bits of phase step) and a signed 32-bit rate ``A`` (in 2^-16 phase
 LSB per sample per sample). The state lives in a 16-entry register ring per
 lane and is cleared only by the sample reset.
 
-Each subband also holds the prefetched next segment: a valid bit ``NV`` and an
-entry with start index ``S`` (48 bits), frequency ``G`` (48 bits) and rate
-``B`` (32 bits). At slot ``s`` of the rotation of sample ``n``:
+Each subband also holds the prefetched next segment (a valid bit ``NV`` and an
+entry with start index ``S`` of 48 bits, frequency ``G`` of 48 bits and rate
+``B`` of 32 bits) and a 2-bit hold count ``W``, 0 after reset. At slot ``s``
+of the rotation of sample ``n``:
 
-1. ``apply = NV and ((n - S) mod 2^48) < 2^47``, so ``S`` is at or before
-   ``n`` in modular order.
-2. If ``apply``: ``Fu = G << 16``, ``Au = B``, ``NV = 0``, and the subband's
-   LATE event fires when ``n != S``. Otherwise ``Fu = F`` and ``Au = A``.
+1. ``apply = NV and W == 0 and ((n - S) mod 2^48) < 2^47``, so ``S`` is at or
+   before ``n`` in modular order.
+2. If ``apply``: ``Fu = G << 16``, ``Au = B``, ``NV = 0``, ``W = 2``, and the
+   subband's LATE event fires when ``n != S``. Otherwise ``Fu = F``,
+   ``Au = A``, and ``W`` decrements unless it is 0.
 3. The mixing phase of sample ``n`` is ``theta = P``.
 4. ``P = (P + Fu[63:16]) mod 2^48``, ``F = (Fu + sign_extend(Au)) mod 2^64``,
    ``A = Au``.
@@ -188,17 +190,24 @@ Short and late segments
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The prefetcher makes up to 8 reads a rotation, so it refills all 16 subbands
-of a lane within two rotations of their last application. A segment that
-starts at least 3 samples after the previous boundary, and whose ``COMMIT``
-landed at least 3 samples before its start, is therefore never late. A shorter
-segment (1 or 2 samples) is applied at the latest two rotations after the
-previous one, and is flagged LATE when that is after its own start. The exact
-sample within that bound depends on the round-robin position, so checks hold
-the bound and the flag rather than one sample.
+of a lane within two rotations of their last application. How fast it refills
+one subband depends on how many others are refilling, so the hold count makes
+the timing independent of it. A segment applies no sooner than the third
+rotation after the previous one, and the application sample is then a
+function of the segment list alone.
+
+A segment that starts at least 3 samples after the previous boundary, and
+whose ``COMMIT`` landed at least 3 samples before its start, is therefore
+applied exactly at its start. A shorter segment (1 or 2 samples) is applied
+at the third rotation after the previous one and flagged LATE. A run of short
+segments thus falls further behind by up to 2 samples each. For a segment
+committed less than 3 samples before its start the application sample is not
+specified, and test cases keep that margin.
 
 No segment is skipped. ``NV`` holds one entry, it is cleared only when that
 entry is applied, and the next entry is read only after that. A run of overdue
-segments is thus applied one per refill, in order, each with its LATE event.
+segments is thus applied one every three rotations, in order, each with its
+LATE event.
 The LATE event sets the subband's sticky ``SUB_STATUS.LATE`` and the LATE flag
 of its next packet header.
 
