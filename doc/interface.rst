@@ -187,7 +187,7 @@ OKAY. Only 32-bit accesses (``hsize`` = 2) to word addresses are accepted.
      - ERROR
 
 An ERROR response takes two cycles: ``hreadyout`` low with ``hresp`` high,
-then both high. ``hrdata`` is 0 with an ERROR. Requests execute in the sample
+then both high. ``hrdata`` carries no data with an ERROR. Requests execute in the sample
 domain in the order they were accepted, so a read always returns the effect of
 every earlier write. A write's effect lands in the sample domain within about
 20 sample-clock cycles of its transfer.
@@ -369,10 +369,12 @@ Where requests meet
    * - write posted just before ``sample_rst_n`` falls
      - lost, with its OKAY already given, and the host programs the block again
    * - host access while ``hresetn`` is low
-     - none is taken, with ``hreadyout`` high and ``hresp`` low
+     - none is taken, because ``hreadyout`` is low from ``hresetn`` falling
+       until two ``hclk`` edges after it rises, and ``hresp`` is low
    * - samples during ``hresetn``
-     - processed as usual. A request already in the sample domain is voided
-       and its response discarded.
+     - processed as usual. A request already executing completes and its
+       response is discarded. Posted writes still in the request FIFO are
+       lost.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,8 +387,8 @@ the flag shows in ``HOST_STATUS`` within three ``hclk`` cycles of
 rising edge of the synchronized sweep-done after it was set. Posted writes in
 those three cycles get OKAY and are lost.
 
-A fabric reset clears the slave, the staging words and the ``hclk`` side of
-both FIFOs. The sample domain keeps running and keeps its registers.
+A fabric reset clears the slave, the staging words and both crossing FIFOs.
+The sample domain keeps running and keeps its registers.
 
 First access after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
