@@ -634,7 +634,7 @@ Memory maps
      - 64-bit slices of ``{i3_Q, i3_I, i2_Q, i2_I, i1_Q, i1_I}``
    * - comb
      - ``k`` (0 to 31)
-     - ``{d3_Q, d3_I, d2_Q, d2_I, d1_Q, d1_I}``, 38 bits each, bits
+     - ``{d3_Q, d2_Q, d1_Q, d3_I, d2_I, d1_I}``, 38 bits each, bits
        [255:228] zero
    * - history banks 0 to 7
      - ``{k[4:0], w[2:0]}``
