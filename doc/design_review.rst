@@ -5,8 +5,8 @@ The plan was reviewed against the requirements alone, before design work, by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each finding below has the case that fails, the fix
-now in the specification, and what covers it. A second round on the revised
-plan added five cases, at the end of the table. "Covered by" names a bench run
+now in the specification, and what exercises it. A second round on the revised
+plan added five cases, at the end of the table. "Exercised by" names a bench run
 (``test=NAME``), a section of the model report (``make model``), or a flow
 run. It says what exercises the case, not that it has passed.
 
@@ -18,11 +18,11 @@ run. It says what exercises the case, not that it has passed.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Exercised by
    * - DR-1
      - An 11-tap halfband keeps 9 live words and a 7-tap one 6, against the
        7 and 4 planned, so H = 7 needed 78 words of the 64 a subband owns.
-       With consecutive samples in consecutive banks, taps 0 and 8 share a
+       With consecutive samples in consecutive banks, taps 0 and 8 fall in one
        bank and the read takes two cycles.
      - critical
      - 7-tap halfbands throughout. Even and odd phases in different banks,
@@ -93,8 +93,8 @@ run. It says what exercises the case, not that it has passed.
        ``tvalid`` drops, and after reset the next packet joins the sink's
        open frame.
      - major
-     - The sample reset is the stream's ARESETn, shared with the sink. The
-       first header after it carries RESTART and sequence 0, as the
+     - The sample reset is the stream's ARESETn, common to the block and the
+       sink. The first header after it carries RESTART and sequence 0, as the
        integration notes state.
      - ``test=sample_reset``
    * - DR-10
@@ -131,7 +131,7 @@ run. It says what exercises the case, not that it has passed.
        taken at 0.7 V.
      - major
      - Grid derived at 0.63 V and analysed at the slow corner. The request
-       to share the 3% with the chip grid was not taken, because the block
+       to split the 3% with the chip grid was not taken, because the block
        is flat and the requirements give it the whole 3%.
      - ir check
    * - DR-14a

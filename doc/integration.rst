@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-Manatee-DDC is delivered as one hard block, ``manatee_ddc``, which the
-receiver chip places four times, once per IF feed. The copies share nothing
-but supplies. Each takes its front-end DDC's samples on the west edge, sends
-its packets to the recorder's network engine on the east edge (or the north
-edge in the ECO revision), and is programmed by the host fabric on the south
-edge. ``make`` builds the hand-off views for each revision: GDS, LEF,
-Liberty, netlist, SPEF and SDC.
+Manatee-DDC is delivered as one hard block, ``manatee_ddc``, which the receiver
+chip places four times, once per IF feed. The copies have nothing in common but
+supplies. Each takes its front-end DDC's samples on the west edge, sends its
+packets to the recorder's network engine on the east edge (or the north edge in
+the ECO revision), and is programmed by the host fabric on the south edge.
+``make`` builds the hand-off views for each revision: GDS, LEF, Liberty,
+netlist, SPEF and SDC.
 
 
 Clocks

@@ -147,10 +147,10 @@ were queued.
 Reset of the stream
 ~~~~~~~~~~~~~~~~~~~
 
-``sample_rst_n`` is the stream's ARESETn, shared with the sink as AXI4-Stream
-expects. ``tvalid`` is low from the edge that samples the reset low until the
-reset ends. A packet cut by the reset is never finished, and the sink drops
-its open frame. After the reset the first header of every subband carries
+``sample_rst_n`` is the stream's ARESETn, common to the block and the sink as
+AXI4-Stream expects. ``tvalid`` is low from the edge that samples the reset low
+until the reset ends. A packet cut by the reset is never finished, and the sink
+drops its open frame. After the reset the first header of every subband carries
 RESTART and sequence 0.
 
 
@@ -186,11 +186,11 @@ OKAY. Only 32-bit accesses (``hsize`` = 2) to word addresses are accepted.
        flag is set
      - ERROR
 
-An ERROR response takes two cycles: ``hreadyout`` low with ``hresp`` high,
-then both high. ``hrdata`` carries no data with an ERROR. Requests execute in the sample
-domain in the order they were accepted, so a read always returns the effect of
-every earlier write. A write's effect lands in the sample domain within about
-20 sample-clock cycles of its transfer.
+An ERROR response takes two cycles: ``hreadyout`` low with ``hresp`` high, then
+both high. ``hrdata`` carries no data with an ERROR. Requests execute in the
+sample domain in the order they were accepted, so a read always returns the
+effect of every earlier write. A write's effect lands in the sample domain
+within about 20 sample-clock cycles of its transfer.
 
 There is one set of PREDICT staging words for all entries. The host writes
 words 0 to 3 of one entry in order, because word 3 sends whatever is staged

@@ -166,7 +166,7 @@ the boundary sample's slot, predict read included. We meet this by reading the
 segment ahead: the bank read happens at least one rotation before the
 boundary, and at the slot the terms come from registers. The lane's pipeline
 writes ``F`` and ``A`` back into the ring within 8 cycles of the slot, well
-inside the 15-cycle limit of the rotation. A boundary shared by all 16
+inside the 15-cycle limit of the rotation. A boundary common to all 16
 subbands of a lane in one rotation needs no bank read at all.
 
 Predict bank and prefetcher
@@ -174,10 +174,10 @@ Predict bank and prefetcher
 
 Each lane's predict bank (256x128) holds 16 entries per subband at address
 ``{s[3:0], e[3:0]}``. An entry holds ``S`` in bits [47:0], ``G`` in [95:48] and
-``B`` in [127:96]. Per subband, the host writes a 5-bit commit count ``C``, and the
-lane keeps a 5-bit read count ``RD`` (0 after reset). Entries ``RD`` to ``C -
-1`` (modulo 32, address ``count[3:0]``) are committed, and the host owns the
-others. The host keeps ``(C - RD) mod 32 <= 16``.
+``B`` in [127:96]. Per subband, the host writes a 5-bit commit count ``C``, and
+the lane keeps a 5-bit read count ``RD`` (0 after reset). Entries ``RD`` to
+``C - 1`` (modulo 32, address ``count[3:0]``) are committed, and the host owns
+the others. The host keeps ``(C - RD) mod 32 <= 16``.
 
 The bank is single-port. A free-running lane cycle counter gives even cycles
 to the prefetcher and odd cycles to host accesses, so the two never meet in
@@ -289,11 +289,11 @@ three stages.
 
 The 20 bits need no saturation. The worst case is a full-scale input on both
 rails (``smp_i = smp_q = -32768``) rotated by 45 degrees, where sine and cosine
-are both about 92,640. Then ``|pI| <= 32768 (|sin| + |cos|) <= 32768 x 185,276``,
-and after the shift ``|mix| <= 370,552``, found by running every table phase
-and every corner of the input square. The 20-bit range reaches 524,287, so
-about 3 dB of headroom is left. A complex tone of amplitude ``a`` gives
-``|mix|`` of about ``8a``.
+are both about 92,640. Then ``|pI|`` is at most 32768 (``|sin| + |cos|``), and
+that sum is at most 185,276, so after the shift ``|mix|`` is at most 370,552.
+Running every table phase and every corner of the input square gives the same
+bound. The 20-bit range reaches 524,287, so about 3 dB of headroom is left. A complex tone of amplitude ``a``
+gives ``|mix|`` of about ``8a``.
 
 
 CIC integrators and the subband life
@@ -568,9 +568,9 @@ Filter engine
 The engine takes decimated integrator values from two lane queues and runs
 comb, halfband, prefilter, resampler, HB7 and compensation jobs for all
 subbands on one datapath. It issues at most one job a cycle. Earlier stages go
-first: comb, then halfbands 1 to 6, prefilter, resampler, HB7 and
-compensation. Which lane queue goes first when both hold a comb job is free,
-because the outputs of each subband keep their order either way. The global order of
+first: comb, then halfbands 1 to 6, prefilter, resampler, HB7 and compensation.
+Which lane queue goes first when both hold a comb job is free, because the
+outputs of each subband keep their order either way. The global order of
 packets of different subbands is not specified.
 
 A comb job reads the subband's entry and writes it back, two port cycles. A
@@ -769,11 +769,11 @@ reset.
 Sample domain alone
 ~~~~~~~~~~~~~~~~~~~
 
-While ``sample_rst_n`` is low, the input port ignores ``smp_valid``, the
-stream holds ``tvalid`` low, and all sample-domain state clears. The sample
-reset is also the stream's ARESETn, shared with the sink: a packet cut by it is
-never finished, and the first header of each subband afterwards carries RESTART
-and sequence 0.
+While ``sample_rst_n`` is low, the input port ignores ``smp_valid``, the stream
+holds ``tvalid`` low, and all sample-domain state clears. The sample reset is
+also the stream's ARESETn, common to the block and the sink. A packet cut by it
+is never finished, and the first header of each subband afterwards carries
+RESTART and sequence 0.
 
 When the reset ends, the initialization sweep runs for 256 cycles with
 ``sweep_addr`` from 0 to 255. Every unit writes zero into every word of its
@@ -883,7 +883,7 @@ Macro placement
 
 Data flows west to east, and the macros hang from the north and south edges in
 facing pairs. Every macro has its pins on one vertical side, so each pair turns
-those sides toward one shared pin channel that opens into the middle band,
+those sides toward one common pin channel that opens into the middle band,
 where the logic sits.
 
 .. list-table::
@@ -1063,8 +1063,8 @@ at the fast corner. Setup uncertainty is 25 ps on ``sample_clk`` and 60 ps on
 ``hclk``, hold uncertainty 8 ps. A scan flop has about 70 ps clock-to-Q and 30
 ps setup at the slow corner. The macros have typical-only timing views, with a
 218 ps clock-to-Q and 50 ps setup and hold, so we derate them by 10% (240 ps).
-Figures that rest on them are estimates. Clock OCV on the unshared part of the
-two clock paths costs about 15 ps.
+Figures that rest on them are estimates. Clock OCV on the parts of the
+launch and capture clock paths that are not common costs about 15 ps.
 
 .. list-table::
    :header-rows: 1
