@@ -1,0 +1,42 @@
+include = "signoff/manatee_ddc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/manatee_ddc.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/manatee_ddc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/manatee_ddc_shift.sdc"]
+
+# MACRO MODELS
+# The kit's fakeram models OR their writes and its register-file model has
+# other pins, so every macro is simulated by the project's own model.
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
