@@ -148,8 +148,9 @@ Reset of the stream
 ~~~~~~~~~~~~~~~~~~~
 
 ``sample_rst_n`` is the stream's ARESETn, common to the block and the sink as
-AXI4-Stream expects. ``tvalid`` is low from the edge that samples the reset low
-until the reset ends. A packet cut by the reset is never finished, and the sink
+AXI4-Stream expects. ``tvalid`` is low from the third ``sample_clk`` edge after
+``sample_rst_n`` falls (its synchronizer and registered fan-out) until the
+reset ends, and a sink in the same reset ignores the beats in between. A packet cut by the reset is never finished, and the sink
 drops its open frame. After the reset the first header of every subband carries
 RESTART and sequence 0.
 
