@@ -1,0 +1,624 @@
+// Job state of the 32 subbands, issue arbitration and the read plan of each filter job.
+module ddc_engine_control #(
+  parameter int TAG_WIDTH = 15
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // CONFIGURATION
+  input  logic [31:0][1:0]      rcode,
+  input  logic [31:0][2:0]      h,
+  input  logic [31:0][31:0]     step,
+
+  // LANE QUEUE HEADS: {first, subband, i, q}
+  input  logic [1:0]            head_valid,
+  input  logic [1:0][81:0]      head_data,
+  output logic [1:0]            head_pop,
+
+  // WRITES REACHING THE BANKS AND OUTPUTS LEAVING
+  input  logic                  arrival_valid,
+  input  logic [TAG_WIDTH-1:0]  arrival_tag,
+  input  logic [7:0][1:0]       bank_fill,
+  input  logic                  output_push,
+  input  logic [2:0]            output_count,
+
+  // COMB JOB, IN ITS MEMORY READ CYCLE
+  output logic                  comb_valid,
+  output logic [4:0]            comb_subband,
+  output logic                  comb_first,
+  output logic [37:0]           comb_i,
+  output logic [37:0]           comb_q,
+  output logic [1:0]            comb_rcode,
+  output logic [TAG_WIDTH-1:0]  comb_tag,
+
+  // BANK READS
+  output logic [7:0]            read_enable,
+  output logic [7:0][7:0]       read_addr,
+
+  // FILTER JOB AT THE TAP STAGE
+  output logic                  tap_valid,
+  output logic [1:0]            tap_kind,
+  output logic                  tap_second,
+  output logic [1:0]            tap_class,
+  output logic [7:0][2:0]       tap_bank,
+  output logic [7:0]            tap_zero,
+  output logic [15:0]           tap_mu,
+  output logic [4:0]            tap_subband,
+  output logic [TAG_WIDTH-1:0]  tap_tag,
+
+  output logic                  busy
+);
+
+  // RINGS: HB1..HB5, HB6 or prefilter, resampler, HB7, compensation
+  localparam int RINGS = 9;
+  localparam logic [3:0] RING_SIX     = 4'd5;
+  localparam logic [3:0] RING_SAMPLER = 4'd6;
+  localparam logic [3:0] RING_HB7     = 4'd7;
+  localparam logic [3:0] RING_COMP    = 4'd8;
+
+  localparam logic [1:0] KIND_HALFBAND = 2'd0;
+  localparam logic [1:0] KIND_SAMPLER  = 2'd1;
+  localparam logic [1:0] KIND_COMP     = 2'd2;
+
+  // Write latencies from issue, by job class
+  localparam int LATENCY_COMB     = 5;
+  localparam int LATENCY_HALFBAND = 8;
+  localparam int LATENCY_SAMPLER  = 14;
+  localparam int OUTPUT_DEPTH     = 4;
+  localparam logic signed [32:0] POSITION_START = 33'sd2147483648;
+  localparam logic signed [32:0] POSITION_INPUT = 33'sd1073741824;
+
+  // Banks a job of each ring may read
+  localparam logic [RINGS-1:0][7:0] RING_BANKS = {
+    8'b1111_1111, 8'b1111_1100, 8'b1111_0000, 8'b1111_1111, 8'b1111_0011,
+    8'b1000_1111, 8'b0100_1111, 8'b0010_1111, 8'b0001_1111
+  };
+
+  // HELPERS
+  function automatic logic [5:0] ring_cell(input logic [3:0] ring, input logic prefilter, input logic [3:0] index);
+    logic [2:0] bank;
+    logic [2:0] row;
+    case (ring)
+      4'd0, 4'd1, 4'd2, 4'd3: begin
+        bank = index[0] ? 3'(3'd4 + ring[1:0]) : {1'b0, index[2:1]};
+        row  = index[0] ? 3'(3'd3 + index[1]) : ring[2:0];
+      end
+      4'd4: begin
+        bank = index[0] ? {2'b00, index[1]} : {1'b1, index[2:1]};
+        row  = index[0] ? 3'd4 : 3'd2;
+      end
+      4'd5: begin
+        if (prefilter) begin
+          bank = {!index[0], index[2:1]};
+        end else begin
+          bank = index[0] ? {2'b00, index[1]} : {1'b1, index[2:1]};
+        end
+        row = 3'd5;
+      end
+      4'd6: begin
+        bank = {1'b1, index[1:0]};
+        row  = 3'd0;
+      end
+      4'd7: begin
+        bank = index[0] ? {2'b01, index[1]} : {1'b1, index[2:1]};
+        row  = index[0] ? 3'd4 : 3'd1;
+      end
+      default: begin
+        bank = index[2:0];
+        row  = {2'b11, index[3]};
+      end
+    endcase
+    return {bank, row};
+  endfunction
+
+  function automatic logic [3:0] next_ring(input logic [3:0] ring, input logic [2:0] stages, input logic prefilter);
+    if (ring < 4'd5 && 3'(ring + 1'b1) < stages) begin
+      return ring + 1'b1;
+    end else if (ring < 4'd5) begin
+      return prefilter ? RING_SIX : RING_SAMPLER;
+    end else begin
+      return ring + 1'b1;
+    end
+  endfunction
+
+  function automatic logic [3:0] first_ring(input logic [2:0] stages, input logic prefilter);
+    if (stages != 3'd0) begin
+      return 4'd0;
+    end
+    return prefilter ? RING_SIX : RING_SAMPLER;
+  endfunction
+
+  // Ring size minus one
+  function automatic logic [3:0] ring_last(input logic [3:0] ring);
+    if (ring == RING_SAMPLER) begin
+      return 4'd3;
+    end else if (ring == RING_COMP) begin
+      return 4'd15;
+    end
+    return 4'd7;
+  endfunction
+
+  // SUBBAND STATE
+  logic [RINGS-1:0]   pending [32];
+  logic [RINGS-1:0]   inflight [32];
+  logic [3:0]         count [32][RINGS];
+  logic [RINGS-1:0]   full [32];
+  logic signed [32:0] position [32];
+  logic [31:0]        prefilter;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 32; k++) begin
+      prefilter[k] <= (step[k] > 32'h66666666) && (h[k] != 3'd6);
+    end
+  end
+
+  // PIPELINE REGISTERS
+  logic                 prep_valid;
+  logic                 prep_comb;
+  logic                 prep_second;
+  logic [4:0]           prep_subband;
+  logic [3:0]           prep_ring;
+  logic [81:0]          prep_data;
+
+  logic                 read_valid;
+  logic [1:0]           read_kind;
+  logic                 read_second;
+  logic [1:0]           read_class;
+  logic [7:0][2:0]      read_bank_select;
+  logic [7:0]           read_zero;
+  logic [15:0]          read_mu;
+  logic [4:0]           read_subband;
+  logic [TAG_WIDTH-1:0] read_tag;
+
+  logic                 data_valid;
+  logic [1:0]           data_kind;
+  logic                 data_second;
+  logic [1:0]           data_class;
+  logic [7:0][2:0]      data_bank_select;
+  logic [7:0]           data_zero;
+  logic [15:0]          data_mu;
+  logic [4:0]           data_subband;
+  logic [TAG_WIDTH-1:0] data_tag;
+
+  // ISSUE BOOKKEEPING
+  logic [LATENCY_SAMPLER:0]   slot_taken;      // bit d: a bank write lands d cycles from now
+  logic [LATENCY_SAMPLER-2:0][7:0] landing;    // entry d: bank written d cycles from now
+  logic [2:0]                 comb_history;    // comb issued 1, 2, 3 cycles ago
+  logic                       last_valid;
+  logic [4:0]                 last_subband;
+  logic                       second_due;      // compensation pass B follows
+  logic [2:0]                 comp_outstanding;
+  logic                       lane_turn;
+
+  // ELIGIBILITY
+  logic [RINGS-1:0] ring_busy [32];
+  logic [RINGS-1:0] eligible [32];
+  logic [RINGS-1:0] ring_open;
+  logic [7:0]       hot_now;
+  logic [7:0]       hot_after;
+  logic [7:0]       prep_banks;
+  logic             comb_slot_free;
+  logic             halfband_slot_free;
+  logic             sampler_slot_free;
+  logic             comp_room;
+  logic [1:0]       comb_ready;
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      ring_busy[k] = pending[k] | inflight[k];
+    end
+  end
+
+  // Projected buffer fill of each bank in the read cycle of a job issued now:
+  // exact for this cycle, and for the next one every bank the job in the
+  // planning stage may read is taken as read.
+  always_comb begin
+    if (!prep_valid || prep_comb) begin
+      prep_banks = 8'd0;
+    end else begin
+      prep_banks = RING_BANKS[prep_ring];
+    end
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] level;
+      level = 3'(bank_fill[b]) + 3'(landing[0][b]);
+      if (level != 3'd0 && !read_enable[b]) begin
+        level = level - 1'b1;
+      end
+      level = level + 3'(landing[1][b]);
+      if (level != 3'd0 && !prep_banks[b]) begin
+        level = level - 1'b1;
+      end
+      level = level + 3'(landing[2][b]);
+      hot_now[b]   = level > 3'd2;
+      hot_after[b] = 3'(level + 3'(landing[3][b])) > 3'd2;
+    end
+  end
+
+  assign comb_slot_free     = !slot_taken[LATENCY_COMB];
+  assign halfband_slot_free = !slot_taken[LATENCY_HALFBAND];
+  assign sampler_slot_free  = !slot_taken[LATENCY_SAMPLER];
+  assign comp_room          = 4'(comp_outstanding) + 4'(output_count) < 4'(OUTPUT_DEPTH);
+
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      ring_open[r] = !second_due && ((RING_BANKS[r] & hot_now) == 8'd0);
+      if (r == int'(RING_SAMPLER)) begin
+        ring_open[r] = ring_open[r] && sampler_slot_free;
+      end else if (r == int'(RING_COMP)) begin
+        ring_open[r] = ring_open[r] && hot_after == 8'd0 && comp_room;
+      end else begin
+        ring_open[r] = ring_open[r] && halfband_slot_free;
+      end
+    end
+    for (int k = 0; k < 32; k++) begin
+      for (int r = 0; r < RINGS; r++) begin
+        logic output_free;
+        if (r == int'(RING_COMP)) begin
+          output_free = 1'b1;
+        end else begin
+          output_free = !ring_busy[k][next_ring(4'(r), h[k], prefilter[k])];
+        end
+        eligible[k][r] = pending[k][r] && !inflight[k][r] && output_free && ring_open[r]
+                      && !(last_valid && last_subband == 5'(k));
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [4:0] k;
+      k = head_data[lane][80:76];
+      comb_ready[lane] = head_valid[lane] && !second_due && comb_slot_free && !comb_history[2]
+                      && !ring_busy[k][first_ring(h[k], prefilter[k])]
+                      && !(last_valid && last_subband == k);
+    end
+  end
+
+  // SELECTION
+  // Combs first, then the earliest ring, then the lowest subband.
+  logic             issue_valid;
+  logic             issue_comb;
+  logic             issue_lane;
+  logic [4:0]       issue_subband;
+  logic [3:0]       issue_ring;
+  logic [RINGS-1:0] ring_any;
+
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      ring_any[r] = 1'b0;
+      for (int k = 0; k < 32; k++) begin
+        ring_any[r] = ring_any[r] | eligible[k][r];
+      end
+    end
+    issue_valid   = 1'b0;
+    issue_comb    = 1'b0;
+    issue_lane    = 1'b0;
+    issue_subband = 5'd0;
+    issue_ring    = 4'd0;
+    if (second_due) begin
+      issue_valid   = 1'b1;
+      issue_subband = last_subband;
+      issue_ring    = RING_COMP;
+    end else if (comb_ready != 2'b00) begin
+      issue_valid   = 1'b1;
+      issue_comb    = 1'b1;
+      issue_lane    = comb_ready[1] && (!comb_ready[0] || lane_turn);
+      issue_subband = head_data[issue_lane][80:76];
+    end else if (ring_any != '0) begin
+      issue_valid = 1'b1;
+      for (int r = RINGS - 1; r >= 0; r--) begin
+        if (ring_any[r]) begin
+          issue_ring = 4'(r);
+        end
+      end
+      for (int k = 31; k >= 0; k--) begin
+        if (eligible[k][issue_ring]) begin
+          issue_subband = 5'(k);
+        end
+      end
+    end
+  end
+
+  assign head_pop[0] = issue_valid && issue_comb && !issue_lane;
+  assign head_pop[1] = issue_valid && issue_comb && issue_lane;
+
+  // ISSUE REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prep_valid       <= 1'b0;
+      last_valid       <= 1'b0;
+      second_due       <= 1'b0;
+      comb_history     <= 3'd0;
+      slot_taken       <= '0;
+      comp_outstanding <= 3'd0;
+      lane_turn        <= 1'b0;
+    end else begin
+      prep_valid   <= issue_valid;
+      last_valid   <= issue_valid;
+      second_due   <= issue_valid && !issue_comb && issue_ring == RING_COMP && !second_due;
+      comb_history <= {comb_history[1:0], issue_valid && issue_comb};
+      slot_taken   <= slot_taken >> 1;
+      if (issue_valid && issue_comb) begin
+        slot_taken[LATENCY_COMB - 1] <= 1'b1;
+        lane_turn <= !issue_lane;
+      end else if (issue_valid && issue_ring == RING_SAMPLER) begin
+        slot_taken[LATENCY_SAMPLER - 1] <= 1'b1;
+      end else if (issue_valid && issue_ring != RING_COMP) begin
+        slot_taken[LATENCY_HALFBAND - 1] <= 1'b1;
+      end
+      comp_outstanding <= comp_outstanding
+                        + 3'(issue_valid && !issue_comb && issue_ring == RING_COMP && !second_due)
+                        - 3'(output_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prep_comb    <= issue_comb;
+    prep_second  <= second_due;
+    prep_subband <= issue_subband;
+    prep_ring    <= issue_ring;
+    prep_data    <= head_data[issue_lane];
+    last_subband <= issue_subband;
+  end
+
+  // PLANNING STAGE
+  logic [2:0]         plan_stages;
+  logic               plan_prefilter;
+  logic               plan_first;
+  logic [3:0]         plan_count;
+  logic               plan_full;
+  logic [3:0]         plan_newest;
+  logic               plan_writes;
+  logic [3:0]         plan_target;
+  logic [3:0]         target_count;
+  logic [3:0]         target_count_next;
+  logic               target_wrap;
+  logic [5:0]         target_cell;
+  logic               target_trigger;
+  logic signed [32:0] plan_position;
+  logic signed [32:0] position_next;
+  logic               position_write;
+  logic               sampler_again;
+  logic [1:0]         plan_kind;
+  logic [7:0][3:0]    tap_distance;
+  logic [7:0]         tap_active;
+  logic [7:0][2:0]    plan_bank_select;
+  logic [7:0]         plan_zero;
+  logic [7:0]         plan_read;
+  logic [7:0][2:0]    plan_row;
+  logic [1:0]         plan_class;
+
+  assign plan_stages    = h[prep_subband];
+  assign plan_prefilter = prefilter[prep_subband];
+  assign plan_first     = prep_comb && prep_data[81];
+  assign plan_count     = count[prep_subband][prep_ring];
+  assign plan_full      = full[prep_subband][prep_ring];
+  assign plan_newest    = plan_count - 1'b1;
+  assign plan_class     = (plan_stages >= 3'd2) ? 2'd2 : plan_stages[1:0];
+
+  always_comb begin
+    if (prep_ring == RING_SAMPLER) begin
+      plan_kind = KIND_SAMPLER;
+    end else if (prep_ring == RING_COMP) begin
+      plan_kind = KIND_COMP;
+    end else begin
+      plan_kind = KIND_HALFBAND;
+    end
+    case (plan_kind)
+      KIND_SAMPLER: begin
+        tap_distance = {4'd0, 4'd0, 4'd0, 4'd1, 4'd0, 4'd2, 4'd0, 4'd3};
+        tap_active   = 8'b0101_0101;
+      end
+      KIND_COMP: begin
+        if (prep_second) begin
+          tap_distance = {4'd4, 4'd11, 4'd5, 4'd10, 4'd6, 4'd9, 4'd7, 4'd8};
+        end else begin
+          tap_distance = {4'd12, 4'd3, 4'd13, 4'd2, 4'd14, 4'd1, 4'd15, 4'd0};
+        end
+        tap_active = 8'b1111_1111;
+      end
+      default: begin
+        tap_distance = {4'd0, 4'd0, 4'd0, 4'd3, 4'd4, 4'd2, 4'd6, 4'd0};
+        tap_active   = 8'b0001_1111;
+      end
+    endcase
+  end
+
+  always_comb begin
+    plan_read = 8'd0;
+    plan_row  = '0;
+    for (int t = 0; t < 8; t++) begin
+      logic [5:0] tap_cell;
+      tap_cell = ring_cell(prep_ring, plan_prefilter, 4'(plan_newest - tap_distance[t]));
+      plan_bank_select[t] = tap_cell[5:3];
+      plan_zero[t] = !tap_active[t] || (!plan_full && plan_count <= tap_distance[t]);
+      if (tap_active[t]) begin
+        plan_read[tap_cell[5:3]] = 1'b1;
+        plan_row[tap_cell[5:3]]  = tap_cell[2:0];
+      end
+    end
+    if (!prep_valid || prep_comb) begin
+      plan_read = 8'd0;
+    end
+  end
+
+  // Destination of the result and its effect on the next ring
+  always_comb begin
+    plan_writes = prep_valid && !prep_second && (prep_comb || prep_ring != RING_COMP);
+    if (prep_comb) begin
+      plan_target = first_ring(plan_stages, plan_prefilter);
+    end else begin
+      plan_target = next_ring(prep_ring, plan_stages, plan_prefilter);
+    end
+    target_count      = plan_first ? 4'd0 : count[prep_subband][plan_target];
+    target_wrap       = target_count == ring_last(plan_target);
+    target_count_next = target_wrap ? 4'd0 : target_count + 1'b1;
+    target_cell       = ring_cell(plan_target, plan_prefilter, target_count);
+
+    plan_position  = plan_first ? POSITION_START : position[prep_subband];
+    position_write = 1'b0;
+    position_next  = plan_position;
+    sampler_again  = 1'b0;
+    if (plan_target == RING_SAMPLER) begin
+      position_write = 1'b1;
+      position_next  = plan_position - POSITION_INPUT;
+    end else if (!prep_comb && prep_ring == RING_SAMPLER) begin
+      position_write = 1'b1;
+      position_next  = plan_position + $signed({1'b0, step[prep_subband]});
+      sampler_again  = position_next < 0;
+    end
+
+    if (plan_target == RING_SAMPLER) begin
+      target_trigger = position_next < 0;
+    end else if (plan_target == RING_SIX && plan_prefilter) begin
+      target_trigger = 1'b1;
+    end else begin
+      target_trigger = !target_count[0];
+    end
+  end
+
+  // STATE UPDATE
+  // Issue clears the pending job, planning records the write it will make,
+  // and the write's arrival at the banks clears its in-flight mark.
+  logic [4:0] arrival_subband;
+  logic [3:0] arrival_ring;
+
+  assign arrival_subband = arrival_tag[7:3];
+  assign arrival_ring    = arrival_tag[14:11];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 32; k++) begin
+        pending[k]  <= '0;
+        inflight[k] <= '0;
+        full[k]     <= '0;
+        position[k] <= POSITION_START;
+        for (int r = 0; r < RINGS; r++) begin
+          count[k][r] <= 4'd0;
+        end
+      end
+    end else begin
+      if (arrival_valid) begin
+        inflight[arrival_subband][arrival_ring] <= 1'b0;
+      end
+      if (issue_valid && !issue_comb && !second_due) begin
+        pending[issue_subband][issue_ring] <= 1'b0;
+      end
+      if (plan_first) begin
+        pending[prep_subband] <= '0;
+        full[prep_subband]    <= '0;
+        for (int r = 0; r < RINGS; r++) begin
+          count[prep_subband][r] <= 4'd0;
+        end
+      end
+      if (plan_writes) begin
+        count[prep_subband][plan_target]    <= target_count_next;
+        inflight[prep_subband][plan_target] <= 1'b1;
+        if (target_wrap) begin
+          full[prep_subband][plan_target] <= 1'b1;
+        end
+        if (target_trigger) begin
+          pending[prep_subband][plan_target] <= 1'b1;
+        end
+      end
+      if (prep_valid && !prep_second && (position_write || plan_first)) begin
+        position[prep_subband] <= position_next;
+      end
+      if (prep_valid && sampler_again) begin
+        pending[prep_subband][RING_SAMPLER] <= 1'b1;
+      end
+    end
+  end
+
+  // Bank of each write, placed where it will land
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      landing <= '0;
+    end else begin
+      for (int d = 0; d < LATENCY_SAMPLER - 2; d++) begin
+        landing[d] <= landing[d + 1];
+      end
+      landing[LATENCY_SAMPLER - 2] <= 8'd0;
+      if (plan_writes) begin
+        if (prep_comb) begin
+          landing[LATENCY_COMB - 2][target_cell[5:3]] <= 1'b1;
+        end else if (prep_ring == RING_SAMPLER) begin
+          landing[LATENCY_SAMPLER - 2][target_cell[5:3]] <= 1'b1;
+        end else begin
+          landing[LATENCY_HALFBAND - 2][target_cell[5:3]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // COMB JOB
+  assign comb_valid   = prep_valid && prep_comb;
+  assign comb_subband = prep_subband;
+  assign comb_first   = prep_data[81];
+  assign comb_i       = prep_data[75:38];
+  assign comb_q       = prep_data[37:0];
+  assign comb_rcode   = rcode[prep_subband];
+  assign comb_tag     = {plan_target, target_cell[5:3], prep_subband, target_cell[2:0]};
+
+  // READ STAGE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_enable <= 8'd0;
+      read_valid  <= 1'b0;
+    end else begin
+      read_enable <= plan_read;
+      read_valid  <= prep_valid && !prep_comb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      read_addr[b] <= {prep_subband, plan_row[b]};
+    end
+    read_kind        <= plan_kind;
+    read_second      <= prep_second;
+    read_class       <= plan_class;
+    read_bank_select <= plan_bank_select;
+    read_zero        <= plan_zero;
+    read_mu          <= position[prep_subband][29:14];
+    read_subband     <= prep_subband;
+    read_tag         <= {plan_target, target_cell[5:3], prep_subband, target_cell[2:0]};
+  end
+
+  // DATA AND TAP STAGES
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      data_valid <= 1'b0;
+      tap_valid  <= 1'b0;
+    end else begin
+      data_valid <= read_valid;
+      tap_valid  <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_kind        <= read_kind;
+    data_second      <= read_second;
+    data_class       <= read_class;
+    data_bank_select <= read_bank_select;
+    data_zero        <= read_zero;
+    data_mu          <= read_mu;
+    data_subband     <= read_subband;
+    data_tag         <= read_tag;
+    tap_kind         <= data_kind;
+    tap_second       <= data_second;
+    tap_class        <= data_class;
+    tap_bank         <= data_bank_select;
+    tap_zero         <= data_zero;
+    tap_mu           <= data_mu;
+    tap_subband      <= data_subband;
+    tap_tag          <= data_tag;
+  end
+
+  // ACTIVITY
+  always_comb begin
+    busy = prep_valid || read_valid || data_valid || tap_valid || comp_outstanding != 3'd0
+        || slot_taken != '0;
+    for (int k = 0; k < 32; k++) begin
+      busy = busy || pending[k] != '0 || inflight[k] != '0;
+    end
+  end
+
+endmodule
