@@ -65,6 +65,8 @@ module ddc_ahb_slave (
   logic         in_reset;
   logic         blocked;
   logic         open_seen;
+  logic         open_dropped;
+  logic         fabric_reset_last;
   logic         crossing_ready;
   logic         fifo_clear;
   logic [2:0]   request_used;
@@ -152,10 +154,21 @@ module ddc_ahb_slave (
     .q   (open_seen)
   );
 
+  // The open flag counts only once it has been seen low after this side's
+  // reset began, so a level left from before a short hresetn pulse is ignored.
+  always_ff @(posedge hclk) begin
+    fabric_reset_last <= fabric_reset;
+    if (fabric_reset && !fabric_reset_last) begin
+      open_dropped <= !open_seen;
+    end else if (!open_seen) begin
+      open_dropped <= 1'b1;
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       crossing_ready <= 1'b0;
-    end else if (open_seen && request_used == 3'd0 && !response_valid) begin
+    end else if (open_seen && open_dropped && request_used == 3'd0 && !response_valid) begin
       crossing_ready <= 1'b1;
     end
   end
@@ -173,7 +186,8 @@ module ddc_ahb_slave (
     .read_clear  (crossing_clear),
     .read_ready  (request_pop),
     .read_valid  (request_valid),
-    .read_data   ({request_write, request_addr, request_data})
+    .read_data   ({request_write, request_addr, request_data}),
+    .scan_en     (scan_en)
   );
 
   ddc_async_fifo #(.WIDTH(32)) u_response_fifo (
@@ -186,7 +200,8 @@ module ddc_ahb_slave (
     .read_clear  (fifo_clear),
     .read_ready  (response_pop),
     .read_valid  (response_valid),
-    .read_data   (response_word)
+    .read_data   (response_word),
+    .scan_en     (scan_en)
   );
 
   assign response_full = response_used[2];

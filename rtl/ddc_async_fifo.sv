@@ -13,7 +13,8 @@ module ddc_async_fifo #(
   input  logic             read_clear,
   input  logic             read_ready,
   output logic             read_valid,
-  output logic [WIDTH-1:0] read_data
+  output logic [WIDTH-1:0] read_data,
+  input  logic             scan_en
 );
 
   logic [WIDTH-1:0] entries [4];
@@ -40,10 +41,26 @@ module ddc_async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_valid && !write_clear) begin
-      entries[write_binary[1:0]] <= write_data;
+  // ENTRIES
+  // Each entry has its own clock gate and changes only when written. The
+  // entries hold no reset state, so the clear stays out of the gate enable,
+  // and an entry that the other side may still be reading is never touched.
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    ddc_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (write_valid && !write_clear && write_binary[1:0] == i),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= write_data;
     end
+
+    assign entries[i] = value;
   end
 
   ddc_sync #(.WIDTH(3)) u_read_pointer_sync (

@@ -117,7 +117,8 @@ module ddc_host_regs (
   logic [1:0][4:0]    late_seen_subband;
   logic [31:0]        late;
   logic [31:0]        refused;
-  logic [31:0]        subband_clk;
+  logic               quiet;
+  logic [31:0]        write_data;
   logic [31:0][7:0]   write_strobe;
   logic [31:0][7:0][31:0] register_view;
 
@@ -145,7 +146,7 @@ module ddc_host_regs (
   // FETCH
   assign busy_pipeline = fetch_valid || decode_valid || predict_wait || respond;
   assign request_pop = request_valid && crossing_open && sweep_done && !clear && !busy_pipeline;
-  assign fetch_enable = request_pop || reset || sweep_active;
+  assign fetch_enable = request_pop || quiet;
 
   ddc_clock_gate u_fetch_gate (
     .clk         (clk),
@@ -156,11 +157,11 @@ module ddc_host_regs (
 
   // Held until the next pop, so later steps read these directly
   always_ff @(posedge fetch_clk) begin
-    if (reset) begin
+    if (quiet) begin
       fetch_write <= 1'b0;
       fetch_addr <= 14'd0;
       fetch_data <= 128'd0;
-    end else if (request_pop) begin
+    end else begin
       fetch_write <= request_write;
       fetch_addr <= request_addr;
       fetch_data <= request_data;
@@ -201,66 +202,74 @@ module ddc_host_regs (
   end
 
   // SUBBAND REGISTERS
+  // Every field has its own clock gate, open only when the field is written,
+  // reset or swept, so the field simply loads the shared write data, which is
+  // zero during the reset and the sweep. This saves a hold multiplexer per bit.
+  assign quiet = reset || sweep_active;
+  assign write_data = quiet ? 32'd0 : fetch_data[31:0];
+
   for (genvar k = 0; k < 32; k++) begin : g_subband
-    logic group_enable;
+    logic [5:0]  field_load;
+    logic [5:0]  field_clk;
+    logic        enable_bit;
+    logic [1:0]  rcode_value;
+    logic [2:0]  h_value;
+    logic [31:0] step_value;
+    logic [31:0] start_low;
+    logic [15:0] start_high;
+    logic [4:0]  commit_value;
 
     for (genvar r = 0; r < 8; r++) begin : g_strobe
       assign write_strobe[k][r] = decode_valid && decode_write && decode_select[k] && decode_register[r];
     end
 
-    assign group_enable = (decode_valid && decode_write && decode_select[k]) || reset || sweep_active;
-
-    ddc_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (group_enable),
-      .test_enable (scan_en),
-      .gated_clk   (subband_clk[k])
-    );
-
     // Rate settings change only while the subband is disabled
-    logic        enable_bit;
-    logic [1:0]  rcode_value;
-    logic [2:0]  h_value;
-    logic [31:0] step_value;
-    logic [47:0] start_value;
-    logic [4:0]  commit_value;
+    assign field_load[CTRL] = write_strobe[k][CTRL] && !busy[k];
+    assign field_load[CONFIG] = write_strobe[k][CONFIG] && !enable_bit && !h_invalid;
+    assign field_load[STEP] = write_strobe[k][STEP] && !enable_bit && !step_invalid;
+    assign field_load[START_LO] = write_strobe[k][START_LO] && !enable_bit;
+    assign field_load[START_HI] = write_strobe[k][START_HI] && !enable_bit;
+    assign field_load[COMMIT] = write_strobe[k][COMMIT];
 
-    always_ff @(posedge subband_clk[k]) begin
-      if (reset) begin
-        enable_bit <= 1'b0;
-        rcode_value <= 2'd0;
-        h_value <= 3'd0;
-        step_value <= 32'd0;
-        start_value <= 48'd0;
-        commit_value <= 5'd0;
-      end else begin
-        if (write_strobe[k][CTRL] && !busy[k]) begin
-          enable_bit <= fetch_data[0];
-        end
-        if (write_strobe[k][CONFIG] && !enable_bit && !h_invalid) begin
-          rcode_value <= fetch_data[1:0];
-          h_value <= fetch_data[6:4];
-        end
-        if (write_strobe[k][STEP] && !enable_bit && !step_invalid) begin
-          step_value <= fetch_data[31:0];
-        end
-        if (write_strobe[k][START_LO] && !enable_bit) begin
-          start_value[31:0] <= fetch_data[31:0];
-        end
-        if (write_strobe[k][START_HI] && !enable_bit) begin
-          start_value[47:32] <= fetch_data[15:0];
-        end
-        if (write_strobe[k][COMMIT]) begin
-          commit_value <= fetch_data[4:0];
-        end
-      end
+    for (genvar f = 0; f < 6; f++) begin : g_field
+      ddc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (field_load[f] || quiet),
+        .test_enable (scan_en),
+        .gated_clk   (field_clk[f])
+      );
+    end
+
+    always_ff @(posedge field_clk[CTRL]) begin
+      enable_bit <= write_data[0];
+    end
+
+    always_ff @(posedge field_clk[CONFIG]) begin
+      rcode_value <= write_data[1:0];
+      h_value <= write_data[6:4];
+    end
+
+    always_ff @(posedge field_clk[STEP]) begin
+      step_value <= write_data;
+    end
+
+    always_ff @(posedge field_clk[START_LO]) begin
+      start_low <= write_data;
+    end
+
+    always_ff @(posedge field_clk[START_HI]) begin
+      start_high <= write_data[15:0];
+    end
+
+    always_ff @(posedge field_clk[COMMIT]) begin
+      commit_value <= write_data[4:0];
     end
 
     assign enable[k] = enable_bit;
     assign rcode[k] = rcode_value;
     assign h[k] = h_value;
     assign step[k] = step_value;
-    assign start[k] = start_value;
+    assign start[k] = {start_high, start_low};
     assign commit[k] = commit_value;
 
     // STICKY STATUS
@@ -386,7 +395,7 @@ module ddc_host_regs (
 
   // PREDICT BANK ACCESS
   // One request at a time; the fields stay unchanged until the next request.
-  assign predict_enable = (decode_valid && decode_predict) || reset || sweep_active;
+  assign predict_enable = (decode_valid && decode_predict) || quiet;
 
   ddc_clock_gate u_predict_gate (
     .clk         (clk),
@@ -396,13 +405,13 @@ module ddc_host_regs (
   );
 
   always_ff @(posedge predict_clk) begin
-    if (reset) begin
+    if (quiet) begin
       predict_write <= 1'b0;
       predict_addr <= 8'd0;
       predict_wdata <= 128'd0;
       predict_lane <= 1'b0;
       predict_word <= 2'd0;
-    end else if (decode_valid && decode_predict) begin
+    end else begin
       predict_write <= decode_write;
       predict_addr <= fetch_addr[9:2];
       predict_wdata <= fetch_data;
