@@ -38,7 +38,7 @@ module ddc_engine (
 );
 
   localparam int TAG_WIDTH   = 15;
-  localparam int LANE_DEPTH  = 8;
+  localparam int LANE_DEPTH  = 4;
 
   logic rst_q;
   logic active;
@@ -61,12 +61,11 @@ module ddc_engine (
   logic [1:0][81:0] head_data;
   logic [1:0]       head_pop;
   logic [1:0]       lane_full;
-  logic [3:0]       lane_count [2];
 
   ddc_engine_queue #(
     .WIDTH       (82),
     .DEPTH       (LANE_DEPTH),
-    .COUNT_WIDTH (4)
+    .COUNT_WIDTH (3)
   ) u_lane0_queue (
     .clk        (gated_clk),
     .rst        (rst_q),
@@ -76,13 +75,13 @@ module ddc_engine (
     .head_valid (head_valid[0]),
     .head_data  (head_data[0]),
     .full       (lane_full[0]),
-    .count      (lane_count[0])
+    .count      ()
   );
 
   ddc_engine_queue #(
     .WIDTH       (82),
     .DEPTH       (LANE_DEPTH),
-    .COUNT_WIDTH (4)
+    .COUNT_WIDTH (3)
   ) u_lane1_queue (
     .clk        (gated_clk),
     .rst        (rst_q),
@@ -92,7 +91,7 @@ module ddc_engine (
     .head_valid (head_valid[1]),
     .head_data  (head_data[1]),
     .full       (lane_full[1]),
-    .count      (lane_count[1])
+    .count      ()
   );
 
   assign cic0_ready = !lane_full[0];

@@ -14,10 +14,14 @@ module ddc_engine_comb #(
   input  logic [37:0]          job_q,
   input  logic [1:0]           job_rcode,
   input  logic [TAG_WIDTH-1:0] job_tag,
-  output logic                 result_valid,   // four cycles after job_valid
+  output logic                 result_valid,   // seven cycles after job_valid
   output logic [47:0]          result_word,
   output logic [TAG_WIDTH-1:0] result_tag
 );
+
+  // The result waits three more stages, so that it lands in the same cycle
+  // after issue as a halfband result and the two never claim one write slot.
+  localparam int EXTRA = 3;
 
   logic [255:0] memory_wdata;
   logic [255:0] memory_rdata;
@@ -56,12 +60,12 @@ module ddc_engine_comb #(
       valid_s1 <= 1'b0;
       valid_s2 <= 1'b0;
       valid_s3 <= 1'b0;
-      result_valid <= 1'b0;
+      valid_s4 <= 1'b0;
     end else begin
       valid_s1 <= job_valid;
       valid_s2 <= valid_s1;
       valid_s3 <= valid_s2;
-      result_valid <= valid_s3;
+      valid_s4 <= valid_s3;
     end
   end
 
@@ -121,10 +125,40 @@ module ddc_engine_comb #(
     end
   end
 
+  logic                 valid_s4;
+  logic [47:0]          word_s4;
+  logic [TAG_WIDTH-1:0] tag_s4;
+
   always_ff @(posedge gated_clk) begin
-    result_word <= {limited[1], limited[0]};
-    result_tag  <= tag_s3;
+    word_s4 <= {limited[1], limited[0]};
+    tag_s4  <= tag_s3;
   end
+
+  // DELAY TO THE COMMON LANDING CYCLE
+  logic [EXTRA-1:0]     valid_delay;
+  logic [47:0]          word_delay [EXTRA];
+  logic [TAG_WIDTH-1:0] tag_delay [EXTRA];
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      valid_delay <= '0;
+    end else begin
+      valid_delay <= {valid_delay[EXTRA-2:0], valid_s4};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    word_delay[0] <= word_s4;
+    tag_delay[0]  <= tag_s4;
+    for (int stage = 1; stage < EXTRA; stage++) begin
+      word_delay[stage] <= word_delay[stage-1];
+      tag_delay[stage]  <= tag_delay[stage-1];
+    end
+  end
+
+  assign result_valid = valid_delay[EXTRA-1];
+  assign result_word  = word_delay[EXTRA-1];
+  assign result_tag   = tag_delay[EXTRA-1];
 
   // COMB MEMORY
   // Read in stage 1, written back from stage 3: entry k holds d1, d2, d3

@@ -53,7 +53,6 @@ module ddc_engine_control #(
   localparam int RINGS = 9;
   localparam logic [3:0] RING_SIX     = 4'd5;
   localparam logic [3:0] RING_SAMPLER = 4'd6;
-  localparam logic [3:0] RING_HB7     = 4'd7;
   localparam logic [3:0] RING_COMP    = 4'd8;
 
   localparam logic [1:0] KIND_HALFBAND = 2'd0;
@@ -61,7 +60,7 @@ module ddc_engine_control #(
   localparam logic [1:0] KIND_COMP     = 2'd2;
 
   // Write latencies from issue, by job class
-  localparam int LATENCY_COMB     = 5;
+  localparam int LATENCY_COMB     = 8;
   localparam int LATENCY_HALFBAND = 8;
   localparam int LATENCY_SAMPLER  = 14;
   localparam int OUTPUT_DEPTH     = 4;
