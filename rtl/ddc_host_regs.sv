@@ -205,8 +205,17 @@ module ddc_host_regs (
   // Every field has its own clock gate, open only when the field is written,
   // reset or swept, so the field simply loads the shared write data, which is
   // zero during the reset and the sweep. This saves a hold multiplexer per bit.
+  // The write data is registered for its fan-out, and is zeroed from rst, one
+  // cycle ahead of the local reset that opens the gates.
   assign quiet = reset || sweep_active;
-  assign write_data = quiet ? 32'd0 : fetch_data[31:0];
+
+  always_ff @(posedge clk) begin
+    if (rst || quiet) begin
+      write_data <= 32'd0;
+    end else begin
+      write_data <= fetch_data[31:0];
+    end
+  end
 
   for (genvar k = 0; k < 32; k++) begin : g_subband
     logic [5:0]  field_load;
