@@ -10,8 +10,10 @@ SHIFT_SDC = constraints/$(TOP)_shift.sdc
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 STAMPS = $(BUILD)/stamps
 
+# A netlist made elsewhere may stand in for synthesis: SYNTH_NETLIST=FILE
 SYNTH_DIR = $(BUILD)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_RESULT = $(SYNTH_DIR)/$(TOP).v
+SYNTH_NETLIST ?= $(SYNTH_RESULT)
 
 include tools/tools.mk
 
@@ -77,6 +79,7 @@ ROUTE_INPUTS ?= $(FUNC_SDC) $(FLOW_SHARED)
 GDS_INPUTS ?= $(FLOW_SHARED)
 
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py $(PLACE_DEF)
+SIGNOFF_DEPS ?= $(GDS_RESULT)
 MODEL_COMMAND ?= python3 model/run.py
 FLOW_OWN_STAGES ?=
 
@@ -99,9 +102,9 @@ model:
 # SYNTHESIS
 $(eval $(call content_stamp,synth,$(DESIGN) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_ENV) $(SYNTH) $(TOOL_VERSIONS)))
 
-synth: $(SYNTH_NETLIST)
+synth: $(SYNTH_RESULT)
 
-$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+$(SYNTH_RESULT): $(STAMPS)/synth.sha
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files, $(DESIGN) is missing or lists none"; exit 1; }
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
@@ -137,7 +140,7 @@ bench:
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
 
-signoff: $(GDS_RESULT)
+signoff: $(SIGNOFF_DEPS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 floorplan-check: $(PLACE_DEF)
