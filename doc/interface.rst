@@ -203,7 +203,8 @@ Registers
 
 Addresses are byte addresses on ``haddr[15:0]``. Every register except ``ID``
 and ``HOST_STATUS`` sits in the sample domain and is reset by the sample reset
-alone. All reset values are 0.
+alone. All reset values are 0, except ``STEP``, which resets to 0x40000000
+(``rho`` = 1).
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +300,7 @@ entry as it is in the bank.
 
 The host programs a subband with ``CONFIG``, ``STEP``, ``START_LO`` and
 ``START_HI`` while it is disabled, writes its predict entries and ``COMMIT``,
-then sets ``ENABLE``. It writes ``STEP`` before the first enable after a
-reset, since the reset value 0 is outside the valid range.
+then sets ``ENABLE``.
 
 
 Configuration of a running subband
@@ -370,8 +370,9 @@ Where requests meet
    * - write posted just before ``sample_rst_n`` falls
      - lost, with its OKAY already given, and the host programs the block again
    * - host access while ``hresetn`` is low
-     - none is taken, because ``hreadyout`` is low from ``hresetn`` falling
-       until two ``hclk`` edges after it rises, and ``hresp`` is low
+     - none is taken. ``hreadyout`` is high while ``hresetn`` is low and low
+       for two ``hclk`` edges after it rises, so a transfer started in the
+       first cycle after the reset waits, and ``hresp`` is low
    * - samples during ``hresetn``
      - processed as usual. A request already executing completes and its
        response is discarded. Posted writes still in the request FIFO are

@@ -25,7 +25,7 @@ class Subband:
         self.enable = 0
         self.rcode = 0
         self.h = 0
-        self.step = 0
+        self.step = 0x40000000
         self.start = 0
         self.commit = 0
         self.late_sticky = 0

@@ -12,7 +12,7 @@ module ddc_ahb_slave (
   input  logic [3:0]   hprot,         // ignored
   input  logic [31:0]  hwdata,
   input  logic         hready,
-  output logic         hreadyout,
+  output logic         hreadyout,  // high while hresetn is low
   output logic         hresp,
   output logic [31:0]  hrdata,
   input  logic         scan_en,
@@ -64,6 +64,7 @@ module ddc_ahb_slave (
   logic         sweep_rise;
   logic         in_reset;
   logic         blocked;
+  logic         ready_q;
   logic         open_seen;
   logic         open_dropped;
   logic         fabric_reset_last;
@@ -242,7 +243,7 @@ module ddc_ahb_slave (
 
   // TRANSFER CONTROL
   // A data phase ends on every edge where hreadyout is high.
-  assign ending = hreadyout;
+  assign ending = ready_q;
   assign accept = hsel && hready && htrans[1] && ending;
   assign write_push = state == STATE_WRITE && kind == KIND_WRITE && !blocked;
   assign read_push = state == STATE_WAIT && kind == KIND_READ && !blocked && crossing_ready && !request_used[2];
@@ -338,15 +339,18 @@ module ddc_ahb_slave (
   end
 
   // REGISTERED OUTPUTS
-  // hreadyout stays low until the synchronized reset ends, so that no
-  // transfer is taken while this side is still in reset.
+  // The ready flop stays low until the synchronized reset ends, so that a
+  // transfer in the first cycles after hresetn rises waits. AHB-Lite wants
+  // HREADYOUT high during reset itself, which the port gets from hresetn.
+  assign hreadyout = ready_q || !hresetn;
+
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
-      hreadyout <= 1'b0;
+      ready_q <= 1'b0;
       hresp <= 1'b0;
       hrdata <= 32'd0;
     end else begin
-      hreadyout <= next_state == STATE_IDLE || next_state == STATE_WRITE || next_state == STATE_DONE
+      ready_q <= next_state == STATE_IDLE || next_state == STATE_WRITE || next_state == STATE_DONE
           || next_state == STATE_ERROR_LAST;
       hresp <= next_state == STATE_ERROR_FIRST || next_state == STATE_ERROR_LAST;
       if (response_pop) begin

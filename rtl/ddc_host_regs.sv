@@ -258,8 +258,13 @@ module ddc_host_regs (
       h_value <= write_data[6:4];
     end
 
+    // Reset to rho = 1, the one end of the valid range
     always_ff @(posedge field_clk[STEP]) begin
-      step_value <= write_data;
+      if (quiet) begin
+        step_value <= 32'h40000000;
+      end else begin
+        step_value <= write_data;
+      end
     end
 
     always_ff @(posedge field_clk[START_LO]) begin
