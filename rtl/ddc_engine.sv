@@ -137,7 +137,10 @@ module ddc_engine (
     .TAG_WIDTH (TAG_WIDTH)
   ) u_control (
     .clk           (gated_clk),
+    .row_clk       (clk),
     .rst           (rst_q),
+    .scan_en       (scan_en),
+    .sweep_active  (sweep_active),
     .rcode         (rcode),
     .h             (h),
     .step          (step),

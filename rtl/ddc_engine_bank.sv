@@ -27,8 +27,8 @@ module ddc_engine_bank (
   logic [7:0]  memory_addr;
   logic [63:0] memory_wdata;
   logic [63:0] memory_rdata;
-  logic        forward;
-  logic [47:0] forward_data;
+  logic        forward_late;
+  logic        forward_early;
 
   // WRITE BUFFER
   // The bank takes a buffered or arriving word in every cycle in which the
@@ -81,22 +81,22 @@ module ddc_engine_bank (
 
   // FORWARDING
   // A word still in the buffer is newer than the bank, and the later entry
-  // is the newer of two with the same address.
+  // is the newer of two with the same address. Entries do not move in the
+  // read cycle and a hit entry does not move in the next one either, so the
+  // data is taken from the entry itself one cycle later.
   always_ff @(posedge gated_clk) begin
-    if (fill == 2'd2 && entry_addr[1] == read_addr) begin
-      forward      <= 1'b1;
-      forward_data <= entry_data[1];
-    end else if (fill != 2'd0 && entry_addr[0] == read_addr) begin
-      forward      <= 1'b1;
-      forward_data <= entry_data[0];
-    end else begin
-      forward      <= 1'b0;
-      forward_data <= entry_data[0];
-    end
+    forward_late <= fill == 2'd2 && entry_addr[1] == read_addr;
+    forward_early <= fill != 2'd0 && entry_addr[0] == read_addr && !(fill == 2'd2 && entry_addr[1] == read_addr);
   end
 
   always_ff @(posedge gated_clk) begin
-    read_data <= forward ? forward_data : memory_rdata[47:0];
+    if (forward_late) begin
+      read_data <= entry_data[1];
+    end else if (forward_early) begin
+      read_data <= entry_data[0];
+    end else begin
+      read_data <= memory_rdata[47:0];
+    end
   end
 
 endmodule

@@ -2,8 +2,11 @@
 module ddc_engine_control #(
   parameter int TAG_WIDTH = 15
 ) (
-  input  logic                  clk,
+  input  logic                  clk,            // engine clock, gated
+  input  logic                  row_clk,        // free clock for the subband row gates
   input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  sweep_active,
 
   // CONFIGURATION
   input  logic [31:0][1:0]      rcode,
@@ -138,12 +141,49 @@ module ddc_engine_control #(
   endfunction
 
   // SUBBAND STATE
-  logic [RINGS-1:0]   pending [32];
-  logic [RINGS-1:0]   inflight [32];
-  logic [3:0]         count [32][RINGS];
-  logic [RINGS-1:0]   full [32];
-  logic signed [32:0] position [32];
-  logic [31:0]        prefilter;
+  // A row holds the fill count of every ring, with a flag once it has
+  // wrapped, and the resampler position. Counts of the halfband rings run
+  // modulo 8, the resampler's modulo 4 and the compensation ring's modulo 16.
+  localparam int ROW_WIDTH = 69;
+  localparam int POSITION_LOW = 36;
+
+  function automatic logic [3:0] row_count(input logic [ROW_WIDTH-1:0] row, input logic [3:0] ring);
+    case (ring)
+      4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5: return {1'b0, row[4 * ring +: 3]};
+      4'd6:    return {2'b00, row[25:24]};
+      4'd7:    return {1'b0, row[29:27]};
+      default: return row[34:31];
+    endcase
+  endfunction
+
+  function automatic logic row_full(input logic [ROW_WIDTH-1:0] row, input logic [3:0] ring);
+    case (ring)
+      4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5: return row[4 * ring + 3];
+      4'd6:    return row[26];
+      4'd7:    return row[30];
+      default: return row[35];
+    endcase
+  endfunction
+
+  function automatic logic [ROW_WIDTH-1:0] row_with_count(input logic [ROW_WIDTH-1:0] row, input logic [3:0] ring,
+                                                          input logic [3:0] value, input logic wrapped);
+    logic [ROW_WIDTH-1:0] result;
+    result = row;
+    case (ring)
+      4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5: result[4 * ring +: 4] = {row[4 * ring + 3] | wrapped, value[2:0]};
+      4'd6:    result[26:24] = {row[26] | wrapped, value[1:0]};
+      4'd7:    result[30:27] = {row[30] | wrapped, value[2:0]};
+      default: result[35:31] = {row[35] | wrapped, value};
+    endcase
+    return result;
+  endfunction
+
+  localparam logic [ROW_WIDTH-1:0] ROW_START = {POSITION_START, 36'd0};
+
+  logic [RINGS-1:0]     pending [32];
+  logic [RINGS-1:0]     inflight [32];
+  logic [ROW_WIDTH-1:0] row [32];
+  logic [31:0]          prefilter;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 32; k++) begin
@@ -358,6 +398,9 @@ module ddc_engine_control #(
   end
 
   // PLANNING STAGE
+  logic [ROW_WIDTH-1:0] plan_row;
+  logic [ROW_WIDTH-1:0] row_next;
+  logic                 row_write;
   logic [2:0]         plan_stages;
   logic               plan_prefilter;
   logic               plan_first;
@@ -381,14 +424,15 @@ module ddc_engine_control #(
   logic [7:0][2:0]    plan_bank_select;
   logic [7:0]         plan_zero;
   logic [7:0]         plan_read;
-  logic [7:0][2:0]    plan_row;
+  logic [7:0][2:0]    plan_bank_row;
   logic [1:0]         plan_class;
 
   assign plan_stages    = h[prep_subband];
   assign plan_prefilter = prefilter[prep_subband];
   assign plan_first     = prep_comb && prep_data[81];
-  assign plan_count     = count[prep_subband][prep_ring];
-  assign plan_full      = full[prep_subband][prep_ring];
+  assign plan_row       = row[prep_subband];
+  assign plan_count     = row_count(plan_row, prep_ring);
+  assign plan_full      = row_full(plan_row, prep_ring);
   assign plan_newest    = plan_count - 1'b1;
   assign plan_class     = (plan_stages >= 3'd2) ? 2'd2 : plan_stages[1:0];
 
@@ -422,7 +466,7 @@ module ddc_engine_control #(
 
   always_comb begin
     plan_read = 8'd0;
-    plan_row  = '0;
+    plan_bank_row = '0;
     for (int t = 0; t < 8; t++) begin
       logic [5:0] tap_cell;
       tap_cell = ring_cell(prep_ring, plan_prefilter, 4'(plan_newest - tap_distance[t]));
@@ -430,7 +474,7 @@ module ddc_engine_control #(
       plan_zero[t] = !tap_active[t] || (!plan_full && plan_count <= tap_distance[t]);
       if (tap_active[t]) begin
         plan_read[tap_cell[5:3]] = 1'b1;
-        plan_row[tap_cell[5:3]]  = tap_cell[2:0];
+        plan_bank_row[tap_cell[5:3]] = tap_cell[2:0];
       end
     end
     if (!prep_valid || prep_comb) begin
@@ -446,12 +490,12 @@ module ddc_engine_control #(
     end else begin
       plan_target = next_ring(prep_ring, plan_stages, plan_prefilter);
     end
-    target_count      = plan_first ? 4'd0 : count[prep_subband][plan_target];
+    target_count      = plan_first ? 4'd0 : row_count(plan_row, plan_target);
     target_wrap       = target_count == ring_last(plan_target);
     target_count_next = target_wrap ? 4'd0 : target_count + 1'b1;
     target_cell       = ring_cell(plan_target, plan_prefilter, target_count);
 
-    plan_position  = plan_first ? POSITION_START : position[prep_subband];
+    plan_position  = plan_first ? POSITION_START : $signed(plan_row[ROW_WIDTH-1:POSITION_LOW]);
     position_write = 1'b0;
     position_next  = plan_position;
     sampler_again  = 1'b0;
@@ -487,11 +531,6 @@ module ddc_engine_control #(
       for (int k = 0; k < 32; k++) begin
         pending[k]  <= '0;
         inflight[k] <= '0;
-        full[k]     <= '0;
-        position[k] <= POSITION_START;
-        for (int r = 0; r < RINGS; r++) begin
-          count[k][r] <= 4'd0;
-        end
       end
     end else begin
       if (arrival_valid) begin
@@ -502,27 +541,72 @@ module ddc_engine_control #(
       end
       if (plan_first) begin
         pending[prep_subband] <= '0;
-        full[prep_subband]    <= '0;
-        for (int r = 0; r < RINGS; r++) begin
-          count[prep_subband][r] <= 4'd0;
-        end
       end
       if (plan_writes) begin
-        count[prep_subband][plan_target]    <= target_count_next;
         inflight[prep_subband][plan_target] <= 1'b1;
-        if (target_wrap) begin
-          full[prep_subband][plan_target] <= 1'b1;
-        end
         if (target_trigger) begin
           pending[prep_subband][plan_target] <= 1'b1;
         end
       end
-      if (prep_valid && !prep_second && (position_write || plan_first)) begin
-        position[prep_subband] <= position_next;
-      end
       if (prep_valid && sampler_again) begin
         pending[prep_subband][RING_SAMPLER] <= 1'b1;
       end
+    end
+  end
+
+  // SUBBAND ROWS
+  // One row changes in a cycle at most; each row has its own clock gate and
+  // loads the shared next row, which is the start row during reset and sweep.
+  always_comb begin
+    row_next = plan_first ? ROW_START : plan_row;
+    if (plan_writes) begin
+      row_next = row_with_count(row_next, plan_target, target_count_next, target_wrap);
+    end
+    if (position_write || plan_first) begin
+      row_next[ROW_WIDTH-1:POSITION_LOW] = position_next;
+    end
+    if (rst || sweep_active) begin
+      row_next = ROW_START;
+    end
+  end
+
+  assign row_write = prep_valid && !prep_second && (plan_writes || position_write);
+
+  logic [ROW_WIDTH-1:0] row_data;
+
+  always_ff @(posedge clk) begin
+    row_data <= row_next;
+  end
+
+  logic [31:0] row_load;
+  logic [31:0] row_load_q;
+
+  for (genvar k = 0; k < 32; k++) begin : g_row
+    logic row_clk_gated;
+
+    assign row_load[k] = row_write && prep_subband == 5'(k);
+
+    ddc_clock_gate u_row_gate (
+      .clk         (row_clk),
+      .enable      (row_load_q[k] || rst || sweep_active),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk_gated)
+    );
+
+    logic [ROW_WIDTH-1:0] row_value;
+
+    always_ff @(posedge row_clk_gated) begin
+      row_value <= row_data;
+    end
+
+    assign row[k] = row_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_load_q <= '0;
+    end else begin
+      row_load_q <= row_load;
     end
   end
 
@@ -569,14 +653,14 @@ module ddc_engine_control #(
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      read_addr[b] <= {prep_subband, plan_row[b]};
+      read_addr[b] <= {prep_subband, plan_bank_row[b]};
     end
     read_kind        <= plan_kind;
     read_second      <= prep_second;
     read_class       <= plan_class;
     read_bank_select <= plan_bank_select;
     read_zero        <= plan_zero;
-    read_mu          <= position[prep_subband][29:14];
+    read_mu          <= plan_row[POSITION_LOW + 29:POSITION_LOW + 14];
     read_subband     <= prep_subband;
     read_tag         <= {plan_target, target_cell[5:3], prep_subband, target_cell[2:0]};
   end

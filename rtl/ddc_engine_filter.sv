@@ -107,14 +107,13 @@ module ddc_engine_filter #(
     end
   end
 
-  // STAGE 2: PARTIAL PRODUCTS
+  // STAGE 2: PRODUCTS
   logic                 valid_s2;
   logic                 kind_comp_s2;
   logic                 second_s2;
   logic [4:0]           subband_s2;
   logic [TAG_WIDTH-1:0] tag_s2;
-  logic signed [33:0]   high_s2 [2][4];
-  logic signed [34:0]   low_s2 [2][4];
+  logic signed [42:0]   product_s2 [2][4];
 
   always_ff @(posedge gated_clk) begin
     kind_comp_s2 <= kind_s1 == KIND_COMP;
@@ -123,8 +122,7 @@ module ddc_engine_filter #(
     tag_s2       <= tag_s1;
     for (int part = 0; part < 2; part++) begin
       for (int pair = 0; pair < 4; pair++) begin
-        high_s2[part][pair] <= pair_s1[part][pair] * $signed(coefficient_s1[pair][17:9]);
-        low_s2[part][pair]  <= pair_s1[part][pair] * $signed({1'b0, coefficient_s1[pair][8:0]});
+        product_s2[part][pair] <= pair_s1[part][pair] * coefficient_s1[pair];
       end
     end
   end
@@ -142,7 +140,7 @@ module ddc_engine_filter #(
     for (int part = 0; part < 2; part++) begin
       sum_next[part] = second_s2 ? sum_s3[part] : 48'sd0;
       for (int pair = 0; pair < 4; pair++) begin
-        sum_next[part] = sum_next[part] + (48'(high_s2[part][pair]) <<< 9) + 48'(low_s2[part][pair]);
+        sum_next[part] = sum_next[part] + 48'(product_s2[part][pair]);
       end
     end
   end

@@ -27,16 +27,14 @@ module ddc_resampler_path (
     y1_s1 <= y1;
   end
 
-  // STAGE 2: A3 TIMES MU, TWO PARTIAL PRODUCTS
-  logic signed [36:0] a3_high_s2;
-  logic signed [36:0] a3_low_s2;
+  // STAGE 2: A3 TIMES MU
+  logic signed [44:0] a3_mu_s2;
   logic signed [28:0] a2_s2;
   logic signed [28:0] a1_s2;
   logic signed [23:0] y1_s2;
 
   always_ff @(posedge clk) begin
-    a3_high_s2 <= a3_s1 * $signed({1'b0, mu_stage1[15:8]});
-    a3_low_s2  <= a3_s1 * $signed({1'b0, mu_stage1[7:0]});
+    a3_mu_s2 <= a3_s1 * $signed({1'b0, mu_stage1});
     a2_s2      <= a2_s1;
     a1_s2      <= a1_s1;
     y1_s2      <= y1_s1;
@@ -48,7 +46,7 @@ module ddc_resampler_path (
   logic signed [28:0] a1_s3;
   logic signed [23:0] y1_s3;
 
-  assign v2_sum = (47'(a3_high_s2) <<< 8) + 47'(a3_low_s2) + (47'(a2_s2) <<< 16);
+  assign v2_sum = 47'(a3_mu_s2) + (47'(a2_s2) <<< 16);
 
   always_ff @(posedge clk) begin
     v2_s3 <= 30'(v2_sum >>> 16);
@@ -57,14 +55,12 @@ module ddc_resampler_path (
   end
 
   // STAGE 4: V2 TIMES MU
-  logic signed [38:0] v2_high_s4;
-  logic signed [38:0] v2_low_s4;
+  logic signed [46:0] v2_mu_s4;
   logic signed [28:0] a1_s4;
   logic signed [23:0] y1_s4;
 
   always_ff @(posedge clk) begin
-    v2_high_s4 <= v2_s3 * $signed({1'b0, mu_stage3[15:8]});
-    v2_low_s4  <= v2_s3 * $signed({1'b0, mu_stage3[7:0]});
+    v2_mu_s4 <= v2_s3 * $signed({1'b0, mu_stage3});
     a1_s4      <= a1_s3;
     y1_s4      <= y1_s3;
   end
@@ -74,7 +70,7 @@ module ddc_resampler_path (
   logic signed [30:0] v1_s5;
   logic signed [23:0] y1_s5;
 
-  assign v1_sum = (49'(v2_high_s4) <<< 8) + 49'(v2_low_s4) + (49'(a1_s4) <<< 16);
+  assign v1_sum = 49'(v2_mu_s4) + (49'(a1_s4) <<< 16);
 
   always_ff @(posedge clk) begin
     v1_s5 <= 31'(v1_sum >>> 16);
@@ -82,13 +78,11 @@ module ddc_resampler_path (
   end
 
   // STAGE 6: V1 TIMES MU
-  logic signed [39:0] v1_high_s6;
-  logic signed [39:0] v1_low_s6;
+  logic signed [47:0] v1_mu_s6;
   logic signed [23:0] y1_s6;
 
   always_ff @(posedge clk) begin
-    v1_high_s6 <= v1_s5 * $signed({1'b0, mu_stage5[15:8]});
-    v1_low_s6  <= v1_s5 * $signed({1'b0, mu_stage5[7:0]});
+    v1_mu_s6 <= v1_s5 * $signed({1'b0, mu_stage5});
     y1_s6      <= y1_s5;
   end
 
@@ -97,21 +91,19 @@ module ddc_resampler_path (
   logic signed [30:0] v0_s7;
   logic signed [23:0] y1_s7;
 
-  assign v0_sum = (49'(v1_high_s6) <<< 8) + 49'(v1_low_s6);
+  assign v0_sum = 49'(v1_mu_s6);
 
   always_ff @(posedge clk) begin
     v0_s7 <= 31'(v0_sum >>> 16);
     y1_s7 <= y1_s6;
   end
 
-  // STAGE 8: V0 TIMES 10923, SPLIT AS 42 * 256 + 171
-  logic signed [39:0] scale_high_s8;
-  logic signed [39:0] scale_low_s8;
+  // STAGE 8: V0 TIMES 10923
+  logic signed [44:0] scale_s8;
   logic signed [23:0] y1_s8;
 
   always_ff @(posedge clk) begin
-    scale_high_s8 <= 40'(v0_s7) * 40'sd42;
-    scale_low_s8  <= 40'(v0_s7) * 40'sd171;
+    scale_s8 <= 45'(v0_s7) * 45'sd10923;
     y1_s8         <= y1_s7;
   end
 
@@ -119,7 +111,7 @@ module ddc_resampler_path (
   logic signed [48:0] final_sum;
   logic signed [32:0] final_value;
 
-  assign final_sum   = (49'(scale_high_s8) <<< 8) + 49'(scale_low_s8) + 49'sd32768 + (49'(y1_s8) <<< 16);
+  assign final_sum   = 49'(scale_s8) + 49'sd32768 + (49'(y1_s8) <<< 16);
   assign final_value = 33'(final_sum >>> 16);
 
   always_ff @(posedge clk) begin
