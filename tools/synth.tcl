@@ -52,6 +52,7 @@ write_netlist -flat -paths $out_dir/$top.v
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
+report_checks -path_count 5000 -format end > $out_dir/endpoints.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_self_check > $out_dir/self_check.txt
