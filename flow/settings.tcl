@@ -1,0 +1,57 @@
+# FLOORPLAN
+set core_utilization 0.53
+set core_aspect 2.0
+set core_margin 2.16
+set site_name asap7sc7p5t
+set macro_halo 2.0
+# Least open height between macros that face each other across the core
+set middle_band_min 20.0
+
+# Hold room at each pin channel, counted in buffers per macro input
+set hold_buffers_per_input 5
+set hold_buffer_cell BUFx2_ASAP7_75t_L
+# Share of a channel's rows that hold cells may fill
+set hold_channel_fill 0.5
+
+# East band and its north strip, kept free for the output-interface ECO
+set east_band_fraction 0.22
+set north_strip_depth 30.0
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+set pins_west {smp_* sample_clk sample_rst_n scan_*}
+set pins_south {h*}
+set pins_east {m_axis_*}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# ROUTING
+set signal_layer_bottom M2
+set signal_layer_top M7
+
+# SCAN
+set scan_chains 16
+set scan_chains_hclk 2
+set scan_cell_map {DFFHQNx SDFHx}
+# Hierarchy levels whose flops stay out of scan: synchronizer stages and the in-reset catcher
+set scan_excluded_levels {u_*_sync u_*reset_catch}
+
+# POWER GRID
+set supply_volts 0.63
+set drop_limit_pct 3.0
+# Share of the drop limit that the grid's own estimate may take
+set drop_design_share 0.5
+# Cell power estimate at the sample clock: a flop with its clock and logic share
+set cell_power_per_flop_uw 3.5
+# Width of the stripes that the chains follow up and down the core
+set scan_stripe_width 10.0
+
+# PLACEMENT
+set place_density 0.60
+# Cells that synthesis bars stay barred in repair; hold buffers may use the
+# HB delay cells
+set repair_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG* SDF*}
+set repair_dont_use_except HB*
