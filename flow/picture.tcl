@@ -1,0 +1,15 @@
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(STD_LEFS) $env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $env(STAGE_INPUT)
+
+# The supply mesh would hide the cells; this session only draws
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
+save_image -resolution 0.25 $env(STAGE_RESULT)
