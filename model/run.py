@@ -1,5 +1,6 @@
 import argparse
 import glob
+import json
 import os
 import sys
 
@@ -81,14 +82,21 @@ def summary(case, epochs, msps):
     return "\n".join(lines)
 
 
+# Other checks keep their own JSON inputs in tests/cases; a bench scenario
+# is the one kind with a sample stream.
+def is_scenario(path):
+    with open(path) as handle:
+        return "samples" in json.load(handle)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", action="store_true", help="also print and write the analysis report")
     parser.add_argument("--vectors", default=VECTORS, help="folder for the vectors (default tb/vectors)")
-    parser.add_argument("cases", nargs="*", help="case names (default: every tests/cases/*.json)")
+    parser.add_argument("cases", nargs="*", help="case names (default: every bench scenario in tests/cases)")
     args = parser.parse_args()
     gen_tables.main()
-    paths = sorted(glob.glob(os.path.join(CASES, "*.json")))
+    paths = [path for path in sorted(glob.glob(os.path.join(CASES, "*.json"))) if is_scenario(path)]
     if args.cases:
         paths = [os.path.join(CASES, name + ".json") for name in args.cases]
     warnings = []

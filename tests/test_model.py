@@ -211,7 +211,9 @@ def test_first_output_clears_state():
 
 # VECTORS
 def test_committed_vectors_are_current(tmp_path):
-    cases = sorted(name[:-5] for name in os.listdir(os.path.join(ROOT, "tests", "cases")) if name.endswith(".json"))
+    folder = os.path.join(ROOT, "tests", "cases")
+    cases = sorted(name[:-5] for name in os.listdir(folder)
+                   if name.endswith(".json") and "samples" in json.load(open(os.path.join(folder, name))))
     result = subprocess.run([sys.executable, os.path.join(ROOT, "model", "run.py"), "--vectors", str(tmp_path)],
                             capture_output=True, text=True)
     assert result.returncode == 0, result.stderr
