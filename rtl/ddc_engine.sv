@@ -94,8 +94,8 @@ module ddc_engine (
     .count      ()
   );
 
-  assign cic0_ready = !lane_full[0];
-  assign cic1_ready = !lane_full[1];
+  assign cic0_ready = !lane_full[0] && !rst_q;
+  assign cic1_ready = !lane_full[1] && !rst_q;
 
   // A push into a full queue is dropped and flagged until reset.
   always_ff @(posedge gated_clk) begin
