@@ -184,10 +184,12 @@ module ddc_engine_control #(
   logic [RINGS-1:0]     inflight [32];
   logic [ROW_WIDTH-1:0] row [32];
   logic [31:0]          prefilter;
+  logic [2:0]           stages [32];     // h, registered to keep it off the issue path
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 32; k++) begin
       prefilter[k] <= (step[k] > 32'h66666666) && (h[k] != 3'd6);
+      stages[k]    <= h[k];
     end
   end
 
@@ -295,7 +297,7 @@ module ddc_engine_control #(
         if (r == int'(RING_COMP)) begin
           output_free = 1'b1;
         end else begin
-          output_free = !ring_busy[k][next_ring(4'(r), h[k], prefilter[k])];
+          output_free = !ring_busy[k][next_ring(4'(r), stages[k], prefilter[k])];
         end
         eligible[k][r] = pending[k][r] && !inflight[k][r] && output_free && ring_open[r]
                       && !(last_valid && last_subband == 5'(k));
@@ -305,7 +307,7 @@ module ddc_engine_control #(
       logic [4:0] k;
       k = head_data[lane][80:76];
       comb_ready[lane] = head_valid[lane] && !second_due && comb_slot_free && !comb_history[2]
-                      && !ring_busy[k][first_ring(h[k], prefilter[k])]
+                      && !ring_busy[k][first_ring(stages[k], prefilter[k])]
                       && !(last_valid && last_subband == k);
     end
   end
@@ -427,7 +429,7 @@ module ddc_engine_control #(
   logic [7:0][2:0]    plan_bank_row;
   logic [1:0]         plan_class;
 
-  assign plan_stages    = h[prep_subband];
+  assign plan_stages    = stages[prep_subband];
   assign plan_prefilter = prefilter[prep_subband];
   assign plan_first     = prep_comb && prep_data[81];
   assign plan_row       = row[prep_subband];
@@ -518,7 +520,7 @@ module ddc_engine_control #(
   end
 
   // STATE UPDATE
-  // Issue clears the pending job, planning records the write it will make,
+  // Planning clears the pending job and records the write it will make,
   // and the write's arrival at the banks clears its in-flight mark.
   logic [4:0] arrival_subband;
   logic [3:0] arrival_ring;
@@ -536,8 +538,9 @@ module ddc_engine_control #(
       if (arrival_valid) begin
         inflight[arrival_subband][arrival_ring] <= 1'b0;
       end
-      if (issue_valid && !issue_comb && !second_due) begin
-        pending[issue_subband][issue_ring] <= 1'b0;
+      // Cleared one cycle after issue; the subband cannot issue in between.
+      if (prep_valid && !prep_comb && !prep_second) begin
+        pending[prep_subband][prep_ring] <= 1'b0;
       end
       if (plan_first) begin
         pending[prep_subband] <= '0;
