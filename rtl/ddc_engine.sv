@@ -67,8 +67,10 @@ module ddc_engine (
     .DEPTH       (LANE_DEPTH),
     .COUNT_WIDTH (3)
   ) u_lane0_queue (
-    .clk        (gated_clk),
+    .clk        (clk),
+    .gated_clk  (gated_clk),
     .rst        (rst_q),
+    .scan_en    (scan_en),
     .push       (cic0_valid),
     .push_data  ({cic0_first, cic0_subband, cic0_i, cic0_q}),
     .pop        (head_pop[0]),
@@ -83,8 +85,10 @@ module ddc_engine (
     .DEPTH       (LANE_DEPTH),
     .COUNT_WIDTH (3)
   ) u_lane1_queue (
-    .clk        (gated_clk),
+    .clk        (clk),
+    .gated_clk  (gated_clk),
     .rst        (rst_q),
+    .scan_en    (scan_en),
     .push       (cic1_valid),
     .push_data  ({cic1_first, cic1_subband, cic1_i, cic1_q}),
     .pop        (head_pop[1]),
@@ -206,6 +210,7 @@ module ddc_engine (
       .clk           (clk),
       .gated_clk     (gated_clk),
       .rst           (rst_q),
+      .scan_en       (scan_en),
       .sweep_active  (sweep_active),
       .sweep_addr    (sweep_addr),
       .read_enable   (read_enable[b]),
@@ -307,8 +312,10 @@ module ddc_engine (
     .DEPTH       (4),
     .COUNT_WIDTH (3)
   ) u_output_queue (
-    .clk        (gated_clk),
+    .clk        (clk),
+    .gated_clk  (gated_clk),
     .rst        (rst_q),
+    .scan_en    (scan_en),
     .push       (output_push),
     .push_data  ({output_subband, output_sample}),
     .pop        (out_ready),

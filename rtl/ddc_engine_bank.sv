@@ -3,6 +3,7 @@ module ddc_engine_bank (
   input  logic        clk,             // memory clock
   input  logic        gated_clk,       // engine flops
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        sweep_active,
   input  logic [7:0]  sweep_addr,
   input  logic        read_enable,
@@ -16,52 +17,64 @@ module ddc_engine_bank (
 
   logic [7:0]  entry_addr [2];
   logic [47:0] entry_data [2];
+  logic        head;             // slot of the older entry
   logic        drain;
   logic        direct;
   logic [7:0]  drain_addr;
   logic [47:0] drain_data;
   logic        push;
-  logic [1:0]  fill_next;
+  logic        push_slot;
   logic        memory_enable;
   logic        memory_write;
   logic [7:0]  memory_addr;
   logic [63:0] memory_wdata;
   logic [63:0] memory_rdata;
-  logic        forward_late;
-  logic        forward_early;
+  logic        forward;
+  logic        forward_slot;
 
   // WRITE BUFFER
   // The bank takes a buffered or arriving word in every cycle in which the
   // issued job does not read it; a word that arrives during a read waits.
   assign drain      = !sweep_active && !read_enable && (fill != 2'd0 || arrival_valid);
   assign direct     = fill == 2'd0;
-  assign drain_addr = direct ? arrival_addr : entry_addr[0];
-  assign drain_data = direct ? arrival_data : entry_data[0];
+  assign drain_addr = direct ? arrival_addr : entry_addr[head];
+  assign drain_data = direct ? arrival_data : entry_data[head];
   assign push       = arrival_valid && !(drain && direct);
-  assign fill_next  = fill + 2'(push) - 2'(drain && !direct);
+  assign push_slot  = head ^ fill[0];
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       fill <= 2'd0;
+      head <= 1'b0;
     end else begin
-      fill <= fill_next;
+      fill <= fill + 2'(push) - 2'(drain && !direct);
+      if (drain && !direct) begin
+        head <= !head;
+      end
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (drain && !direct) begin
-      entry_addr[0] <= entry_addr[1];
-      entry_data[0] <= entry_data[1];
+  // Each entry has its own clock gate and loads only an arriving word.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_entry
+    logic entry_clk;
+
+    ddc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && push_slot == 1'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [7:0]  stored_addr;
+    logic [47:0] stored_data;
+
+    always_ff @(posedge entry_clk) begin
+      stored_addr <= arrival_addr;
+      stored_data <= arrival_data;
     end
-    if (push) begin
-      if (fill_next == 2'd1) begin
-        entry_addr[0] <= arrival_addr;
-        entry_data[0] <= arrival_data;
-      end else begin
-        entry_addr[1] <= arrival_addr;
-        entry_data[1] <= arrival_data;
-      end
-    end
+
+    assign entry_addr[slot] = stored_addr;
+    assign entry_data[slot] = stored_data;
   end
 
   // MEMORY PORT
@@ -80,23 +93,22 @@ module ddc_engine_bank (
   );
 
   // FORWARDING
-  // A word still in the buffer is newer than the bank, and the later entry
-  // is the newer of two with the same address. Entries do not move in the
-  // read cycle and a hit entry does not move in the next one either, so the
-  // data is taken from the entry itself one cycle later.
+  // A word still in the buffer is newer than the bank, and with two entries
+  // the one after the head is the newer. Neither moves before the data is
+  // taken one cycle after the read: the read cycle has no drain, and a push
+  // in it goes to a free slot.
   always_ff @(posedge gated_clk) begin
-    forward_late <= fill == 2'd2 && entry_addr[1] == read_addr;
-    forward_early <= fill != 2'd0 && entry_addr[0] == read_addr && !(fill == 2'd2 && entry_addr[1] == read_addr);
+    if (fill == 2'd2 && entry_addr[!head] == read_addr) begin
+      forward      <= 1'b1;
+      forward_slot <= !head;
+    end else begin
+      forward      <= fill != 2'd0 && entry_addr[head] == read_addr;
+      forward_slot <= head;
+    end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (forward_late) begin
-      read_data <= entry_data[1];
-    end else if (forward_early) begin
-      read_data <= entry_data[0];
-    end else begin
-      read_data <= memory_rdata[47:0];
-    end
+    read_data <= forward ? entry_data[forward_slot] : memory_rdata[47:0];
   end
 
 endmodule

@@ -4,8 +4,10 @@ module ddc_engine_queue #(
   parameter int DEPTH = 8,
   parameter int COUNT_WIDTH = 4
 ) (
-  input  logic                   clk,
+  input  logic                   clk,          // free clock for the entry gates
+  input  logic                   gated_clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   push,
   input  logic [WIDTH-1:0]       push_data,
   input  logic                   pop,
@@ -30,14 +32,28 @@ module ddc_engine_queue #(
   assign take       = pop && head_valid;
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      entry[write_pointer] <= push_data;
+  // Each entry has its own clock gate and loads only the pushed word.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic entry_clk;
+
+    ddc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (accept && write_pointer == POINTER_WIDTH'(index)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_data;
     end
+
+    assign entry[index] = stored;
   end
 
   // POINTERS AND COUNT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       read_pointer  <= '0;
       write_pointer <= '0;
