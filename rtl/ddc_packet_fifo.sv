@@ -1,10 +1,12 @@
-// Small first-in first-out queue in flops for the packetizer.
+// Small first-in first-out queue in flops for the packetizer, one clock gate per entry.
 module ddc_packet_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     scan_en,
+  input  logic                     sweep_active,
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
   input  logic                     pop,
@@ -39,9 +41,19 @@ module ddc_packet_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // ENTRIES
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    ddc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push && write_pointer == POINTER_BITS'(entry)) || rst || sweep_active),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= push_data;
     end
   end
 

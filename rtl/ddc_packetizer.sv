@@ -382,14 +382,16 @@ module ddc_packetizer (
     .WIDTH (38),
     .DEPTH (CLOSE_DEPTH)
   ) u_close_queue (
-    .clk       (gated_clk),
-    .rst       (rst_local),
-    .push      (close),
-    .push_data ({current, current_half, packet_drops[current], close_samples, restart[current], late[current], gap[current], sequence_number[current]}),
-    .pop       (close_pop),
-    .head      (close_head),
-    .empty     (close_empty),
-    .count     (close_count)
+    .clk          (clk),
+    .rst          (rst_local),
+    .scan_en      (scan_en),
+    .sweep_active (sweep_active),
+    .push         (close),
+    .push_data    ({current, current_half, packet_drops[current], close_samples, restart[current], late[current], gap[current], sequence_number[current]}),
+    .pop          (close_pop),
+    .head         (close_head),
+    .empty        (close_empty),
+    .count        (close_count)
   );
 
   // Header bits 47 to 0 from the queue entry
@@ -455,14 +457,16 @@ module ddc_packetizer (
     .WIDTH (6),
     .DEPTH (DRAIN_DEPTH)
   ) u_drain_queue (
-    .clk       (gated_clk),
-    .rst       (rst_local),
-    .push      (close_write_granted),
-    .push_data ({closing_subband, closing_half}),
-    .pop       (drain_pop),
-    .head      (drain_head),
-    .empty     (drain_empty),
-    .count     ()
+    .clk          (clk),
+    .rst          (rst_local),
+    .scan_en      (scan_en),
+    .sweep_active (sweep_active),
+    .push         (close_write_granted),
+    .push_data    ({closing_subband, closing_half}),
+    .pop          (drain_pop),
+    .head         (drain_head),
+    .empty        (drain_empty),
+    .count        ()
   );
 
   // DRAIN
@@ -621,14 +625,16 @@ module ddc_packetizer (
     .WIDTH (129),
     .DEPTH (LANDING_DEPTH)
   ) u_landing (
-    .clk       (gated_clk),
-    .rst       (rst_local),
-    .push      (arrive_valid),
-    .push_data ({arrive_beat == 3'd7, arrive_blank ? 128'b0 : arrive_data}),
-    .pop       (landing_pop),
-    .head      (landing_head),
-    .empty     (landing_empty),
-    .count     (landing_count)
+    .clk          (clk),
+    .rst          (rst_local),
+    .scan_en      (scan_en),
+    .sweep_active (sweep_active),
+    .push         (arrive_valid),
+    .push_data    ({arrive_beat == 3'd7, arrive_blank ? 128'b0 : arrive_data}),
+    .pop          (landing_pop),
+    .head         (landing_head),
+    .empty        (landing_empty),
+    .count        (landing_count)
   );
 
   assign landing_pop = !landing_empty && stream_ready;
@@ -637,6 +643,8 @@ module ddc_packetizer (
   ddc_stream_port u_stream_port (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
+    .sweep_active  (sweep_active),
     .in_valid      (!landing_empty),
     .in_data       (landing_head[127:0]),
     .in_last       (landing_head[128]),

@@ -2,6 +2,8 @@
 module ddc_stream_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
+  input  logic         sweep_active,
   input  logic         in_valid,
   input  logic [127:0] in_data,
   input  logic         in_last,
@@ -66,9 +68,19 @@ module ddc_stream_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= {in_last, in_data};
+  // One clock gate per entry instead of a hold multiplexer on every bit
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic entry_clk;
+
+    ddc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((push && write_pointer == 1'(entry)) || rst_local || sweep_active),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= {in_last, in_data};
     end
   end
 
