@@ -76,7 +76,17 @@ module ddc_engine_control #(
     8'b1000_1111, 8'b0100_1111, 8'b0010_1111, 8'b0001_1111
   };
 
-  // HELPERS
+  // HISTORY LAYOUT
+  // Word w of every bank of subband k is at address {k, w}. Even and odd
+  // inputs of a decimating halfband sit in different banks, so the five
+  // taps of a job, and the four of a resampler job, are read in one cycle.
+  //   word 0: HB1 even (banks 0-3), resampler (4-7)
+  //   word 1: HB2 even (0-3), HB7 even (4-7)
+  //   word 2: HB3 even (0-3), HB5 even (4-7)
+  //   word 3: HB4 even (0-3), odd HB1..HB4 (bank 4..7)
+  //   word 4: odd HB5 (0-1), odd HB7 (2-3), odd HB1..HB4 (bank 4..7)
+  //   word 5: HB6 (even 4-7, odd 0-1) or prefilter (even 4-7, odd 0-3)
+  //   words 6, 7: compensation, input i in bank i mod 8
   function automatic logic [5:0] ring_cell(input logic [3:0] ring, input logic prefilter, input logic [3:0] index);
     logic [2:0] bank;
     logic [2:0] row;

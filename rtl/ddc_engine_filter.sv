@@ -22,7 +22,7 @@ module ddc_engine_filter #(
   output logic                  result_valid,    // four cycles after tap_valid
   output logic [47:0]           result_word,
   output logic [TAG_WIDTH-1:0]  result_tag,
-  output logic                  output_valid,    // six cycles after the second pass
+  output logic                  output_valid,    // five cycles after the second pass
   output logic [4:0]            output_subband,
   output logic [31:0]           output_sample
 );
