@@ -7,7 +7,7 @@ import re
 CONSTANT = "'"
 
 COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", re.S)
-TOKEN = re.compile(r"\\\S+|\d*\s*'[sS]?[bBoOdDhH]\s*[0-9a-fA-FxXzZ_?]+|\d+|[A-Za-z_][\w$]*|\S")
+TOKEN = re.compile(r"\\\S+|(?:\d+\s*)?'[sS]?[bBoOdDhH]\s*[0-9a-fA-FxXzZ_?]+|\d+|[A-Za-z_][\w$]*|\S")
 
 DIRECTIONS = ("input", "output", "inout")
 NET_KINDS = ("wire", "tri", "supply0", "supply1", "reg", "wand", "wor")
@@ -81,7 +81,7 @@ def kind_of(token):
     first = token[0]
     if first == "\\":
         return "escaped"
-    if first.isdigit():
+    if first.isdigit() or first == "'":
         return "number"
     if first.isalpha() or first == "_":
         return "name"

@@ -69,10 +69,9 @@ class Design:
         directions = {name: pin_directions(group) for name, group in groups.items()}
         for bit in top.port_bits("input"):
             self.driver[bit] = ("port", bit)
+        # An assign lines its bits up from the right, as Verilog does
         for left, right in top.assigns:
-            if len(left) != len(right):
-                raise CheckError(f"assign of {len(right)} bits to {len(left)}")
-            for target, source in zip(left, right):
+            for target, source in zip(reversed(left), reversed(right)):
                 self.add_driver(target, ("assign", source))
         for instance in top.instances:
             cell_pins = directions.get(instance.cell)
