@@ -32,7 +32,7 @@ foreach library [$db getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-# An even row count keeps the rails of both supplies at the core edges
+# An even row count gives the rails whole periods of two rows
 set rows [expr {2 * round(sqrt($core_area / $core_aspect) / $row_height / 2.0)}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {round($core_height * $core_aspect / $site_width)}]

@@ -1,9 +1,7 @@
 # SCAN STITCH
-# Chains follow the first global placement: each clock domain's scan flops
-# are laid in one serpentine through stripes of the core, and cut into
-# chains of equal length. SDFH has only QN, so the data inverts at every
-# link; shift still moves each bit through the chain, and the scan shift
-# test expects the inversions.
+# Chains follow the first global placement, each within one clock domain.
+# SDFH has only QN, so the data inverts at every link; shift still moves
+# each bit through the chain, and the scan shift test expects the inversions.
 set block [ord::get_db_block]
 lassign $scan_cell_map plain_prefix scan_prefix
 
@@ -52,21 +50,28 @@ if {$domains ne [lsort {sample_clk hclk}]} {
     error "scan stitch: scan flops on clocks {$domains}, expected sample_clk and hclk"
 }
 
-# Serpentine order: stripes west to east, up one stripe and down the next
-proc serpentine {insts} {
-    set core [[ord::get_db_block] getCoreArea]
+# Each chain takes a band of the core with an equal share of its domain's
+# flops, runs east along the lower half of the band and back west along the
+# upper half, so that both its ends lie near the scan pins on the west edge.
+proc by_position {index insts} {
     set keyed {}
     foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set stripe [expr {int(([microns $x] - [microns [$core xMin]]) / $::scan_stripe_width)}]
-        set along [expr {$stripe % 2 ? -$y : $y}]
-        lappend keyed [list $stripe $along $inst]
+        lappend keyed [list [lindex [$inst getLocation] $index] $inst]
     }
     set ordered {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $item 2]
+    foreach item [lsort -integer -index 0 $keyed] {
+        lappend ordered [lindex $item 1]
     }
     return $ordered
+}
+
+proc chains_in_bands {insts count} {
+    set chains {}
+    foreach band [split_even [by_position 1 $insts] $count] {
+        lassign [split_even $band 2] lower upper
+        lappend chains [concat [by_position 0 $lower] [lreverse [by_position 0 $upper]]]
+    }
+    return $chains
 }
 
 proc split_even {items count} {
@@ -82,8 +87,47 @@ proc split_even {items count} {
 
 set sample_chains [expr {$scan_chains - $scan_chains_hclk}]
 set chains [concat \
-    [split_even [serpentine [dict get $flops sample_clk]] $sample_chains] \
-    [split_even [serpentine [dict get $flops hclk]] $scan_chains_hclk]]
+    [chains_in_bands [dict get $flops sample_clk] $sample_chains] \
+    [chains_in_bands [dict get $flops hclk] $scan_chains_hclk]]
+
+# SCAN PINS
+# The scan pins keep the places that the floorplan gave them, handed out
+# again from south to north so that each chain's pins face its band.
+proc pin_slot {name} {
+    set bpin [lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+}
+
+set slots {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    lappend slots [pin_slot "scan_in\[$index\]"] [pin_slot "scan_out\[$index\]"]
+}
+set slots [lsort -integer -index 1 $slots]
+
+proc band_middle {chain} {
+    set sum 0
+    foreach inst $chain {
+        incr sum [lindex [$inst getLocation] 1]
+    }
+    return [expr {$sum / [llength $chain]}]
+}
+
+set order {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    lappend order [list $index [band_middle [lindex $chains $index]]]
+}
+set rank 0
+foreach item [lsort -integer -index 1 $order] {
+    set index [lindex $item 0]
+    foreach name [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+        lassign [lindex $slots $rank] left bottom right top layer
+        place_pin -pin_name $name -layer $layer \
+            -location [list [microns [expr {($left + $right) / 2}]] [microns [expr {($bottom + $top) / 2}]]] \
+            -pin_size [list [microns [expr {$right - $left}]] [microns [expr {$top - $bottom}]]]
+        incr rank
+    }
+}
 
 # CONNECTIONS
 proc port_net {name} {

@@ -46,11 +46,9 @@ set drop_limit_pct 3.0
 set drop_design_share 0.5
 # Cell power estimate at the sample clock: a flop with its clock and logic share
 set cell_power_per_flop_uw 3.5
-# Width of the stripes that the chains follow up and down the core
-set scan_stripe_width 10.0
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.70
 # Cells that synthesis bars stay barred in repair; hold buffers may use the
 # HB delay cells
 set repair_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG* SDF*}
