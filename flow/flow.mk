@@ -2,23 +2,26 @@
 # floorplan -> pdn (scan swap, power grid) -> place (scan stitch)
 PNR_ENV += PLATFORM_DIR='$(KIT_DIR)' SIGNOFF_LIMITS='$(SIGNOFF_LIMITS)'
 
+# FLOW_DIR=DIR runs a copy of these scripts, for trials of other settings
+FLOW_DIR ?= flow
 PNR_DIR ?= $(BUILD)/pnr
 FLOORPLAN_RESULT ?= $(PNR_DIR)/1_floorplan.odb
 PDN_RESULT ?= $(PNR_DIR)/2_pdn.odb
 PLACE_RESULT ?= $(PNR_DIR)/3_place.odb
 PLACE_DEF ?= $(PNR_DIR)/3_place.def
-FLOW_SHARED ?= flow/settings.tcl flow/common.tcl
-PLACE_INPUTS ?= $(FUNC_SDC) $(FLOW_SHARED) flow/scan_stitch.tcl
-PDN_INPUTS = $(FLOW_SHARED) flow/scan_swap.tcl $(SIGNOFF_LIMITS)
+FLOW_SHARED ?= $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/common.tcl
+FLOORPLAN_SCRIPT ?= $(FLOW_DIR)/floorplan.tcl
+PLACE_INPUTS ?= $(FUNC_SDC) $(FLOW_SHARED) $(FLOW_DIR)/scan_stitch.tcl
+PDN_INPUTS = $(FLOW_SHARED) $(FLOW_DIR)/scan_swap.tcl $(SIGNOFF_LIMITS)
 SIGNOFF_LIMITS = signoff/$(TOP).limits.toml
 
 FLOW_OWN_STAGES = place
-$(eval $(call layout_stage,pdn,$(PDN_RESULT),flow/pdn.tcl,$(FLOORPLAN_RESULT),$(PDN_INPUTS)))
-$(eval $(call layout_stage,place,$(PLACE_RESULT),flow/place.tcl,$(PDN_RESULT),$(PLACE_INPUTS)))
+$(eval $(call layout_stage,pdn,$(PDN_RESULT),$(FLOW_DIR)/pdn.tcl,$(FLOORPLAN_RESULT),$(PDN_INPUTS)))
+$(eval $(call layout_stage,place,$(PLACE_RESULT),$(FLOW_DIR)/place.tcl,$(PDN_RESULT),$(PLACE_INPUTS)))
 
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(PLACE_DEF) --floorplan-def $(FLOORPLAN_RESULT:.odb=.def) \
-	--settings flow/settings.tcl --lef $(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)
+	--settings $(FLOW_DIR)/settings.tcl --lef $(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS)
 
 # PICTURE
 # The layout tool draws none, so OpenROAD renders the placed DEF.
