@@ -11,6 +11,12 @@ import sys
 SCAN_OUTPUTS = "scan_out"
 SCAN_ENABLE = "scan_en"
 CLOCKS = ("sample_clk", "hclk")
+# Both resets held low; 16 sample clocks cover the synchronizer and the
+# registered reset fan-out, so every register of either design is set
+RESETS = {"sample_rst_n": 0, "hresetn": 0}
+RESET_CYCLES = 16
+# Findings of the reference whose x the netlist may fill with any value
+OPEN_VALUES = ("x", "undriven", "full_case", "parallel_case")
 
 
 def without_port(text, port):
@@ -47,6 +53,16 @@ def main():
     inputs = os.path.join(out_dir, "in")
     os.makedirs(inputs)
 
+    # NETLIST
+    # Netlist and hints are copied at once, so that a synthesis that starts
+    # meanwhile cannot mix two builds.
+    with open(arguments.netlist) as source:
+        netlist = without_port(source.read(), SCAN_OUTPUTS)
+    if arguments.hints:
+        shutil.copytree(arguments.hints, os.path.join(inputs, "hints"))
+    with open(os.path.join(inputs, "netlist.v"), "w") as copy:
+        copy.write(netlist)
+
     # REFERENCE
     reference = os.path.join(inputs, "reference.v")
     command = ["gatesyn", "ref", "--top", top, "-o", reference, "--findings", os.path.join(inputs, "findings.txt"),
@@ -55,11 +71,13 @@ def main():
         command += ["--lib", library]
     subprocess.run(command + rtl_files, check=True)
 
-    # NETLIST
-    with open(arguments.netlist) as source:
-        netlist = without_port(source.read(), SCAN_OUTPUTS)
-    with open(os.path.join(inputs, "netlist.v"), "w") as copy:
-        copy.write(netlist)
+    # An x of the RTL, such as a read past the end of a table, is a free choice
+    # for synthesis, so it may take any value in the netlist too.
+    with open(os.path.join(inputs, "findings.txt")) as findings:
+        open_values = [line.strip() for line in findings if line.split(" ", 1)[0] in OPEN_VALUES]
+    for finding in open_values:
+        print(f"reference finding: {finding}")
+    golden_x = "dont_care" if open_values else "free"
 
     # JOB
     # control_rule is off because two clocks are compared; glitches and
@@ -72,10 +90,12 @@ def main():
         f"verilog_design2_top: '{top}'",
         f"liberty_files: {quoted(os.path.realpath(library) for library in libraries)}",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(CLOCKS)}",
         f"constants: {{{SCAN_ENABLE}: 0}}",
+        "reset: {" + ", ".join(f"{port}: {level}" for port, level in RESETS.items()) + "}",
+        f"reset_cycles: {RESET_CYCLES}",
         "control_rule: off",
         f"budget_wall_s: {arguments.wall}",
         f"threads: {threads}",
@@ -83,7 +103,7 @@ def main():
         "log_file: eqcheck.log",
     ]
     if arguments.hints:
-        job.append(f"hints: {quoted([os.path.realpath(arguments.hints)])}")
+        job.append("hints: ['in/hints']")
     with open(os.path.join(out_dir, "job.yaml"), "w") as file:
         file.write("\n".join(job) + "\n")
 
