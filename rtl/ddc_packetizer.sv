@@ -31,13 +31,11 @@ module ddc_packetizer (
   input  logic              m_axis_tready
 );
 
-  localparam int          CLOSE_DEPTH = 8;
-  localparam int          DRAIN_DEPTH = 64;      // every half of every subband
-  localparam int          LANDING_DEPTH = 2;
-  localparam logic [10:0] FLUSH_WAIT = 11'd2047;  // counts down to zero, 2048 cycles after ENABLE falls
+  localparam int DRAIN_DEPTH = 64;      // every half of every subband
 
   // RESET AND CLOCK GATE
   logic rst_local;
+  logic quiet;                          // reset or sweep: gated groups load their initial value
   logic activity;
   logic gated_clk;
 
@@ -45,79 +43,107 @@ module ddc_packetizer (
     rst_local <= rst;
   end
 
+  assign quiet = rst_local || sweep_active;
+
   ddc_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (rst | rst_local | sweep_active | activity),
+    .enable      (rst || rst_local || sweep_active || activity),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
   // SUBBAND STATE
-  logic [31:0]            enable_seen;
-  logic [31:0]            filling;         // a half takes new samples
-  logic [31:0]            fill_half;
-  logic [31:0][4:0]       fill_count;
-  logic [31:0][1:0]       held;            // closed and not yet read out
-  logic [31:0][15:0]      sequence_number;
-  logic [31:0][7:0]       packet_drops;
-  logic [31:0][15:0]      total_drops;
-  logic [31:0]            gap;
-  logic [31:0]            late;
-  logic [31:0]            restart;
-  logic [31:0][2:0][31:0] assembly;        // first three words of the open beat
-  logic [31:0]            flush_wait;
-  logic [31:0][10:0]      flush_timer;
-  logic [31:0]            flush_request;
+  // The packet fields of a subband (half, count, sequence, drops, GAP and
+  // RESTART) have no reset and no hold multiplexer. They are written only
+  // from the shared bus of the write-back stage below.
+  logic [31:0]       enable_seen;
+  logic [31:0][1:0]  held;              // closed and not yet read out
+  logic [31:0]       late;
+  logic [31:0]       flush_wait;
+  logic [31:0]       flush_due;
+  logic [31:0]       fill_half;
+  logic [31:0][4:0]  fill_count;
+  logic [31:0][15:0] sequence_number;
+  logic [31:0][7:0]  packet_drops;
+  logic [31:0][15:0] total_drops;
+  logic [31:0]       gap;
+  logic [31:0]       restart;
+  logic [31:0][10:0] flush_deadline;
+  logic [31:0]       rising;
+  logic [31:0]       falling;
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      flush_request[k] = flush_wait[k] && (flush_timer[k] == 11'd0);
+      rising[k] = enable[k] && !enable_seen[k];
+      falling[k] = !enable[k] && enable_seen[k];
       busy[k] = !enable[k] && (enable_seen[k] || flush_wait[k] || (held[k] != 2'b00));
     end
   end
 
   assign drops = total_drops;
 
-  // STAGE 0: ENGINE SAMPLE OR FLUSH TOKEN
-  // A flush token takes a cycle in which no sample enters, so that one
-  // pipeline updates the subband state. Only one token is in flight.
-  logic        accept;
-  logic        inject;
-  logic        token_busy;
-  logic [4:0]  flush_subband;
-  logic        stage0_valid;
-  logic        stage0_token;
-  logic [4:0]  stage0_subband;
-  logic [31:0] stage0_sample;
-  logic        stage1_valid;
-  logic        stage1_token;
-  logic [4:0]  stage1_subband;
-  logic [31:0] stage1_sample;
-  logic        stage2_valid;
-  logic        stage2_token;
-  logic [4:0]  stage2_subband;
-  logic [31:0] stage2_sample;
-  logic [3:0]  close_count;
+  // FLUSH TIMER
+  // A subband's deadline is the free-running count less one when ENABLE
+  // fell, so the count reaches it after 2047 cycles and the flush is due
+  // from cycle 2048.
+  logic [10:0] cycle_count;
+  logic [10:0] deadline_next;
+
+  assign deadline_next = cycle_count - 11'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst_local) begin
+      cycle_count <= 11'd0;
+    end else begin
+      cycle_count <= cycle_count + 11'd1;
+    end
+  end
+
+  // ISSUE
+  // One sample or flush token enters every four cycles at most, so that its
+  // read, merge and write in the packet buffer end before the next one
+  // starts, and no close is pending.
+  typedef enum logic [1:0] {
+    CLOSE_IDLE,
+    CLOSE_READ,
+    CLOSE_MERGE,
+    CLOSE_WRITE
+  } close_state_t;
+
+  close_state_t close_state;
+  logic         accept;
+  logic         inject;
+  logic         issue;
+  logic         window_free;
+  logic         flush_any;
+  logic [4:0]   flush_subband;
+  logic         stage0_valid;
+  logic         stage0_token;
+  logic         stage1_valid;
+  logic         stage1_token;
+  logic         stage2_valid;
+  logic         close;
 
   always_comb begin
     flush_subband = 5'd0;
     for (int k = 31; k >= 0; k--) begin
-      if (flush_request[k]) begin
+      if (flush_due[k]) begin
         flush_subband = 5'(k);
       end
     end
   end
 
-  assign token_busy = (stage0_valid && stage0_token) || (stage1_valid && stage1_token) || (stage2_valid && stage2_token);
+  assign flush_any = (flush_due != 32'b0);
+  assign window_free = !stage0_valid && !stage1_valid && !stage2_valid && (close_state == CLOSE_IDLE);
   assign accept = out_valid && out_ready;
-  assign inject = !accept && (flush_request != 32'b0) && !token_busy;
+  assign inject = !accept && flush_any && window_free && !sweep_active;
+  assign issue = accept || inject;
 
-  // Up to five closes can still come from samples already accepted.
   always_ff @(posedge clk) begin
     if (rst_local) begin
       out_ready <= 1'b0;
     end else begin
-      out_ready <= (close_count <= 4'(CLOSE_DEPTH - 5)) && !((flush_request != 32'b0) && !token_busy);
+      out_ready <= !issue && !stage0_valid && !stage1_valid && !close && (close_state == CLOSE_IDLE) && !flush_any;
     end
   end
 
@@ -125,40 +151,43 @@ module ddc_packetizer (
     if (rst_local) begin
       stage0_valid <= 1'b0;
       stage0_token <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage1_token <= 1'b0;
+      stage2_valid <= 1'b0;
     end else begin
-      stage0_valid <= accept || inject;
+      stage0_valid <= issue;
       stage0_token <= inject;
-    end
-    if (accept || inject) begin
-      stage0_subband <= accept ? out_subband : flush_subband;
-      stage0_sample <= out_sample;
+      stage1_valid <= stage0_valid;
+      stage1_token <= stage0_token;
+      stage2_valid <= stage1_valid;
     end
   end
 
-  // STAGE 1: WAIT FOR THE TAG
-  always_ff @(posedge gated_clk) begin
-    if (rst_local) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-    end else begin
-      stage1_valid <= stage0_valid;
-      stage2_valid <= stage1_valid;
-    end
-    stage1_token <= stage0_token;
-    stage1_subband <= stage0_subband;
-    stage1_sample <= stage0_sample;
-    stage2_token <= stage1_token;
-    stage2_subband <= stage1_subband;
-    stage2_sample <= stage1_sample;
+  // Subband and sample word stay put until the next issue, four cycles on.
+  logic        issue_clk;
+  logic [4:0]  current;
+  logic [31:0] sample;
+
+  ddc_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue || quiet),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    current <= accept ? out_subband : flush_subband;
+    sample <= out_sample;
   end
 
   // TAGGER
   logic [79:0] tag;
-  logic        tagger_active;
 
   ddc_tagger u_tagger (
-    .clk             (gated_clk),
+    .clk             (clk),
     .rst             (rst_local),
+    .scan_en         (scan_en),
+    .sweep_active    (sweep_active),
     .rcode           (rcode),
     .h               (h),
     .step            (step),
@@ -168,104 +197,154 @@ module ddc_packetizer (
     .origin1_valid   (origin1_valid),
     .origin1_subband (origin1_subband),
     .origin1_index   (origin1_index),
-    .sample_valid    (stage0_valid && !stage0_token),
-    .sample_subband  (stage0_subband),
-    .tag             (tag),
-    .active          (tagger_active)
+    .sample_accept   (accept),
+    .sample_subband  (out_subband),
+    .tag             (tag)
   );
 
-  // STAGE 2: SUBBAND STATE UPDATE
-  logic        free_valid;                 // a half was read out last cycle
-  logic [4:0]  free_subband;
-  logic        free_half;
-  logic [4:0]  current;
-  logic        current_enable;
-  logic        current_half;
-  logic [4:0]  current_count;
-  logic [1:0]  position;
+  // STATE READ
+  // The packet fields of the subband are read at stage 0 and written back
+  // at stage 2. Nothing else writes them in between: a rising enable
+  // waits for an empty pipeline.
+  logic        state_clk;
+  logic        state_half;
+  logic [4:0]  state_count;
+  logic [15:0] state_sequence;
+  logic [7:0]  state_packet_drops;
+  logic [15:0] state_total_drops;
+  logic        state_gap;
+  logic        state_restart;
+
+  ddc_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (stage0_valid || quiet),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    state_half <= fill_half[current];
+    state_count <= fill_count[current];
+    state_sequence <= sequence_number[current];
+    state_packet_drops <= packet_drops[current];
+    state_total_drops <= total_drops[current];
+    state_gap <= gap[current];
+    state_restart <= restart[current];
+  end
+
+  // UPDATE STAGE
+  // A subband fills the half after the last one it closed, once that half
+  // has drained. Halves drain in the order they closed, so this is the
+  // half that the drain frees first.
+  logic        current_filling;
+  logic        current_enabled;
   logic        take;
   logic        drop;
-  logic        flush;
-  logic        close;
-  logic        other_free;
-  logic        refill;
-  logic        header_write;
-  logic        beat_write;
-  logic [2:0]  beat;
-  logic [3:0][31:0] beat_words;
-  logic [15:0] sequence_next;
-  logic [7:0]  packet_drops_next;
-  logic [15:0] total_drops_next;
+  logic        update;
+  logic        header;
   logic [4:0]  close_samples;
 
-  assign current = stage2_subband;
-  assign current_enable = enable[current];
-  assign current_half = fill_half[current];
-  assign current_count = fill_count[current];
-  assign position = current_count[1:0];
-  assign beat = current_count[4:2] + 3'd1;
+  assign current_filling = !held[current][state_half];
+  assign current_enabled = enable[current] && enable_seen[current];
 
   always_comb begin
     take = 1'b0;
     drop = 1'b0;
-    flush = 1'b0;
     close = 1'b0;
-    if (stage2_valid && !stage2_token && current_enable) begin
-      take = filling[current];
-      drop = !filling[current];
-      close = filling[current] && (current_count == 5'd27);
+    if (stage1_valid && !stage1_token && current_enabled) begin
+      take = current_filling;
+      drop = !current_filling;
+      close = current_filling && (state_count == 5'd27);
     end
-    if (stage2_valid && stage2_token) begin
-      flush = 1'b1;
-      close = !current_enable && filling[current] && (current_count != 5'd0);
-    end
-  end
-
-  // The other half counts as free when the drain lets it go in this cycle.
-  assign other_free = !held[current][!current_half] || (free_valid && free_subband == current && free_half == !current_half);
-  assign refill = take && other_free;
-
-  assign header_write = take && (current_count == 5'd0);
-  assign beat_write = (take && position == 2'd3) || (flush && close && position != 2'd0);
-
-  always_comb begin
-    for (int word = 0; word < 4; word++) begin
-      if (2'(word) < position) begin
-        beat_words[word] = assembly[current][word];
-      end else if (take && 2'(word) == position) begin
-        beat_words[word] = stage2_sample;
-      end else begin
-        beat_words[word] = 32'b0;
-      end
+    if (stage1_valid && stage1_token) begin
+      close = !enable[current] && current_filling && (state_count != 5'd0);
     end
   end
 
-  assign sequence_next = sequence_number[current] + 16'd1;
-  assign packet_drops_next = packet_drops[current] + {7'b0, packet_drops[current] != 8'hFF};
-  assign total_drops_next = total_drops[current] + {15'b0, total_drops[current] != 16'hFFFF};
-  assign close_samples = take ? 5'd28 : current_count;
+  assign update = take || drop || close;
+  assign header = take && (state_count == 5'd0);
+  assign close_samples = take ? 5'd28 : state_count;
 
-  // Write request for the packet buffer, performed in the next cycle.
-  logic         write_valid;
-  logic         write_lane;
-  logic [7:0]   write_addr;
-  logic [127:0] write_data;
+  // WRITE-BACK STAGE
+  // Every subband's fields load one shared bus through their own clock
+  // gate: the next value from the update stage, else the initial value
+  // after reset and at a rising enable.
+  logic        fields_clk;
+  logic        fields_write;
+  logic        next_half;
+  logic [4:0]  next_count;
+  logic [15:0] next_sequence;
+  logic [7:0]  next_packet_drops;
+  logic [15:0] next_total_drops;
+  logic        next_gap;
+  logic        next_restart;
+  logic        rise_go;
 
-  always_ff @(posedge gated_clk) begin
+  ddc_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (update || quiet),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    next_half <= state_half ^ close;
+    next_count <= close ? 5'd0 : state_count + {4'b0, take};
+    next_sequence <= state_sequence + {15'b0, close};
+    next_packet_drops <= close ? 8'd0 : state_packet_drops + {7'b0, drop && state_packet_drops != 8'hFF};
+    next_total_drops <= state_total_drops + {15'b0, drop && state_total_drops != 16'hFFFF};
+    next_gap <= !close && (drop || state_gap);
+    next_restart <= !close && state_restart;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst_local) begin
-      write_valid <= 1'b0;
+      fields_write <= 1'b0;
     end else begin
-      write_valid <= header_write || beat_write;
-    end
-    if (header_write || beat_write) begin
-      write_lane <= current[4];
-      write_addr <= {current[3:0], current_half, header_write ? 3'd0 : beat};
-      write_data <= header_write ? {tag[31:0], tag[79:32], 48'b0} : beat_words;
+      fields_write <= update;
     end
   end
 
-  // Per-subband registers. Shared next values above are written into the
-  // subband of stage 2; events of other sources go straight to their subband.
+  assign rise_go = !stage0_valid && !stage1_valid && !stage2_valid;
+
+  for (genvar k = 0; k < 32; k++) begin : g_subband
+    logic subband_clk;
+    logic deadline_clk;
+
+    ddc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((fields_write && current == 5'(k)) || (rise_go && rising[k]) || quiet),
+      .test_enable (scan_en),
+      .gated_clk   (subband_clk)
+    );
+
+    always_ff @(posedge subband_clk) begin
+      fill_half[k] <= fields_write && next_half;
+      fill_count[k] <= fields_write ? next_count : 5'd0;
+      sequence_number[k] <= fields_write ? next_sequence : 16'd0;
+      packet_drops[k] <= fields_write ? next_packet_drops : 8'd0;
+      total_drops[k] <= fields_write ? next_total_drops : 16'd0;
+      gap[k] <= fields_write && next_gap;
+      restart[k] <= !fields_write || next_restart;
+    end
+
+    // Written at the falling enable, read only while the flush waits
+    ddc_clock_gate u_deadline_gate (
+      .clk         (clk),
+      .enable      (falling[k] || quiet),
+      .test_enable (scan_en),
+      .gated_clk   (deadline_clk)
+    );
+
+    always_ff @(posedge deadline_clk) begin
+      flush_deadline[k] <= deadline_next;
+    end
+  end
+
+  // Flags and flush state of each subband, each with its own events
+  logic        free_valid;                 // a half was read out last cycle
+  logic [4:0]  free_subband;
+  logic        free_half;
   logic [31:0] selected;
   logic [31:0] free_here;
   logic [31:0] late_here;
@@ -282,60 +361,21 @@ module ddc_packetizer (
     for (int k = 0; k < 32; k++) begin
       if (rst_local) begin
         enable_seen[k] <= 1'b0;
-        filling[k] <= 1'b1;
-        fill_half[k] <= 1'b0;
-        fill_count[k] <= 5'd0;
         held[k] <= 2'b00;
-        sequence_number[k] <= 16'd0;
-        packet_drops[k] <= 8'd0;
-        total_drops[k] <= 16'd0;
-        gap[k] <= 1'b0;
         late[k] <= 1'b0;
-        restart[k] <= 1'b1;
         flush_wait[k] <= 1'b0;
-        flush_timer[k] <= 11'd0;
+        flush_due[k] <= 1'b0;
       end else begin
-        enable_seen[k] <= enable[k];
+        if (falling[k] || (rising[k] && rise_go)) begin
+          enable_seen[k] <= enable[k];
+        end
 
         // closed halves
         if (selected[k] && close) begin
-          held[k][current_half] <= 1'b1;
+          held[k][state_half] <= 1'b1;
         end
         if (free_here[k]) begin
           held[k][free_half] <= 1'b0;
-        end
-
-        // rising enable
-        if (enable[k] && !enable_seen[k]) begin
-          filling[k] <= 1'b1;
-          fill_half[k] <= 1'b0;
-          fill_count[k] <= 5'd0;
-          sequence_number[k] <= 16'd0;
-          packet_drops[k] <= 8'd0;
-          total_drops[k] <= 16'd0;
-          gap[k] <= 1'b0;
-          restart[k] <= 1'b1;
-        end else begin
-          if (selected[k] && close) begin
-            filling[k] <= refill;
-            fill_half[k] <= !current_half;
-            fill_count[k] <= 5'd0;
-            sequence_number[k] <= sequence_next;
-            packet_drops[k] <= 8'd0;
-            gap[k] <= 1'b0;
-            restart[k] <= 1'b0;
-          end else if (selected[k] && take) begin
-            fill_count[k] <= current_count + 5'd1;
-          end else if (free_here[k] && !filling[k]) begin
-            filling[k] <= 1'b1;
-            fill_half[k] <= free_half;
-            fill_count[k] <= 5'd0;
-          end
-          if (selected[k] && drop) begin
-            packet_drops[k] <= packet_drops_next;
-            total_drops[k] <= total_drops_next;
-            gap[k] <= 1'b1;
-          end
         end
 
         // late segments, kept over an enable
@@ -346,72 +386,86 @@ module ddc_packetizer (
         end
 
         // flush wait after ENABLE falls
-        if (!enable[k] && enable_seen[k]) begin
+        if (falling[k]) begin
           flush_wait[k] <= 1'b1;
-          flush_timer[k] <= FLUSH_WAIT;
-        end else if (selected[k] && flush) begin
+        end else if (selected[k] && stage1_valid && stage1_token) begin
           flush_wait[k] <= 1'b0;
-        end else if (flush_wait[k] && flush_timer[k] != 11'd0) begin
-          flush_timer[k] <= flush_timer[k] - 11'd1;
+          flush_due[k] <= 1'b0;
+        end else if (flush_wait[k] && cycle_count == flush_deadline[k]) begin
+          flush_due[k] <= 1'b1;
         end
       end
     end
+  end
+
+  // SAMPLE WRITES
+  // A sample is merged into its beat by read, merge and write in the
+  // packet buffer. The first sample of a beat needs no read, and the first
+  // of a packet also writes the header with its tag.
+  logic        operation_clk;
+  logic        operation_lane;
+  logic [7:0]  operation_addr;
+  logic [1:0]  operation_position;
+  logic        operation_header;
+  logic        operation_valid;          // the cycle after the update
+  logic        access_valid;             // read or header write now
+  logic        merge_valid;
+  logic        write_valid;
+
+  ddc_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (take || quiet),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    operation_lane <= current[4];
+    operation_addr <= {current[3:0], state_half, state_count[4:2] + 3'd1};
+    operation_position <= state_count[1:0];
+    operation_header <= header;
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int k = 0; k < 32; k++) begin
-      for (int word = 0; word < 3; word++) begin
-        if (take && current == 5'(k) && position == 2'(word)) begin
-          assembly[k][word] <= stage2_sample;
-        end
-      end
+    if (rst_local) begin
+      operation_valid <= 1'b0;
+      access_valid <= 1'b0;
+      merge_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      operation_valid <= take;
+      access_valid <= take && (header || state_count[1:0] != 2'd0);
+      merge_valid <= operation_valid;
+      write_valid <= merge_valid;
     end
   end
 
-  // CLOSE QUEUE
+  // CLOSE
   // A closed half gets its final header by reading back the tag that its
-  // first sample wrote, so no subband keeps a first tag in flops.
-  logic        close_empty;
-  logic        close_pop;
-  logic [37:0] close_head;
+  // first sample wrote, so no subband keeps a first tag in flops. Samples
+  // wait until it is done.
+  logic        close_clk;
   logic [4:0]  closing_subband;
   logic        closing_half;
   logic [47:0] closing_fields;
+  logic        close_read;
+  logic        close_write;
 
-  ddc_packet_fifo #(
-    .WIDTH (38),
-    .DEPTH (CLOSE_DEPTH)
-  ) u_close_queue (
-    .clk          (clk),
-    .rst          (rst_local),
-    .scan_en      (scan_en),
-    .sweep_active (sweep_active),
-    .push         (close),
-    .push_data    ({current, current_half, packet_drops[current], close_samples, restart[current], late[current], gap[current], sequence_number[current]}),
-    .pop          (close_pop),
-    .head         (close_head),
-    .empty        (close_empty),
-    .count        (close_count)
+  ddc_clock_gate u_close_gate (
+    .clk         (clk),
+    .enable      (close || quiet),
+    .test_enable (scan_en),
+    .gated_clk   (close_clk)
   );
 
-  // Header bits 47 to 0 from the queue entry
-  assign closing_subband = close_head[37:33];
-  assign closing_half = close_head[32];
-  assign closing_fields = {close_head[31:24], 3'b0, close_head[23:19], 5'b0, close_head[18:16], 3'b0, closing_subband, close_head[15:0]};
+  always_ff @(posedge close_clk) begin
+    closing_subband <= current;
+    closing_half <= state_half;
+    closing_fields <= {state_packet_drops, 3'b0, close_samples, 5'b0, state_restart, late[current], state_gap, 3'b0, current, state_sequence};
+  end
 
-  typedef enum logic [2:0] {
-    CLOSE_IDLE,
-    CLOSE_READ,
-    CLOSE_WAIT,
-    CLOSE_MERGE,
-    CLOSE_WRITE
-  } close_state_t;
-
-  close_state_t       close_state;
-  logic               close_read_granted;
-  logic               close_write_granted;
-  logic [79:0]        closing_tag;
-  logic [1:0][127:0]  read_data;        // packet buffer outputs, registered
+  assign close_read = (close_state == CLOSE_READ) && !operation_valid && !merge_valid && !write_valid && !sweep_active;
+  assign close_write = (close_state == CLOSE_WRITE) && !sweep_active;
 
   always_ff @(posedge gated_clk) begin
     if (rst_local) begin
@@ -419,34 +473,26 @@ module ddc_packetizer (
     end else begin
       case (close_state)
         CLOSE_IDLE: begin
-          if (!close_empty) begin
+          if (close) begin
             close_state <= CLOSE_READ;
           end
         end
         CLOSE_READ: begin
-          if (close_read_granted) begin
-            close_state <= CLOSE_WAIT;
+          if (close_read) begin
+            close_state <= CLOSE_MERGE;
           end
-        end
-        CLOSE_WAIT: begin
-          close_state <= CLOSE_MERGE;
         end
         CLOSE_MERGE: begin
           close_state <= CLOSE_WRITE;
         end
         default: begin
-          if (close_write_granted) begin
+          if (close_write) begin
             close_state <= CLOSE_IDLE;
           end
         end
       endcase
     end
-    if (close_state == CLOSE_MERGE) begin
-      closing_tag <= read_data[closing_subband[4]][127:48];
-    end
   end
-
-  assign close_pop = close_write_granted;
 
   // DRAIN QUEUE
   logic       drain_empty;
@@ -461,7 +507,7 @@ module ddc_packetizer (
     .rst          (rst_local),
     .scan_en      (scan_en),
     .sweep_active (sweep_active),
-    .push         (close_write_granted),
+    .push         (close_write),
     .push_data    ({closing_subband, closing_half}),
     .pop          (drain_pop),
     .head         (drain_head),
@@ -470,113 +516,99 @@ module ddc_packetizer (
   );
 
   // DRAIN
+  // One read every other cycle at most, each only while the stream port
+  // takes data, so a beat read always finds room there the next cycle.
   logic       drain_active;
   logic [4:0] drain_subband;
   logic       drain_half;
   logic [2:0] drain_beat;
-  logic       drain_granted;
-  logic       drain_credit;
-  logic       landing_pop;
-  logic [1:0] landing_count;
-  logic       fetch_valid;       // read issued last cycle
-  logic       fetch_lane;
-  logic [2:0] fetch_beat;
-  logic       arrive_valid;      // read data in read_data now
+  logic       drain_read;
+  logic       stream_ready;
+  logic       arrive_valid;      // drain read data on the buffer outputs now
   logic       arrive_lane;
   logic [2:0] arrive_beat;
+  logic       port_busy;
 
   assign drain_pop = !drain_active && !drain_empty;
-
-  // One beat per free landing entry, counting reads in flight.
-  assign drain_credit = (3'(fetch_valid) + 3'(arrive_valid) + 3'(landing_count) - 3'(landing_pop)) < 3'(LANDING_DEPTH);
+  assign port_busy = sweep_active || access_valid || write_valid || close_read || close_write;
+  assign drain_read = drain_active && stream_ready && !arrive_valid && !port_busy;
 
   always_ff @(posedge gated_clk) begin
     if (rst_local) begin
       drain_active <= 1'b0;
       free_valid <= 1'b0;
-      fetch_valid <= 1'b0;
       arrive_valid <= 1'b0;
     end else begin
       if (drain_pop) begin
         drain_active <= 1'b1;
-      end else if (drain_granted && drain_beat == 3'd7) begin
+      end else if (drain_read && drain_beat == 3'd7) begin
         drain_active <= 1'b0;
       end
-      free_valid <= drain_granted && drain_beat == 3'd7;
-      fetch_valid <= drain_granted;
-      arrive_valid <= fetch_valid;
+      free_valid <= drain_read && drain_beat == 3'd7;
+      arrive_valid <= drain_read;
     end
     if (drain_pop) begin
       drain_subband <= drain_head[5:1];
       drain_half <= drain_head[0];
       drain_beat <= 3'd0;
-    end else if (drain_granted) begin
+    end else if (drain_read) begin
       drain_beat <= drain_beat + 3'd1;
     end
     free_subband <= drain_subband;
     free_half <= drain_half;
-    fetch_lane <= drain_subband[4];
-    fetch_beat <= drain_beat;
-    arrive_lane <= fetch_lane;
-    arrive_beat <= fetch_beat;
+    arrive_lane <= drain_subband[4];
+    arrive_beat <= drain_beat;
   end
 
   // PACKET BUFFERS
-  // Port order: sweep, sample writes, close read and write, drain reads.
+  // One access a cycle over both buffers: the sweep, then the sample's
+  // read or header write and its beat write, the close, and drain reads.
   logic [1:0]        ram_ce;
   logic [1:0]        ram_we;
   logic [1:0][7:0]   ram_addr;
-  logic [1:0][127:0] ram_wdata;
+  logic [127:0]      write_data;
   logic [1:0][127:0] ram_rdata;
-  logic [1:0]        read_issued;
-  logic [1:0]        write_hit;
-  logic [1:0]        close_read_hit;
-  logic [1:0]        close_write_hit;
-  logic [1:0]        drain_hit;
+  logic [7:0]        access_addr;
   logic [7:0]        close_addr;
   logic [7:0]        drain_addr;
 
+  assign access_addr = operation_header ? {operation_addr[7:3], 3'd0} : operation_addr;
   assign close_addr = {closing_subband[3:0], closing_half, 3'd0};
   assign drain_addr = {drain_subband[3:0], drain_half, drain_beat};
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      write_hit[lane] = !sweep_active && write_valid && write_lane == 1'(lane);
-      close_read_hit[lane] = !sweep_active && !write_hit[lane] && close_state == CLOSE_READ && closing_subband[4] == 1'(lane);
-      close_write_hit[lane] = !sweep_active && !write_hit[lane] && close_state == CLOSE_WRITE && closing_subband[4] == 1'(lane);
-      drain_hit[lane] = !sweep_active && !write_hit[lane] && !close_read_hit[lane] && !close_write_hit[lane]
-                        && drain_active && drain_credit && drain_subband[4] == 1'(lane);
-      ram_ce[lane] = sweep_active || write_hit[lane] || close_read_hit[lane] || close_write_hit[lane] || drain_hit[lane];
-      ram_we[lane] = sweep_active || write_hit[lane] || close_write_hit[lane];
+      ram_ce[lane] = 1'b1;
+      ram_we[lane] = 1'b1;
+      ram_addr[lane] = sweep_addr;
       if (sweep_active) begin
         ram_addr[lane] = sweep_addr;
-      end else if (write_hit[lane]) begin
-        ram_addr[lane] = write_addr;
-      end else if (close_read_hit[lane] || close_write_hit[lane]) begin
+      end else if (access_valid) begin
+        ram_ce[lane] = (operation_lane == 1'(lane));
+        ram_we[lane] = (operation_lane == 1'(lane)) && operation_header;
+        ram_addr[lane] = access_addr;
+      end else if (write_valid) begin
+        ram_ce[lane] = (operation_lane == 1'(lane));
+        ram_we[lane] = (operation_lane == 1'(lane));
+        ram_addr[lane] = operation_addr;
+      end else if (close_read || close_write) begin
+        ram_ce[lane] = (closing_subband[4] == 1'(lane));
+        ram_we[lane] = (closing_subband[4] == 1'(lane)) && close_write;
         ram_addr[lane] = close_addr;
       end else begin
+        ram_ce[lane] = drain_read && (drain_subband[4] == 1'(lane));
+        ram_we[lane] = 1'b0;
         ram_addr[lane] = drain_addr;
-      end
-      if (sweep_active) begin
-        ram_wdata[lane] = 128'b0;
-      end else if (write_hit[lane]) begin
-        ram_wdata[lane] = write_data;
-      end else begin
-        ram_wdata[lane] = {closing_tag, closing_fields};
       end
     end
   end
-
-  assign close_read_granted = |close_read_hit;
-  assign close_write_granted = |close_write_hit;
-  assign drain_granted = |drain_hit;
 
   ddc_packet_ram u_packet0_ram (
     .clk   (clk),
     .ce    (ram_ce[0]),
     .we    (ram_we[0]),
     .addr  (ram_addr[0]),
-    .wdata (ram_wdata[0]),
+    .wdata (write_data),
     .rdata (ram_rdata[0])
   );
 
@@ -585,34 +617,60 @@ module ddc_packetizer (
     .ce    (ram_ce[1]),
     .we    (ram_we[1]),
     .addr  (ram_addr[1]),
-    .wdata (ram_wdata[1]),
+    .wdata (write_data),
     .rdata (ram_rdata[1])
   );
 
-  always_ff @(posedge gated_clk) begin
-    if (rst_local) begin
-      read_issued <= 2'b00;
-    end else begin
-      read_issued <= close_read_hit | drain_hit;
-    end
-    for (int lane = 0; lane < 2; lane++) begin
-      if (read_issued[lane]) begin
-        read_data[lane] <= ram_rdata[lane];
+  // WRITE DATA
+  // Loads the header at the update stage, the merged beat or header after
+  // a read, and zero in reset and the sweep, which writes it everywhere.
+  logic         write_data_clk;
+  logic         close_merge;
+  logic [127:0] operation_rdata;
+  logic [127:0] merged;
+
+  assign close_merge = (close_state == CLOSE_MERGE);
+  assign operation_rdata = ram_rdata[operation_lane];
+
+  always_comb begin
+    for (int word = 0; word < 4; word++) begin
+      if (2'(word) < operation_position) begin
+        merged[32 * word +: 32] = operation_rdata[32 * word +: 32];
+      end else if (2'(word) == operation_position) begin
+        merged[32 * word +: 32] = sample;
+      end else begin
+        merged[32 * word +: 32] = 32'b0;
       end
     end
   end
 
-  // LANDING BUFFER
+  ddc_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (header || merge_valid || close_merge || quiet),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    if (quiet) begin
+      write_data <= 128'b0;
+    end else if (close_merge) begin
+      write_data <= {ram_rdata[closing_subband[4]][127:48], closing_fields};
+    end else if (merge_valid) begin
+      write_data <= merged;
+    end else begin
+      write_data <= {tag[31:0], tag[79:32], 48'b0};
+    end
+  end
+
+  // STREAM
   // Beats past a short packet's sample count go out as zeros, since the
   // buffer still holds an older packet there.
   logic [7:0]   landing_samples;
   logic [127:0] arrive_data;
   logic         arrive_blank;
-  logic         landing_empty;
-  logic [128:0] landing_head;
-  logic         stream_ready;
 
-  assign arrive_data = read_data[arrive_lane];
+  assign arrive_data = ram_rdata[arrive_lane];
   assign arrive_blank = (arrive_beat != 3'd0) && ({3'b0, arrive_beat - 3'd1, 2'b00} >= landing_samples);
 
   always_ff @(posedge gated_clk) begin
@@ -621,33 +679,14 @@ module ddc_packetizer (
     end
   end
 
-  ddc_packet_fifo #(
-    .WIDTH (129),
-    .DEPTH (LANDING_DEPTH)
-  ) u_landing (
-    .clk          (clk),
-    .rst          (rst_local),
-    .scan_en      (scan_en),
-    .sweep_active (sweep_active),
-    .push         (arrive_valid),
-    .push_data    ({arrive_beat == 3'd7, arrive_blank ? 128'b0 : arrive_data}),
-    .pop          (landing_pop),
-    .head         (landing_head),
-    .empty        (landing_empty),
-    .count        (landing_count)
-  );
-
-  assign landing_pop = !landing_empty && stream_ready;
-
-  // STREAM PORT
   ddc_stream_port u_stream_port (
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
     .sweep_active  (sweep_active),
-    .in_valid      (!landing_empty),
-    .in_data       (landing_head[127:0]),
-    .in_last       (landing_head[128]),
+    .in_valid      (arrive_valid),
+    .in_data       (arrive_blank ? 128'b0 : arrive_data),
+    .in_last       (arrive_beat == 3'd7),
     .in_ready      (stream_ready),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
@@ -662,11 +701,10 @@ module ddc_packetizer (
   assign late_event = late0_valid || late1_valid;
   assign enable_change = (enable != enable_seen);
 
-  assign activity = out_valid || origin0_valid || origin1_valid || late_event || enable_change
-                    || stage0_valid || stage1_valid || stage2_valid || tagger_active
-                    || (flush_wait != 32'b0) || write_valid
-                    || !close_empty || close_state != CLOSE_IDLE
-                    || !drain_empty || drain_active || free_valid
-                    || fetch_valid || arrive_valid || (read_issued != 2'b00) || !landing_empty;
+  assign activity = out_valid || late_event || enable_change || flush_any
+                    || stage0_valid || stage1_valid || stage2_valid
+                    || (flush_wait != 32'b0) || operation_valid || merge_valid || write_valid
+                    || close_state != CLOSE_IDLE
+                    || !drain_empty || drain_active || free_valid || arrive_valid;
 
 endmodule

@@ -2,6 +2,8 @@
 module ddc_tagger (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
+  input  logic              sweep_active,
   input  logic [31:0][1:0]  rcode,
   input  logic [31:0][2:0]  h,
   input  logic [31:0][31:0] step,
@@ -11,196 +13,205 @@ module ddc_tagger (
   input  logic              origin1_valid,
   input  logic [4:0]        origin1_subband,
   input  logic [47:0]       origin1_index,
-  input  logic              sample_valid,
+  input  logic              sample_accept,
   input  logic [4:0]        sample_subband,
-  output logic [79:0]       tag,              // two cycles after sample_valid
-  output logic              active
+  output logic [79:0]       tag               // two cycles after sample_accept
 );
 
   localparam logic [31:0] PREFILTER_STEP = 32'h6666_6666;
 
-  // ORIGIN INPUTS BY LANE
-  // Lane 0 owns subbands 0 to 15 and lane 1 subbands 16 to 31.
-  logic [1:0]       origin_valid;
-  logic [1:0][4:0]  origin_subband;
-  logic [1:0][47:0] origin_index;
+  logic quiet;
 
-  assign origin_valid = {origin1_valid, origin0_valid};
-  assign origin_subband = {origin1_subband, origin0_subband};
-  assign origin_index = {origin1_index, origin0_index};
+  assign quiet = rst || sweep_active;
 
-  // ORIGIN STAGE 1: CAPTURE
-  logic [1:0]       capture_valid;
-  logic [1:0][4:0]  capture_subband;
-  logic [1:0][47:0] capture_index;
+  // ORIGIN QUEUES
+  // A subband starts only in its own slot of a rotation whose index matches
+  // it modulo D, a multiple of 8, so a lane sends at most two origins in
+  // consecutive cycles and then none for 7 cycles. Two entries per lane
+  // are therefore enough while samples take at most one cycle in four.
+  logic [1:0]       origin_empty;
+  logic [1:0]       origin_pop;
+  logic [1:0][52:0] origin_head;
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (rst) begin
-        capture_valid[lane] <= 1'b0;
-      end else begin
-        capture_valid[lane] <= origin_valid[lane];
-      end
-      if (origin_valid[lane]) begin
-        capture_subband[lane] <= origin_subband[lane];
-        capture_index[lane] <= origin_index[lane];
-      end
-    end
+  ddc_packet_fifo #(
+    .WIDTH (53),
+    .DEPTH (2)
+  ) u_origin0_queue (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .sweep_active (sweep_active),
+    .push         (origin0_valid),
+    .push_data    ({origin0_subband, origin0_index}),
+    .pop          (origin_pop[0]),
+    .head         (origin_head[0]),
+    .empty        (origin_empty[0]),
+    .count        ()
+  );
+
+  ddc_packet_fifo #(
+    .WIDTH (53),
+    .DEPTH (2)
+  ) u_origin1_queue (
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .sweep_active (sweep_active),
+    .push         (origin1_valid),
+    .push_data    ({origin1_subband, origin1_index}),
+    .pop          (origin_pop[1]),
+    .head         (origin_head[1]),
+    .empty        (origin_empty[1]),
+    .count        ()
+  );
+
+  // SELECT
+  // Chosen a cycle ahead, so that the configuration look-up starts from a
+  // register. A sample goes first; an origin takes a cycle without one,
+  // lane 0 first. A lane whose head is being popped waits a cycle.
+  logic       select_clk;
+  logic       select_sample;
+  logic       select_origin;
+  logic       select_lane;
+  logic [4:0] select_subband;
+  logic [1:0] origin_ready;
+  logic       origin_go;
+  logic       origin_lane;
+
+  assign origin_ready[0] = !origin_empty[0] && !(select_origin && !select_lane);
+  assign origin_ready[1] = !origin_empty[1] && !(select_origin && select_lane);
+  assign origin_lane = !origin_ready[0];
+  assign origin_go = !sample_accept && (origin_ready != 2'b00);
+
+  ddc_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (sample_accept || origin_go || quiet),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_subband <= sample_accept ? sample_subband : origin_head[origin_lane][52:48];
+    select_lane <= origin_lane;
   end
-
-  // ORIGIN STAGE 2: CONFIGURATION
-  logic [1:0]       fetch_valid;
-  logic [1:0][4:0]  fetch_subband;
-  logic [1:0][47:0] fetch_index;
-  logic [1:0][31:0] fetch_step;
-  logic [1:0][1:0]  fetch_rcode;
-  logic [1:0][3:0]  fetch_shift;      // log2(D) - 3
-  logic [1:0]       fetch_last_h;     // H = 6, never prefiltered
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (rst) begin
-        fetch_valid[lane] <= 1'b0;
-      end else begin
-        fetch_valid[lane] <= capture_valid[lane];
-      end
-      if (capture_valid[lane]) begin
-        fetch_subband[lane] <= capture_subband[lane];
-        fetch_index[lane] <= capture_index[lane];
-        fetch_step[lane] <= step[{1'(lane), capture_subband[lane][3:0]}];
-        fetch_rcode[lane] <= rcode[{1'(lane), capture_subband[lane][3:0]}];
-        fetch_shift[lane] <= {2'b00, rcode[{1'(lane), capture_subband[lane][3:0]}]} + {1'b0, h[{1'(lane), capture_subband[lane][3:0]}]};
-        fetch_last_h[lane] <= (h[{1'(lane), capture_subband[lane][3:0]}] == 3'd6);
-      end
-    end
-  end
-
-  // ORIGIN STAGE 3: 72 STEP AND THE PREFILTER
-  logic [1:0]       scale_valid;
-  logic [1:0][4:0]  scale_subband;
-  logic [1:0][47:0] scale_index;
-  logic [1:0][38:0] scale_step;       // 72 STEP
-  logic [1:0][1:0]  scale_rcode;
-  logic [1:0][3:0]  scale_shift;
-  logic [1:0]       scale_prefilter;
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (rst) begin
-        scale_valid[lane] <= 1'b0;
-      end else begin
-        scale_valid[lane] <= fetch_valid[lane];
-      end
-      if (fetch_valid[lane]) begin
-        scale_subband[lane] <= fetch_subband[lane];
-        scale_index[lane] <= fetch_index[lane];
-        scale_step[lane] <= {1'b0, fetch_step[lane], 6'b0} + {4'b0, fetch_step[lane], 3'b0};
-        scale_rcode[lane] <= fetch_rcode[lane];
-        scale_shift[lane] <= fetch_shift[lane];
-        scale_prefilter[lane] <= (fetch_step[lane] > PREFILTER_STEP) && !fetch_last_h[lane];
-      end
-    end
-  end
-
-  // ORIGIN STAGE 4: 72 STEP D AND THE WHOLE-SAMPLE DELAY
-  // G = 2^31 (6D (1 + pre) - 3R - 3) + 72 STEP D, in units of 2^-32 sample.
-  logic [1:0]       align_valid;
-  logic [1:0][4:0]  align_subband;
-  logic [1:0][47:0] align_index;
-  logic [1:0][51:0] align_step;       // 72 STEP D
-  logic [1:0][15:0] align_offset;     // 6D (1 + pre) - 3R - 3
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (rst) begin
-        align_valid[lane] <= 1'b0;
-      end else begin
-        align_valid[lane] <= scale_valid[lane];
-      end
-      if (scale_valid[lane]) begin
-        align_subband[lane] <= scale_subband[lane];
-        align_index[lane] <= scale_index[lane];
-        align_step[lane] <= {13'b0, scale_step[lane]} << (scale_shift[lane] + 4'd3);
-        align_offset[lane] <= ((scale_prefilter[lane] ? 16'd96 : 16'd48) << scale_shift[lane]) - ((16'd24 << scale_rcode[lane]) + 16'd3);
-      end
-    end
-  end
-
-  // ORIGIN STAGE 5: GROUP DELAY
-  logic [1:0]       delay_valid;
-  logic [1:0][4:0]  delay_subband;
-  logic [1:0][47:0] delay_index;
-  logic [1:0][51:0] delay_total;
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (rst) begin
-        delay_valid[lane] <= 1'b0;
-      end else begin
-        delay_valid[lane] <= align_valid[lane];
-      end
-      if (align_valid[lane]) begin
-        delay_subband[lane] <= align_subband[lane];
-        delay_index[lane] <= align_index[lane];
-        delay_total[lane] <= align_step[lane] + {5'b0, align_offset[lane], 31'b0};
-      end
-    end
-  end
-
-  // ORIGIN TAG
-  logic [1:0][79:0] origin_tag;       // low six bits are zero
-
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      origin_tag[lane] = {delay_index[lane], 32'b0} - {28'b0, delay_total[lane]};
-    end
-  end
-
-  // SAMPLE STAGE 1: INCREMENT
-  logic        advance_valid;
-  logic [4:0]  advance_subband;
-  logic [41:0] advance_step;         // 16 STEP D / 64
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      advance_valid <= 1'b0;
+      select_sample <= 1'b0;
+      select_origin <= 1'b0;
     end else begin
-      advance_valid <= sample_valid;
-    end
-    if (sample_valid) begin
-      advance_subband <= sample_subband;
-      advance_step <= {10'b0, step[sample_subband]} << ({2'b00, rcode[sample_subband]} + {1'b0, h[sample_subband]} + 4'd1);
+      select_sample <= sample_accept;
+      select_origin <= origin_go;
     end
   end
 
-  // SAMPLE STAGE 2: TAG OUT AND ADVANCE
-  // G and 16 STEP D are multiples of 64, so every tag is too, and the
-  // accumulators leave out the six low bits.
+  // OPERATION STAGE
+  // The accumulators leave out the six low bits, which every tag has zero.
+  // In those units 16 STEP D is 2 X and the group delay G is
+  // 9 X + 2^25 (6D (1 + pre) - 3R - 3), with X = STEP << log2(D/8).
+  // The accumulator is read here, two cycles before its write, which is
+  // safe because samples of one subband come at least four cycles apart and
+  // an origin does not read it.
   logic [31:0][73:0] accumulator;
-  logic [73:0]       advance_current;
-  logic [73:0]       advance_next;
+  logic [31:0]       select_step;
+  logic [1:0]        select_rcode;
+  logic [2:0]        select_h;
+  logic [3:0]        select_shift;             // log2(D) - 3
+  logic              select_prefilter;
+  logic              operation_clk;
+  logic              operation_sample;
+  logic              operation_origin;
+  logic [4:0]        operation_subband;
+  logic [73:0]       operation_current;
+  logic [40:0]       operation_step;           // X
+  logic [15:0]       operation_offset;         // 6D (1 + pre) - 3R - 3
+  logic [47:0]       operation_index;
 
-  assign advance_current = accumulator[advance_subband];
-  assign advance_next = advance_current + {32'b0, advance_step};
+  assign select_step = step[select_subband];
+  assign select_rcode = rcode[select_subband];
+  assign select_h = h[select_subband];
+  assign select_shift = {2'b00, select_rcode} + {1'b0, select_h};
+  assign select_prefilter = (select_step > PREFILTER_STEP) && (select_h != 3'd6);
+  assign origin_pop[0] = select_origin && !select_lane;
+  assign origin_pop[1] = select_origin && select_lane;
+
+  ddc_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (select_sample || select_origin || quiet),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    operation_subband <= select_subband;
+    operation_current <= accumulator[select_subband];
+    operation_step <= {9'b0, select_step} << select_shift;
+    operation_offset <= ((select_prefilter ? 16'd96 : 16'd48) << select_shift) - ((16'd24 << select_rcode) + 16'd3);
+    operation_index <= origin_head[select_lane][47:0];
+  end
 
   always_ff @(posedge clk) begin
-    if (advance_valid) begin
-      tag <= {advance_current, 6'b0};
+    if (rst) begin
+      operation_sample <= 1'b0;
+      operation_origin <= 1'b0;
+    end else begin
+      operation_sample <= select_sample;
+      operation_origin <= select_origin;
     end
   end
 
-  // An origin write wins over an advance of the same subband, which can only
-  // be a stale sample from before the subband was enabled again.
+  // RESULT STAGE
+  // The result is registered before it fans out to the 32 accumulators.
+  logic [73:0] advanced;
+  logic [45:0] delay;
+  logic [73:0] origin_tag;
+  logic        result_clk;
+  logic        result_valid;
+  logic [4:0]  result_subband;
+  logic [73:0] result;
+
+  assign advanced = operation_current + {32'b0, operation_step, 1'b0};
+  assign delay = {2'b0, operation_step, 3'b0} + {5'b0, operation_step} + {5'b0, operation_offset, 25'b0};
+  assign origin_tag = {operation_index, 26'b0} - {28'b0, delay};
+  assign tag = {operation_current, 6'b0};
+
+  ddc_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (operation_sample || operation_origin || quiet),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_subband <= operation_subband;
+    result <= operation_origin ? origin_tag : advanced;
+  end
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 32; k++) begin
-      if (delay_valid[k / 16] && delay_subband[k / 16] == 5'(k)) begin
-        accumulator[k] <= origin_tag[k / 16][79:6];
-      end else if (advance_valid && advance_subband == 5'(k)) begin
-        accumulator[k] <= advance_next;
-      end
+    if (rst) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= operation_sample || operation_origin;
     end
   end
 
-  assign active = |{capture_valid, fetch_valid, scale_valid, align_valid, delay_valid, advance_valid};
+  // ACCUMULATORS
+  // One clock gate per subband; every accumulator loads the same result bus.
+  // An accumulator is written at its origin before any sample reads it, so
+  // it needs no reset.
+  for (genvar k = 0; k < 32; k++) begin : g_subband
+    logic subband_clk;
+
+    ddc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((result_valid && result_subband == 5'(k)) || quiet),
+      .test_enable (scan_en),
+      .gated_clk   (subband_clk)
+    );
+
+    always_ff @(posedge subband_clk) begin
+      accumulator[k] <= result;
+    end
+  end
 
 endmodule
