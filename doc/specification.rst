@@ -717,7 +717,7 @@ zero in its unused words.
 
 Each subband owns 16 beats of its lane's packet buffer as two 8-beat halves.
 After reset or enable, half 0 is FILLING and half 1 FREE. Samples go into the
-FILLING half, with partial beats assembled in registers and written whole. At
+FILLING half, each merged into its beat by a read and a write of the buffer. At
 28 samples the header is written, the half is queued for draining, and the
 other half becomes FILLING if it is FREE. Queued halves drain in the order they
 were queued, 8 beats with ``tlast`` on the last. A drained half becomes FREE,
