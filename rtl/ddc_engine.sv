@@ -130,8 +130,7 @@ module ddc_engine (
   logic [1:0]           tap_kind;
   logic                 tap_second;
   logic [1:0]           tap_class;
-  logic [7:0][2:0]      tap_bank;
-  logic [7:0]           tap_zero;
+  logic [7:0][7:0]      tap_select;
   logic [15:0]          tap_mu;
   logic [4:0]           tap_subband;
   logic [TAG_WIDTH-1:0] tap_tag;
@@ -169,8 +168,7 @@ module ddc_engine (
     .tap_kind      (tap_kind),
     .tap_second    (tap_second),
     .tap_class     (tap_class),
-    .tap_bank      (tap_bank),
-    .tap_zero      (tap_zero),
+    .tap_select    (tap_select),
     .tap_mu        (tap_mu),
     .tap_subband   (tap_subband),
     .tap_tag       (tap_tag),
@@ -244,8 +242,7 @@ module ddc_engine (
     .tap_kind       (tap_kind),
     .tap_second     (tap_second),
     .tap_class      (tap_class),
-    .tap_bank       (tap_bank),
-    .tap_zero       (tap_zero),
+    .tap_select     (tap_select),
     .bank_word      (bank_word),
     .tap_mu         (tap_mu),
     .tap_subband    (tap_subband),

@@ -14,14 +14,14 @@ module ddc_engine_comb #(
   input  logic [37:0]          job_q,
   input  logic [1:0]           job_rcode,
   input  logic [TAG_WIDTH-1:0] job_tag,
-  output logic                 result_valid,   // seven cycles after job_valid
+  output logic                 result_valid,   // eight cycles after job_valid
   output logic [47:0]          result_word,
   output logic [TAG_WIDTH-1:0] result_tag
 );
 
-  // The result waits three more stages, so that it lands in the same cycle
+  // The result waits four more stages, so that it lands in the same cycle
   // after issue as a halfband result and the two never claim one write slot.
-  localparam int EXTRA = 3;
+  localparam int EXTRA = 4;
 
   logic [255:0] memory_wdata;
   logic [255:0] memory_rdata;

@@ -43,8 +43,7 @@ module ddc_engine_control #(
   output logic [1:0]            tap_kind,
   output logic                  tap_second,
   output logic [1:0]            tap_class,
-  output logic [7:0][2:0]       tap_bank,
-  output logic [7:0]            tap_zero,
+  output logic [7:0][7:0]       tap_select,     // one-hot bank of each tap, zero for none
   output logic [15:0]           tap_mu,
   output logic [4:0]            tap_subband,
   output logic [TAG_WIDTH-1:0]  tap_tag,
@@ -63,9 +62,9 @@ module ddc_engine_control #(
   localparam logic [1:0] KIND_COMP     = 2'd2;
 
   // Write latencies from issue, by job class
-  localparam int LATENCY_COMB     = 8;
-  localparam int LATENCY_HALFBAND = 8;
-  localparam int LATENCY_SAMPLER  = 14;
+  localparam int LATENCY_COMB     = 10;
+  localparam int LATENCY_HALFBAND = 10;
+  localparam int LATENCY_SAMPLER  = 17;
   localparam int OUTPUT_DEPTH     = 4;
   localparam logic signed [32:0] POSITION_START = 33'sd2147483648;
   localparam logic signed [32:0] POSITION_INPUT = 33'sd1073741824;
@@ -204,6 +203,13 @@ module ddc_engine_control #(
   end
 
   // PIPELINE REGISTERS
+  logic                 fetch_valid;
+  logic                 fetch_comb;
+  logic                 fetch_second;
+  logic [4:0]           fetch_subband;
+  logic [3:0]           fetch_ring;
+  logic [81:0]          fetch_data;
+
   logic                 prep_valid;
   logic                 prep_comb;
   logic                 prep_second;
@@ -233,10 +239,12 @@ module ddc_engine_control #(
 
   // ISSUE BOOKKEEPING
   logic [LATENCY_SAMPLER:0]   slot_taken;      // bit d: a bank write lands d cycles from now
-  logic [LATENCY_SAMPLER-2:0][7:0] landing;    // entry d: bank written d cycles from now
+  logic [LATENCY_SAMPLER-3:0][7:0] landing;    // entry d: bank written d cycles from now
   logic [2:0]                 comb_history;    // comb issued 1, 2, 3 cycles ago
   logic                       last_valid;
   logic [4:0]                 last_subband;
+  logic                       earlier_valid;   // issue two cycles ago
+  logic [4:0]                 earlier_subband;
   logic                       second_due;      // compensation pass B follows
   logic [2:0]                 comp_outstanding;
   logic                       lane_turn;
@@ -260,14 +268,21 @@ module ddc_engine_control #(
     end
   end
 
-  // Projected buffer fill of each bank in the read cycle of a job issued now:
-  // exact for this cycle, and for the next one every bank the job in the
-  // planning stage may read is taken as read.
+  // Projected buffer fill of each bank in the read cycle of a job issued now,
+  // three cycles ahead: exact for this cycle, and for the next two every bank
+  // that the jobs in the fetch and planning stages may read is taken as read.
+  logic [7:0] fetch_banks;
+
   always_comb begin
     if (!prep_valid || prep_comb) begin
       prep_banks = 8'd0;
     end else begin
       prep_banks = RING_BANKS[prep_ring];
+    end
+    if (!fetch_valid || fetch_comb) begin
+      fetch_banks = 8'd0;
+    end else begin
+      fetch_banks = RING_BANKS[fetch_ring];
     end
     for (int b = 0; b < 8; b++) begin
       logic [2:0] level;
@@ -280,8 +295,12 @@ module ddc_engine_control #(
         level = level - 1'b1;
       end
       level = level + 3'(landing[2][b]);
+      if (level != 3'd0 && !fetch_banks[b]) begin
+        level = level - 1'b1;
+      end
+      level = level + 3'(landing[3][b]);
       hot_now[b]   = level > 3'd2;
-      hot_after[b] = 3'(level + 3'(landing[3][b])) > 3'd2;
+      hot_after[b] = 3'(level + 3'(landing[4][b])) > 3'd2;
     end
   end
 
@@ -310,7 +329,8 @@ module ddc_engine_control #(
           output_free = !ring_busy[k][next_ring(4'(r), stages[k], prefilter[k])];
         end
         eligible[k][r] = pending[k][r] && !inflight[k][r] && output_free && ring_open[r]
-                      && !(last_valid && last_subband == 5'(k));
+                      && !(last_valid && last_subband == 5'(k))
+                      && !(earlier_valid && earlier_subband == 5'(k));
       end
     end
     for (int lane = 0; lane < 2; lane++) begin
@@ -318,7 +338,8 @@ module ddc_engine_control #(
       k = head_data[lane][80:76];
       comb_ready[lane] = head_valid[lane] && !second_due && comb_slot_free && !comb_history[2]
                       && !ring_busy[k][first_ring(stages[k], prefilter[k])]
-                      && !(last_valid && last_subband == k);
+                      && !(last_valid && last_subband == k)
+                      && !(earlier_valid && earlier_subband == k);
     end
   end
 
@@ -373,16 +394,20 @@ module ddc_engine_control #(
   // ISSUE REGISTERS
   always_ff @(posedge clk) begin
     if (rst) begin
+      fetch_valid      <= 1'b0;
       prep_valid       <= 1'b0;
       last_valid       <= 1'b0;
+      earlier_valid    <= 1'b0;
       second_due       <= 1'b0;
       comb_history     <= 3'd0;
       slot_taken       <= '0;
       comp_outstanding <= 3'd0;
       lane_turn        <= 1'b0;
     end else begin
-      prep_valid   <= issue_valid;
-      last_valid   <= issue_valid;
+      fetch_valid   <= issue_valid;
+      prep_valid    <= fetch_valid;
+      last_valid    <= issue_valid;
+      earlier_valid <= last_valid;
       second_due   <= issue_valid && !issue_comb && issue_ring == RING_COMP && !second_due;
       comb_history <= {comb_history[1:0], issue_valid && issue_comb};
       slot_taken   <= slot_taken >> 1;
@@ -401,20 +426,39 @@ module ddc_engine_control #(
   end
 
   always_ff @(posedge clk) begin
-    prep_comb    <= issue_comb;
-    prep_second  <= second_due;
-    prep_subband <= issue_subband;
-    prep_ring    <= issue_ring;
-    prep_data    <= head_data[issue_lane];
-    last_subband <= issue_subband;
+    fetch_comb      <= issue_comb;
+    fetch_second    <= second_due;
+    fetch_subband   <= issue_subband;
+    fetch_ring      <= issue_ring;
+    fetch_data      <= head_data[issue_lane];
+    last_subband    <= issue_subband;
+    earlier_subband <= last_subband;
+  end
+
+  // FETCH STAGE
+  // The subband's row and configuration are registered before planning.
+  logic [ROW_WIDTH-1:0] plan_row;
+  logic [2:0]           plan_stages;
+  logic                 plan_prefilter;
+  logic [31:0]          plan_step;
+  logic [1:0]           plan_rcode;
+
+  always_ff @(posedge clk) begin
+    prep_comb      <= fetch_comb;
+    prep_second    <= fetch_second;
+    prep_subband   <= fetch_subband;
+    prep_ring      <= fetch_ring;
+    prep_data      <= fetch_data;
+    plan_row       <= row[fetch_subband];
+    plan_stages    <= stages[fetch_subband];
+    plan_prefilter <= prefilter[fetch_subband];
+    plan_step      <= step[fetch_subband];
+    plan_rcode     <= rcode[fetch_subband];
   end
 
   // PLANNING STAGE
-  logic [ROW_WIDTH-1:0] plan_row;
   logic [ROW_WIDTH-1:0] row_next;
   logic                 row_write;
-  logic [2:0]         plan_stages;
-  logic               plan_prefilter;
   logic               plan_first;
   logic [3:0]         plan_count;
   logic               plan_full;
@@ -439,10 +483,7 @@ module ddc_engine_control #(
   logic [7:0][2:0]    plan_bank_row;
   logic [1:0]         plan_class;
 
-  assign plan_stages    = stages[prep_subband];
-  assign plan_prefilter = prefilter[prep_subband];
   assign plan_first     = prep_comb && prep_data[81];
-  assign plan_row       = row[prep_subband];
   assign plan_count     = row_count(plan_row, prep_ring);
   assign plan_full      = row_full(plan_row, prep_ring);
   assign plan_newest    = plan_count - 1'b1;
@@ -516,7 +557,7 @@ module ddc_engine_control #(
       position_next  = plan_position - POSITION_INPUT;
     end else if (!prep_comb && prep_ring == RING_SAMPLER) begin
       position_write = 1'b1;
-      position_next  = plan_position + $signed({1'b0, step[prep_subband]});
+      position_next  = plan_position + $signed({1'b0, plan_step});
       sampler_again  = position_next < 0;
     end
 
@@ -548,7 +589,7 @@ module ddc_engine_control #(
       if (arrival_valid) begin
         inflight[arrival_subband][arrival_ring] <= 1'b0;
       end
-      // Cleared one cycle after issue; the subband cannot issue in between.
+      // Cleared two cycles after issue; the subband cannot issue in between.
       if (prep_valid && !prep_comb && !prep_second) begin
         pending[prep_subband][prep_ring] <= 1'b0;
       end
@@ -628,17 +669,17 @@ module ddc_engine_control #(
     if (rst) begin
       landing <= '0;
     end else begin
-      for (int d = 0; d < LATENCY_SAMPLER - 2; d++) begin
+      for (int d = 0; d < LATENCY_SAMPLER - 3; d++) begin
         landing[d] <= landing[d + 1];
       end
-      landing[LATENCY_SAMPLER - 2] <= 8'd0;
+      landing[LATENCY_SAMPLER - 3] <= 8'd0;
       if (plan_writes) begin
         if (prep_comb) begin
-          landing[LATENCY_COMB - 2][target_cell[5:3]] <= 1'b1;
+          landing[LATENCY_COMB - 3][target_cell[5:3]] <= 1'b1;
         end else if (prep_ring == RING_SAMPLER) begin
-          landing[LATENCY_SAMPLER - 2][target_cell[5:3]] <= 1'b1;
+          landing[LATENCY_SAMPLER - 3][target_cell[5:3]] <= 1'b1;
         end else begin
-          landing[LATENCY_HALFBAND - 2][target_cell[5:3]] <= 1'b1;
+          landing[LATENCY_HALFBAND - 3][target_cell[5:3]] <= 1'b1;
         end
       end
     end
@@ -650,7 +691,7 @@ module ddc_engine_control #(
   assign comb_first   = prep_data[81];
   assign comb_i       = prep_data[75:38];
   assign comb_q       = prep_data[37:0];
-  assign comb_rcode   = rcode[prep_subband];
+  assign comb_rcode   = plan_rcode;
   assign comb_tag     = {plan_target, target_cell[5:3], prep_subband, target_cell[2:0]};
 
   // READ STAGE
@@ -701,8 +742,9 @@ module ddc_engine_control #(
     tap_kind         <= data_kind;
     tap_second       <= data_second;
     tap_class        <= data_class;
-    tap_bank         <= data_bank_select;
-    tap_zero         <= data_zero;
+    for (int t = 0; t < 8; t++) begin
+      tap_select[t] <= data_zero[t] ? 8'd0 : 8'd1 << data_bank_select[t];
+    end
     tap_mu           <= data_mu;
     tap_subband      <= data_subband;
     tap_tag          <= data_tag;
@@ -710,7 +752,7 @@ module ddc_engine_control #(
 
   // ACTIVITY
   always_comb begin
-    busy = prep_valid || read_valid || data_valid || tap_valid || comp_outstanding != 3'd0
+    busy = fetch_valid || prep_valid || read_valid || data_valid || tap_valid || comp_outstanding != 3'd0
         || slot_taken != '0;
     for (int k = 0; k < 32; k++) begin
       busy = busy || pending[k] != '0 || inflight[k] != '0;

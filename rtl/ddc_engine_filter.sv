@@ -8,8 +8,7 @@ module ddc_engine_filter #(
   input  logic [1:0]            tap_kind,
   input  logic                  tap_second,      // second pass of a compensation job
   input  logic [1:0]            tap_class,
-  input  logic [7:0][2:0]       tap_bank,
-  input  logic [7:0]            tap_zero,
+  input  logic [7:0][7:0]       tap_select,      // one-hot bank of each tap, zero for none
   input  logic [7:0][47:0]      bank_word,
   input  logic [15:0]           tap_mu,
   input  logic [4:0]            tap_subband,
@@ -19,10 +18,10 @@ module ddc_engine_filter #(
   output logic [3:0][23:0]      sampler_q,
   output logic [15:0]           sampler_mu,
   output logic [TAG_WIDTH-1:0]  sampler_tag,
-  output logic                  result_valid,    // four cycles after tap_valid
+  output logic                  result_valid,    // five cycles after tap_valid
   output logic [47:0]           result_word,
   output logic [TAG_WIDTH-1:0]  result_tag,
-  output logic                  output_valid,    // five cycles after the second pass
+  output logic                  output_valid,    // six cycles after the second pass
   output logic [4:0]            output_subband,
   output logic [31:0]           output_sample
 );
@@ -41,7 +40,10 @@ module ddc_engine_filter #(
 
   always_comb begin
     for (int tap = 0; tap < 8; tap++) begin
-      tap_word[tap] = tap_zero[tap] ? 48'd0 : bank_word[tap_bank[tap]];
+      tap_word[tap] = 48'd0;
+      for (int b = 0; b < 8; b++) begin
+        tap_word[tap] = tap_word[tap] | (tap_select[tap][b] ? bank_word[b] : 48'd0);
+      end
     end
     for (int part = 0; part < 2; part++) begin
       for (int pair = 0; pair < 4; pair++) begin
@@ -107,13 +109,14 @@ module ddc_engine_filter #(
     end
   end
 
-  // STAGE 2: PRODUCTS
-  logic                 valid_s2;
+  // STAGE 2: PARTIAL PRODUCTS
+  // Each product is split at coefficient bit 9 into two partial products.
   logic                 kind_comp_s2;
   logic                 second_s2;
   logic [4:0]           subband_s2;
   logic [TAG_WIDTH-1:0] tag_s2;
-  logic signed [42:0]   product_s2 [2][4];
+  logic signed [33:0]   high_s2 [2][4];
+  logic signed [34:0]   low_s2 [2][4];
 
   always_ff @(posedge gated_clk) begin
     kind_comp_s2 <= kind_s1 == KIND_COMP;
@@ -122,47 +125,59 @@ module ddc_engine_filter #(
     tag_s2       <= tag_s1;
     for (int part = 0; part < 2; part++) begin
       for (int pair = 0; pair < 4; pair++) begin
-        product_s2[part][pair] <= pair_s1[part][pair] * coefficient_s1[pair];
+        high_s2[part][pair] <= pair_s1[part][pair] * $signed(coefficient_s1[pair][17:9]);
+        low_s2[part][pair]  <= pair_s1[part][pair] * $signed({1'b0, coefficient_s1[pair][8:0]});
       end
     end
   end
 
-  // STAGE 3: SUM, WITH THE FIRST PASS ADDED TO THE SECOND
-  logic                 valid_s3;
+  // STAGE 3: PRODUCTS SUMMED IN TWO HALVES
   logic                 kind_comp_s3;
   logic                 second_s3;
   logic [4:0]           subband_s3;
   logic [TAG_WIDTH-1:0] tag_s3;
-  logic signed [47:0]   sum_s3 [2];
-  logic signed [47:0]   sum_next [2];
-
-  always_comb begin
-    for (int part = 0; part < 2; part++) begin
-      sum_next[part] = second_s2 ? sum_s3[part] : 48'sd0;
-      for (int pair = 0; pair < 4; pair++) begin
-        sum_next[part] = sum_next[part] + 48'(product_s2[part][pair]);
-      end
-    end
-  end
+  logic signed [45:0]   half_s3 [2][2];
 
   always_ff @(posedge gated_clk) begin
     kind_comp_s3 <= kind_comp_s2;
     second_s3    <= second_s2;
     subband_s3   <= subband_s2;
     tag_s3       <= tag_s2;
-    sum_s3       <= sum_next;
+    for (int part = 0; part < 2; part++) begin
+      for (int half = 0; half < 2; half++) begin
+        half_s3[part][half] <= (46'(high_s2[part][2 * half]) <<< 9) + 46'(low_s2[part][2 * half])
+                             + (46'(high_s2[part][2 * half + 1]) <<< 9) + 46'(low_s2[part][2 * half + 1]);
+      end
+    end
   end
 
-  // STAGE 4: ROUND AND SATURATE
+  // STAGE 4: SUM, WITH THE FIRST PASS ADDED TO THE SECOND
+  logic                 kind_comp_s4;
+  logic                 second_s4;
+  logic [4:0]           subband_s4;
+  logic [TAG_WIDTH-1:0] tag_s4;
+  logic signed [47:0]   sum_s4 [2];
+
+  always_ff @(posedge gated_clk) begin
+    kind_comp_s4 <= kind_comp_s3;
+    second_s4    <= second_s3;
+    subband_s4   <= subband_s3;
+    tag_s4       <= tag_s3;
+    for (int part = 0; part < 2; part++) begin
+      sum_s4[part] <= 48'(half_s3[part][0]) + 48'(half_s3[part][1]) + (second_s3 ? sum_s4[part] : 48'sd0);
+    end
+  end
+
+  // STAGE 5: ROUND AND SATURATE
   logic signed [47:0] rounded [2];
   logic signed [23:0] limited [2];
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      if (kind_comp_s3) begin
-        rounded[part] = (sum_s3[part] + 48'sd65536) >>> 17;
+      if (kind_comp_s4) begin
+        rounded[part] = (sum_s4[part] + 48'sd65536) >>> 17;
       end else begin
-        rounded[part] = (sum_s3[part] + 48'sd16) >>> 5;
+        rounded[part] = (sum_s4[part] + 48'sd16) >>> 5;
       end
       if (rounded[part] > 48'sh7FFFFF) begin
         limited[part] = 24'sh7FFFFF;
@@ -174,16 +189,16 @@ module ddc_engine_filter #(
     end
   end
 
-  logic       comp_valid_s4;
-  logic [4:0] subband_s4;
+  logic       comp_valid_s5;
+  logic [4:0] subband_s5;
 
   always_ff @(posedge gated_clk) begin
     result_word <= {limited[1], limited[0]};
-    result_tag  <= tag_s3;
-    subband_s4  <= subband_s3;
+    result_tag  <= tag_s4;
+    subband_s5  <= subband_s4;
   end
 
-  // STAGE 5: OUTPUT ROUNDING TO 16 BITS
+  // STAGE 6: OUTPUT ROUNDING TO 16 BITS
   logic signed [24:0] output_rounded [2];
   logic signed [15:0] output_limited [2];
 
@@ -201,26 +216,32 @@ module ddc_engine_filter #(
   end
 
   always_ff @(posedge gated_clk) begin
-    output_subband <= subband_s4;
+    output_subband <= subband_s5;
     output_sample  <= {output_limited[1], output_limited[0]};
   end
 
   // VALID PIPELINE
+  logic valid_s2;
+  logic valid_s3;
+  logic valid_s4;
+
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       valid_s1      <= 1'b0;
       valid_s2      <= 1'b0;
       valid_s3      <= 1'b0;
+      valid_s4      <= 1'b0;
       result_valid  <= 1'b0;
-      comp_valid_s4 <= 1'b0;
+      comp_valid_s5 <= 1'b0;
       output_valid  <= 1'b0;
     end else begin
       valid_s1      <= tap_valid;
       valid_s2      <= valid_s1 && kind_s1 != KIND_SAMPLER;
       valid_s3      <= valid_s2;
-      result_valid  <= valid_s3 && !kind_comp_s3;
-      comp_valid_s4 <= valid_s3 && kind_comp_s3 && second_s3;
-      output_valid  <= comp_valid_s4;
+      valid_s4      <= valid_s3;
+      result_valid  <= valid_s4 && !kind_comp_s4;
+      comp_valid_s5 <= valid_s4 && kind_comp_s4 && second_s4;
+      output_valid  <= comp_valid_s5;
     end
   end
 

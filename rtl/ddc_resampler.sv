@@ -1,4 +1,4 @@
-// Cubic Farrow resampler datapath for I and Q, nine cycles from input to result.
+// Cubic Farrow resampler datapath for I and Q, eleven cycles from input to result.
 module ddc_resampler #(
   parameter int TAG_WIDTH = 16
 ) (
@@ -17,12 +17,14 @@ module ddc_resampler #(
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
-  localparam int STAGES = 9;
+  localparam int STAGES = 11;
 
   logic                 gated_clk;
   logic [STAGES-1:0]    valid;
   logic [TAG_WIDTH-1:0] tag [STAGES];
-  logic [15:0]          mu [5];
+  logic [3:0][23:0]     input_i;
+  logic [3:0][23:0]     input_q;
+  logic [15:0]          input_mu;
 
   // CLOCK GATE
   ddc_clock_gate u_clock_gate (
@@ -48,36 +50,31 @@ module ddc_resampler #(
     end
   end
 
-  // MU PIPELINE
+  // INPUT REGISTERS
   always_ff @(posedge gated_clk) begin
-    mu[0] <= in_mu;
-    for (int stage = 1; stage < 5; stage++) begin
-      mu[stage] <= mu[stage-1];
-    end
+    input_i  <= in_i;
+    input_q  <= in_q;
+    input_mu <= in_mu;
   end
 
   // DATAPATHS
   ddc_resampler_path u_path_i (
     .clk       (gated_clk),
-    .y0        (in_i[0]),
-    .y1        (in_i[1]),
-    .y2        (in_i[2]),
-    .y3        (in_i[3]),
-    .mu_stage1 (mu[0]),
-    .mu_stage3 (mu[2]),
-    .mu_stage5 (mu[4]),
+    .y0        (input_i[0]),
+    .y1        (input_i[1]),
+    .y2        (input_i[2]),
+    .y3        (input_i[3]),
+    .mu        (input_mu),
     .result    (out_i)
   );
 
   ddc_resampler_path u_path_q (
     .clk       (gated_clk),
-    .y0        (in_q[0]),
-    .y1        (in_q[1]),
-    .y2        (in_q[2]),
-    .y3        (in_q[3]),
-    .mu_stage1 (mu[0]),
-    .mu_stage3 (mu[2]),
-    .mu_stage5 (mu[4]),
+    .y0        (input_q[0]),
+    .y1        (input_q[1]),
+    .y2        (input_q[2]),
+    .y3        (input_q[3]),
+    .mu        (input_mu),
     .result    (out_q)
   );
 
