@@ -1,0 +1,280 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# CORNERS
+# Slow for setup, slow and fast for hold. The macros have a typical view
+# only, so both corners read the same one (the SDC derates it by 10%).
+if {[info exists env(FAST_STD_LIBS)]} {
+    set fast_libs [concat $env(FAST_STD_LIBS) $env(FAST_DRIVER_LIB)]
+} else {
+    set fast_libs [string map {_SS_ _FF_} [concat $env(STD_LIBS) $env(DRIVER_LIB)]]
+}
+define_corners slow fast
+foreach library [concat $env(STD_LIBS) $env(DRIVER_LIB) $env(MACRO_LIBS)] {
+    read_liberty -corner slow $library
+}
+foreach library [concat $fast_libs $env(MACRO_LIBS)] {
+    read_liberty -corner fast $library
+}
+
+read_db $env(STAGE_INPUT)
+set block [ord::get_db_block]
+set stage_dir $env(STAGE_DIR)
+
+read_sdc $env(FUNC_SDC)
+
+set barred {}
+foreach cell [get_lib_cells $repair_dont_use] {
+    if {![string match $repair_dont_use_except [get_name $cell]]} {
+        lappend barred $cell
+    }
+}
+set_dont_use $barred
+
+# WIRES
+# Clock wires are estimated on M5, where the trunks run; the kit's clock
+# value is nearly three times M5's resistance.
+source $env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock M5-M7
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked
+# well before the flops around them. Their clock pins are taken off the
+# clock net here and joined to the nearest leaf of the register tree after.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {![get_property $pin is_clock]} {
+            continue
+        }
+        set iterm [$block findITerm [get_full_name $pin]]
+        lappend macro_clock_pins [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+puts "CTS [llength $macro_clock_pins] macro clock pins taken off their nets"
+
+# TREE
+# One tree a clock. The skew bound keeps the builder from spending skew on
+# data paths.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L \
+    -max_skew 50 -apply_ndr none
+
+# LEAVES
+# A leaf is a net of the tree that reaches register clock pins. Only nets
+# behind buffers of the root count, so no macro lands behind a clock gate
+# that it did not have before.
+proc buffer_of {inst} {
+    set master [$inst getMaster]
+    return [expr {[string match BUF* [$master getName]] || [string match CKINV* [$master getName]] || [string match INV* [$master getName]]}]
+}
+
+proc inverting {inst} {
+    return [string match *INV* [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+# Returns {net inversions} for every net of the tree under the given net
+proc tree_nets {net inversions} {
+    set found [list [list $net $inversions]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || ![buffer_of $inst]} {
+            continue
+        }
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+            lappend found {*}[tree_nets $next [expr {$inversions + [inverting $inst]}]]
+        }
+    }
+    return $found
+}
+
+proc register_sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getAvgXY]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        return [lrange [$bterm getFirstPinLocation] 1 2]
+    }
+    return {0 0}
+}
+
+set leaves [dict create]
+foreach entry $macro_clock_pins {
+    set root [lindex $entry 1]
+    if {[dict exists $leaves [$root getName]]} {
+        continue
+    }
+    set found {}
+    foreach item [tree_nets $root 0] {
+        lassign $item net inversions
+        if {$inversions % 2 == 0 && [register_sinks $net] > 0} {
+            lappend found [list $net {*}[lrange [driver_location $net] end-1 end]]
+        }
+    }
+    dict set leaves [$root getName] $found
+}
+
+# Each macro gets a leaf buffer of its own, a copy of the leaf buffer
+# nearest to its clock pin and driven from the same net, so that it is
+# clocked as late as the registers around it. Hanging it on that leaf
+# instead would load a small buffer with a long wire.
+set pins_by_inst [dict create]
+foreach entry $macro_clock_pins {
+    lassign $entry iterm root
+    dict lappend pins_by_inst [[$iterm getInst] getName] $entry
+}
+dict for {inst_name entries} $pins_by_inst {
+    lassign [lindex $entries 0] iterm root
+    lassign [$iterm getAvgXY] valid x y
+    set nearest {}
+    set nearest_distance inf
+    foreach leaf [dict get $leaves [$root getName]] {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+    }
+    set parent $root
+    set master BUFx8_ASAP7_75t_L
+    if {$nearest ne ""} {
+        foreach leaf_iterm [$nearest getITerms] {
+            if {[$leaf_iterm isOutputSignal]} {
+                set leaf_driver [$leaf_iterm getInst]
+                set master [[$leaf_driver getMaster] getName]
+                foreach input [$leaf_driver getITerms] {
+                    if {[$input isInputSignal]} {
+                        set parent [$input getNet]
+                    }
+                }
+            }
+        }
+    }
+    set load_pins {}
+    foreach entry $entries {
+        set pin_iterm [lindex $entry 0]
+        $pin_iterm connect $parent
+        lappend load_pins $inst_name/[[$pin_iterm getMTerm] getName]
+    }
+    # The buffer stands in the pin channel, just outside the halo
+    set micron [$block getDbUnitsPerMicron]
+    set box [[$iterm getInst] getBBox]
+    set outside [expr {($macro_halo + 0.5) * $micron}]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $outside}]
+    } else {
+        set x [expr {[$box xMax] + $outside}]
+    }
+    set buffer [insert_buffer -buffer_cell $master -net [$parent getName] -load_pins [get_pins $load_pins] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name clkbuf_macro -net_name clknet_macro]
+    puts [format "CTS %s: own leaf %s from %s, nearest leaf %.1f um away" $inst_name $master \
+        [$parent getName] [expr {$nearest_distance / double($micron)}]]
+}
+
+# TRUNKS
+# Nets of the tree that reach no register run on M5 to M7 at double width
+# and spacing; the leaves keep the default rule so that they reach the pins.
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+set trunks 0
+foreach clock [get_clocks *] {
+    foreach source [get_property $clock sources] {
+        set root [[$block findBTerm [get_full_name $source]] getNet]
+        foreach item [tree_nets $root 0] {
+            set net [lindex $item 0]
+            if {[register_sinks $net] == 0 && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+                assign_ndr -ndr clock_trunk -net [$net getName]
+                incr trunks
+            }
+        }
+    }
+}
+puts "CTS $trunks trunk nets on the double width and spacing rule"
+
+# PORT BUDGETS
+# The budgets count from the mean clock arrival, which only the built tree
+# gives, so the constraints are read again. The scan ports' delays are
+# added to, not replaced, by a second reading, so every port delay is
+# cleared first; else the ideal-clock delays of the first reading stay and
+# fail hold at every scan enable pin.
+set ::clock_tree_built 1
+foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+}
+read_sdc $env(FUNC_SDC)
+estimate_parasitics -placement
+report_clock_skew -scenes slow > [file join $stage_dir cts_skew_before_repair.txt]
+
+# REPAIR
+# Setup is repaired in functional mode, with scan enable held low: scan
+# enable fans out to every flop and only needs the 10 ns shift period.
+# Hold is repaired with scan enable free, so that the shift paths get
+# their hold cells too. Every fakeram input needs 50 ps of hold at each
+# corner, which its Liberty states; the margin is for the wires to come.
+repair_design
+repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORT
+proc stage_figures {stage} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+        set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
+        set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+        puts [format "%s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $corner \
+            [expr {min($setup, 0.0)}] $tns $hold]
+    }
+}
+stage_figures CTS
+foreach corner {slow fast} {
+    report_clock_skew -scenes $corner
+    report_clock_latency -scenes $corner
+}
+report_clock_skew -scenes slow > [file join $stage_dir cts_skew.txt]
+report_clock_skew -scenes fast >> [file join $stage_dir cts_skew.txt]
+report_clock_latency >> [file join $stage_dir cts_skew.txt]
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > [file join $stage_dir cts_paths.txt]
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > [file join $stage_dir cts_hold_paths.txt]
+report_cts -out_file [file join $stage_dir cts_tree.txt]
+report_design_area
+
+write_db $env(STAGE_RESULT)
