@@ -72,7 +72,16 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=mixed",
+   "+test=predict",
+   "+test=backpressure",
+   "+test=overflow",
+   "+test=sample_reset",
+   "+test=fabric_reset",
+   "+test=ports",
+   "+test=reconfig",
+   "+test=alias"
   ],
   "timescale": "1ns/1ps"
  },

@@ -371,8 +371,9 @@ Where requests meet
      - lost, with its OKAY already given, and the host programs the block again
    * - host access while ``hresetn`` is low
      - none is taken. ``hreadyout`` is high while ``hresetn`` is low and low
-       for two ``hclk`` edges after it rises, so a transfer started in the
-       first cycle after the reset waits, and ``hresp`` is low
+       for the first four ``hclk`` edges after it rises (the reset
+       synchronizer, its registered fan-out and the ready flop), so a transfer
+       started in the first cycle after the reset waits, and ``hresp`` is low
    * - samples during ``hresetn``
      - processed as usual. A request already executing completes and its
        response is discarded. Posted writes still in the request FIFO are

@@ -801,9 +801,9 @@ While ``hresetn`` is low, processing in the sample domain continues. The reset
 is synchronized into the sample domain and holds the sample side of both
 FIFOs empty, so posted writes still queued are lost. A request already in
 execution completes, and its response is discarded. ``hreadyout`` is high
-while ``hresetn`` is low, as AHB-Lite requires, and low for the two ``hclk``
-edges of the reset synchronizer after it rises, so a transfer in that window
-waits. After
+while ``hresetn`` is low, as AHB-Lite requires, and low for the first four
+``hclk`` edges after it rises (synchronizer, registered fan-out and ready
+flop), so a transfer in that window waits. After
 ``hresetn`` ends, the slave holds every transfer with wait states until the
 sample side reports the crossing idle, through a synchronized idle flag that
 the ``hclk`` reset clears first. The first transfer after either reset is then

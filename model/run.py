@@ -42,8 +42,8 @@ def write_vectors(case, run, epochs, root=VECTORS):
                for gap, i, q, pps in run.stream]
     samples.append(0xFFFF << 48)
     hex_lines(os.path.join(folder, "samples.hex"), samples, 16)
-    host = [(trigger << 64) | (op << 60) | ((addr & 0xFFFF) << 32) | data
-            for trigger, op, addr, data in run.host]
+    host = [(trigger << 64) | (op << 60) | (size << 48) | ((addr & 0xFFFF) << 32) | data
+            for trigger, op, addr, data, size in run.host]
     hex_lines(os.path.join(folder, "host.hex"), host, 24)
     expect, expect_index, outputs, outputs_index = [], [], [], []
     for epoch in epochs:

@@ -125,21 +125,23 @@ class Run:
         kind = op["op"]
         address = op.get("addr", 0)
         data = op.get("data", 0)
+        size = op.get("size", 4)
+        size_field = 0 if size == 4 else size
         if kind == "write":
-            accepted = block.write(address, data)
+            accepted = block.write(address, data) if size == 4 else False
             code = OP_WRITE if accepted else OP_WRITE_ERROR
             if op.get("expect_error") and accepted:
                 self.warn(f"{self.case['name']}: write 0x{address:04x} expects ERROR, the model gives OKAY")
                 code = OP_WRITE_ERROR
-            self.host.append((trigger, code, address, data & MASK32))
+            self.host.append((trigger, code, address, data & MASK32, size_field))
         elif kind in ("read", "read_nocheck"):
-            value = block.read(address)
+            value = block.read(address) if size == 4 else None
             if value is None or op.get("expect_error"):
                 if value is not None:
                     self.warn(f"{self.case['name']}: read 0x{address:04x} expects ERROR, the model gives OKAY")
-                self.host.append((trigger, OP_READ_ERROR, address, 0))
+                self.host.append((trigger, OP_READ_ERROR, address, 0, size_field))
             elif kind == "read_nocheck":
-                self.host.append((trigger, OP_READ_NOCHECK, address, 0))
+                self.host.append((trigger, OP_READ_NOCHECK, address, 0, size_field))
             else:
                 expected = op.get("expect")
                 if expected is None:
@@ -147,16 +149,16 @@ class Run:
                 elif expected != value:
                     self.warn(f"{self.case['name']}: read 0x{address:04x} at sample {trigger}: "
                               f"case expects 0x{expected:08x}, model gives 0x{value:08x}")
-                self.host.append((trigger, OP_READ, address, expected & MASK32))
+                self.host.append((trigger, OP_READ, address, expected & MASK32, size_field))
         elif kind == "wait":
             block.wait(data)
-            self.host.append((trigger, OP_WAIT, 0, data))
+            self.host.append((trigger, OP_WAIT, 0, data, size_field))
         elif kind == "sample_reset":
             block.sample_reset(data)
-            self.host.append((trigger, OP_SAMPLE_RESET, 0, data))
+            self.host.append((trigger, OP_SAMPLE_RESET, address, data, size_field))
         elif kind == "fabric_reset":
             block.fabric_reset(data)
-            self.host.append((trigger, OP_FABRIC_RESET, 0, data))
+            self.host.append((trigger, OP_FABRIC_RESET, address, data, size_field))
         else:
             raise ValueError(f"unknown operation {kind}")
 
@@ -173,5 +175,5 @@ class Run:
             self.execute(ops[position], total)
             position += 1
         self.block.flush_input()
-        self.host.append((total, OP_END, 0, 0))
+        self.host.append((total, OP_END, 0, 0, 0))
         return self.block.epochs
