@@ -19,9 +19,9 @@ module ddc_engine_comb #(
   output logic [TAG_WIDTH-1:0] result_tag
 );
 
-  // The result waits four more stages, so that it lands in the same cycle
+  // The result waits three more stages, so that it lands in the same cycle
   // after issue as a halfband result and the two never claim one write slot.
-  localparam int EXTRA = 4;
+  localparam int EXTRA = 3;
 
   logic [255:0] memory_wdata;
   logic [255:0] memory_rdata;
@@ -61,11 +61,13 @@ module ddc_engine_comb #(
       valid_s2 <= 1'b0;
       valid_s3 <= 1'b0;
       valid_s4 <= 1'b0;
+      valid_s5 <= 1'b0;
     end else begin
       valid_s1 <= job_valid;
       valid_s2 <= valid_s1;
       valid_s3 <= valid_s2;
       valid_s4 <= valid_s3;
+      valid_s5 <= valid_s4;
     end
   end
 
@@ -103,21 +105,40 @@ module ddc_engine_comb #(
     end
   end
 
-  // STAGE 4: SCALE AND SATURATE
-  logic signed [37:0] scaled [2];
+  // STAGE 4: ROUNDING CONSTANT
+  logic                 valid_s4;
+  logic signed [38:0]   rounded_s4 [2];
+  logic [1:0]           rcode_s4;
+  logic [TAG_WIDTH-1:0] tag_s4;
+
+  always_ff @(posedge gated_clk) begin
+    rcode_s4 <= rcode_s3;
+    tag_s4   <= tag_s3;
+    for (int part = 0; part < 2; part++) begin
+      case (rcode_s3)
+        2'd0:    rounded_s4[part] <= 39'($signed(c3_s3[part])) + 39'sd32;
+        2'd1:    rounded_s4[part] <= 39'($signed(c3_s3[part])) + 39'sd256;
+        2'd2:    rounded_s4[part] <= 39'($signed(c3_s3[part])) + 39'sd2048;
+        default: rounded_s4[part] <= 39'($signed(c3_s3[part])) + 39'sd16384;
+      endcase
+    end
+  end
+
+  // STAGE 5: SCALE AND SATURATE
+  logic signed [38:0] scaled [2];
   logic signed [23:0] limited [2];
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      case (rcode_s3)
-        2'd0:    scaled[part] = ($signed(c3_s3[part]) + 38'sd32) >>> 6;
-        2'd1:    scaled[part] = ($signed(c3_s3[part]) + 38'sd256) >>> 9;
-        2'd2:    scaled[part] = ($signed(c3_s3[part]) + 38'sd2048) >>> 12;
-        default: scaled[part] = ($signed(c3_s3[part]) + 38'sd16384) >>> 15;
+      case (rcode_s4)
+        2'd0:    scaled[part] = rounded_s4[part] >>> 6;
+        2'd1:    scaled[part] = rounded_s4[part] >>> 9;
+        2'd2:    scaled[part] = rounded_s4[part] >>> 12;
+        default: scaled[part] = rounded_s4[part] >>> 15;
       endcase
-      if (scaled[part] > 38'sh7FFFFF) begin
+      if (scaled[part] > 39'sh7FFFFF) begin
         limited[part] = 24'sh7FFFFF;
-      end else if (scaled[part] < -38'sh800000) begin
+      end else if (scaled[part] < -39'sh800000) begin
         limited[part] = -24'sh800000;
       end else begin
         limited[part] = 24'(scaled[part]);
@@ -125,13 +146,13 @@ module ddc_engine_comb #(
     end
   end
 
-  logic                 valid_s4;
-  logic [47:0]          word_s4;
-  logic [TAG_WIDTH-1:0] tag_s4;
+  logic                 valid_s5;
+  logic [47:0]          word_s5;
+  logic [TAG_WIDTH-1:0] tag_s5;
 
   always_ff @(posedge gated_clk) begin
-    word_s4 <= {limited[1], limited[0]};
-    tag_s4  <= tag_s3;
+    word_s5 <= {limited[1], limited[0]};
+    tag_s5  <= tag_s4;
   end
 
   // DELAY TO THE COMMON LANDING CYCLE
@@ -143,13 +164,13 @@ module ddc_engine_comb #(
     if (rst) begin
       valid_delay <= '0;
     end else begin
-      valid_delay <= {valid_delay[EXTRA-2:0], valid_s4};
+      valid_delay <= {valid_delay[EXTRA-2:0], valid_s5};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    word_delay[0] <= word_s4;
-    tag_delay[0]  <= tag_s4;
+    word_delay[0] <= word_s5;
+    tag_delay[0]  <= tag_s5;
     for (int stage = 1; stage < EXTRA; stage++) begin
       word_delay[stage] <= word_delay[stage-1];
       tag_delay[stage]  <= tag_delay[stage-1];

@@ -440,8 +440,10 @@ module ddc_engine_control #(
   logic [ROW_WIDTH-1:0] plan_row;
   logic [2:0]           plan_stages;
   logic                 plan_prefilter;
-  logic [31:0]          plan_step;
+  logic signed [32:0]   plan_after_input;    // position after one more input
+  logic signed [32:0]   plan_after_output;   // position after one more output
   logic [1:0]           plan_rcode;
+  logic signed [32:0]   fetch_position;
 
   always_ff @(posedge clk) begin
     prep_comb      <= fetch_comb;
@@ -452,8 +454,15 @@ module ddc_engine_control #(
     plan_row       <= row[fetch_subband];
     plan_stages    <= stages[fetch_subband];
     plan_prefilter <= prefilter[fetch_subband];
-    plan_step      <= step[fetch_subband];
     plan_rcode     <= rcode[fetch_subband];
+  end
+
+  // A first output restarts the position; the fetch stage forms both steps.
+  assign fetch_position = (fetch_comb && fetch_data[81]) ? POSITION_START : $signed(row[fetch_subband][ROW_WIDTH-1:POSITION_LOW]);
+
+  always_ff @(posedge clk) begin
+    plan_after_input  <= fetch_position - POSITION_INPUT;
+    plan_after_output <= fetch_position + $signed({1'b0, step[fetch_subband]});
   end
 
   // PLANNING STAGE
@@ -470,7 +479,6 @@ module ddc_engine_control #(
   logic               target_wrap;
   logic [5:0]         target_cell;
   logic               target_trigger;
-  logic signed [32:0] plan_position;
   logic signed [32:0] position_next;
   logic               position_write;
   logic               sampler_again;
@@ -548,16 +556,15 @@ module ddc_engine_control #(
     target_count_next = target_wrap ? 4'd0 : target_count + 1'b1;
     target_cell       = ring_cell(plan_target, plan_prefilter, target_count);
 
-    plan_position  = plan_first ? POSITION_START : $signed(plan_row[ROW_WIDTH-1:POSITION_LOW]);
     position_write = 1'b0;
-    position_next  = plan_position;
+    position_next  = POSITION_START;
     sampler_again  = 1'b0;
     if (plan_target == RING_SAMPLER) begin
       position_write = 1'b1;
-      position_next  = plan_position - POSITION_INPUT;
+      position_next  = plan_after_input;
     end else if (!prep_comb && prep_ring == RING_SAMPLER) begin
       position_write = 1'b1;
-      position_next  = plan_position + $signed({1'b0, plan_step});
+      position_next  = plan_after_output;
       sampler_again  = position_next < 0;
     end
 
