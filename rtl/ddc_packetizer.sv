@@ -203,10 +203,9 @@ module ddc_packetizer (
   );
 
   // STATE READ
-  // The packet fields of the subband are read at stage 0 and written back
+  // The packet fields of the subband are read at stage 1 and written back
   // at stage 2. Nothing else writes them in between: a rising enable
   // waits for an empty pipeline.
-  logic        state_clk;
   logic        state_half;
   logic [4:0]  state_count;
   logic [15:0] state_sequence;
@@ -215,22 +214,13 @@ module ddc_packetizer (
   logic        state_gap;
   logic        state_restart;
 
-  ddc_clock_gate u_state_gate (
-    .clk         (clk),
-    .enable      (stage0_valid || quiet),
-    .test_enable (scan_en),
-    .gated_clk   (state_clk)
-  );
-
-  always_ff @(posedge state_clk) begin
-    state_half <= fill_half[current];
-    state_count <= fill_count[current];
-    state_sequence <= sequence_number[current];
-    state_packet_drops <= packet_drops[current];
-    state_total_drops <= total_drops[current];
-    state_gap <= gap[current];
-    state_restart <= restart[current];
-  end
+  assign state_half = fill_half[current];
+  assign state_count = fill_count[current];
+  assign state_sequence = sequence_number[current];
+  assign state_packet_drops = packet_drops[current];
+  assign state_total_drops = total_drops[current];
+  assign state_gap = gap[current];
+  assign state_restart = restart[current];
 
   // UPDATE STAGE
   // A subband fills the half after the last one it closed, once that half
