@@ -95,7 +95,7 @@ module ddc_stream_port (
       m_axis_tlast <= 1'b0;
     end else if (load) begin
       m_axis_tvalid <= offer_valid;
-      m_axis_tlast <= offer[128];
+      m_axis_tlast <= offer_valid && offer[128];
     end
   end
 
