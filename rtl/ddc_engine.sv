@@ -67,10 +67,11 @@ module ddc_engine (
     .DEPTH       (LANE_DEPTH),
     .COUNT_WIDTH (3)
   ) u_lane0_queue (
-    .clk        (clk),
-    .gated_clk  (gated_clk),
-    .rst        (rst_q),
-    .scan_en    (scan_en),
+    .clk          (clk),
+    .gated_clk    (gated_clk),
+    .rst          (rst_q),
+    .scan_en      (scan_en),
+    .sweep_active (sweep_active),
     .push       (cic0_valid),
     .push_data  ({cic0_first, cic0_subband, cic0_i, cic0_q}),
     .pop        (head_pop[0]),
@@ -85,10 +86,11 @@ module ddc_engine (
     .DEPTH       (LANE_DEPTH),
     .COUNT_WIDTH (3)
   ) u_lane1_queue (
-    .clk        (clk),
-    .gated_clk  (gated_clk),
-    .rst        (rst_q),
-    .scan_en    (scan_en),
+    .clk          (clk),
+    .gated_clk    (gated_clk),
+    .rst          (rst_q),
+    .scan_en      (scan_en),
+    .sweep_active (sweep_active),
     .push       (cic1_valid),
     .push_data  ({cic1_first, cic1_subband, cic1_i, cic1_q}),
     .pop        (head_pop[1]),
@@ -309,10 +311,11 @@ module ddc_engine (
     .DEPTH       (4),
     .COUNT_WIDTH (3)
   ) u_output_queue (
-    .clk        (clk),
-    .gated_clk  (gated_clk),
-    .rst        (rst_q),
-    .scan_en    (scan_en),
+    .clk          (clk),
+    .gated_clk    (gated_clk),
+    .rst          (rst_q),
+    .scan_en      (scan_en),
+    .sweep_active (sweep_active),
     .push       (output_push),
     .push_data  ({output_subband, output_sample}),
     .pop        (out_ready),

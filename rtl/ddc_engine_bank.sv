@@ -60,7 +60,7 @@ module ddc_engine_bank (
 
     ddc_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && push_slot == 1'(slot)),
+      .enable      ((push && push_slot == 1'(slot)) || rst || sweep_active),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

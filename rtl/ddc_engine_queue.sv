@@ -8,6 +8,7 @@ module ddc_engine_queue #(
   input  logic                   gated_clk,
   input  logic                   rst,
   input  logic                   scan_en,
+  input  logic                   sweep_active,
   input  logic                   push,
   input  logic [WIDTH-1:0]       push_data,
   input  logic                   pop,
@@ -38,7 +39,7 @@ module ddc_engine_queue #(
 
     ddc_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (accept && write_pointer == POINTER_WIDTH'(index)),
+      .enable      ((accept && write_pointer == POINTER_WIDTH'(index)) || rst || sweep_active),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
