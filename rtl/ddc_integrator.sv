@@ -11,6 +11,7 @@ module ddc_integrator #(
   input  logic               valid,
   input  logic [3:0]         slot,
   input  logic               first,
+  input  logic               zero_state,
   input  logic               decimate,
   input  logic signed [19:0] mix_i,
   input  logic signed [19:0] mix_q,
@@ -78,7 +79,9 @@ module ddc_integrator #(
   // SUMS
   // The state counts as zero at the first sample of a run. The three stages
   // are summed side by side from the old state, i1 = s1 + x, i2 = s2 + s1 + x
-  // and i3 = s3 + s2 + s1 + x, so no adder waits for another.
+  // and i3 = s3 + s2 + s1 + x, so no adder waits for another. The lane also
+  // zeroes the state and the mixer's sample in the sweep, so the sums give
+  // the zeros that the sweep writes.
   logic [37:0] state_i1;
   logic [37:0] state_q1;
   logic [37:0] state_i2;
@@ -88,12 +91,12 @@ module ddc_integrator #(
   logic [37:0] input_i;
   logic [37:0] input_q;
 
-  assign state_i1 = first ? '0 : state[37:0];
-  assign state_q1 = first ? '0 : state[75:38];
-  assign state_i2 = first ? '0 : state[113:76];
-  assign state_q2 = first ? '0 : state[151:114];
-  assign state_i3 = first ? '0 : state[189:152];
-  assign state_q3 = first ? '0 : state[227:190];
+  assign state_i1 = zero_state ? '0 : state[37:0];
+  assign state_q1 = zero_state ? '0 : state[75:38];
+  assign state_i2 = zero_state ? '0 : state[113:76];
+  assign state_q2 = zero_state ? '0 : state[151:114];
+  assign state_i3 = zero_state ? '0 : state[189:152];
+  assign state_q3 = zero_state ? '0 : state[227:190];
   assign input_i = {{18{mix_i[19]}}, mix_i};
   assign input_q = {{18{mix_q[19]}}, mix_q};
 
@@ -112,29 +115,25 @@ module ddc_integrator #(
   assign q3_next = state_q3 + state_q2 + state_q1 + input_q;
 
   // WRITE-BACK
-  // The write registers drive the files directly; the sweep takes them over
-  // to write zeros.
+  // The write data is held inverted, because the flop's only output is
+  // inverted; the files and the engine then take it without an inverter.
+  logic [227:0] write_data_n;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_enable <= 1'b0;
-      write_addr   <= 6'd0;
-      write_data   <= '0;
-      cic_valid    <= 1'b0;
-    end else if (sweep_active) begin
-      write_enable <= 1'b1;
-      write_addr   <= sweep_addr[5:0];
-      write_data   <= '0;
       cic_valid    <= 1'b0;
     end else begin
-      write_enable <= valid;
-      write_addr   <= {2'd0, slot};
-      write_data   <= {28'd0, q3_next, i3_next, q2_next, i2_next, q1_next, i1_next};
-      cic_valid    <= valid && decimate;
+      write_enable <= valid || sweep_active;
+      cic_valid    <= valid && decimate && !sweep_active;
     end
-    cic_first   <= first;
-    cic_subband <= 5'(LANE * 16) + {1'b0, slot};
+    write_addr   <= sweep_active ? sweep_addr[5:0] : {2'd0, slot};
+    write_data_n <= ~{q3_next, i3_next, q2_next, i2_next, q1_next, i1_next};
+    cic_first    <= first;
   end
 
+  assign write_data = {28'd0, ~write_data_n};
+  assign cic_subband = 5'(LANE * 16) + {1'b0, write_addr[3:0]};
   assign cic_i = write_data[189:152];
   assign cic_q = write_data[227:190];
 

@@ -287,13 +287,18 @@ module ddc_lane #(
 
   // MIXER (H TO I)
   // The sample is taken from its bank a stage early, so the products start
-  // from a plain register.
+  // from a plain register. It is zero in the sweep, which then writes the
+  // zero sums of the integrators.
   logic [31:0]        sample;
   logic signed [19:0] mix_i;
   logic signed [19:0] mix_q;
 
   always_ff @(posedge clk) begin
-    sample <= sample_bank[parity_pipe[3]];
+    if (sweep_active) begin
+      sample <= '0;
+    end else begin
+      sample <= sample_bank[parity_pipe[3]];
+    end
   end
 
   ddc_mixer u_mixer (
@@ -307,6 +312,15 @@ module ddc_lane #(
   );
 
   // INTEGRATORS (J)
+  // The state counts as zero at the first sample of a run and in the sweep.
+  // The sweep's zero sums start a few cycles late, behind this register and
+  // the mixer, which its four passes over the 64 file words absorb.
+  logic zero_state;
+
+  always_ff @(posedge clk) begin
+    zero_state <= first_pipe[5] || sweep_active;
+  end
+
   ddc_integrator #(
     .LANE (LANE)
   ) u_integrator (
@@ -319,6 +333,7 @@ module ddc_lane #(
     .valid        (run_pipe[6]),
     .slot         (slot_pipe[6]),
     .first        (first_pipe[6]),
+    .zero_state   (zero_state),
     .decimate     (decimate_pipe[6]),
     .mix_i        (mix_i),
     .mix_q        (mix_q),
