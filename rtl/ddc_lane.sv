@@ -95,6 +95,7 @@ module ddc_lane #(
 
   logic        b_valid;
   logic [3:0]  b_slot;
+  logic [47:0] b_index_n;                  // inverted, loads from the inverted output of a_index
   logic [47:0] b_index;
   logic        b_parity;
   logic        b_enable;
@@ -104,6 +105,7 @@ module ddc_lane #(
   logic [5:0]  b_rate_mask;
   logic [3:0]  a_exponent;
 
+  assign b_index = ~b_index_n;
   assign a_exponent = {2'd0, rcode[a_slot]} + {1'b0, h[a_slot]};
 
   always_ff @(posedge clk) begin
@@ -113,7 +115,7 @@ module ddc_lane #(
       b_valid <= a_valid;
     end
     b_slot            <= a_slot;
-    b_index           <= a_index;
+    b_index_n         <= ~a_index;
     b_parity          <= a_parity;
     b_enable          <= enable[a_slot];
     b_running         <= running[a_slot];
@@ -152,8 +154,6 @@ module ddc_lane #(
   logic        c_run;
   logic        c_first;
   logic        c_decimate;
-  logic [47:0] c_frequency;
-  logic [31:0] c_rate;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -167,14 +167,12 @@ module ddc_lane #(
       c_apply      <= b_valid && apply;
       c_run        <= b_valid && b_enable && (b_running || begin_run);
       origin_valid <= b_valid && begin_run;
-      late_valid   <= b_valid && apply && (b_index != segment_start);
+      late_valid   <= b_valid && apply && (segment_offset != 48'd0);
     end
     c_slot       <= b_slot;
     c_parity     <= b_parity;
     c_first      <= begin_run;
     c_decimate   <= ((b_index[5:0] ^ subband[5:0]) & b_rate_mask) == 6'd0;
-    c_frequency  <= segment_frequency;
-    c_rate       <= segment_rate;
     origin_index <= b_index;
   end
 
@@ -216,6 +214,7 @@ module ddc_lane #(
     .sweep_addr        (sweep_addr),
     .commit            (commit),
     .lookup_slot       (a_slot),
+    .terms_slot        (b_slot),
     .segment_loaded    (segment_loaded),
     .segment_start     (segment_start),
     .segment_frequency (segment_frequency),
@@ -242,8 +241,8 @@ module ddc_lane #(
     .sweep_active      (sweep_active),
     .advance           (c_valid),
     .apply             (c_apply),
-    .segment_frequency (c_frequency),
-    .segment_rate      (c_rate),
+    .segment_frequency (segment_frequency),
+    .segment_rate      (segment_rate),
     .phase             (theta)
   );
 

@@ -7,6 +7,7 @@ module ddc_prefetch (
   input  logic [7:0]        sweep_addr,
   input  logic [15:0][4:0]  commit,
   input  logic [3:0]        lookup_slot,
+  input  logic [3:0]        terms_slot,
   output logic              segment_loaded,
   output logic [47:0]       segment_start,
   output logic [47:0]       segment_frequency,
@@ -249,15 +250,25 @@ module ddc_prefetch (
   end
 
   // LOOKUP
+  // The start is looked up a cycle ahead of the terms, which the NCO takes
+  // a cycle after the decision. An entry that is loaded never changes
+  // before it is applied, so both lookups see the same one. The terms are
+  // held inverted, so the NCO takes the flops' inverted outputs as they are.
+  logic [47:0] segment_frequency_n;
+  logic [31:0] segment_rate_n;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       segment_loaded <= 1'b0;
     end else begin
       segment_loaded <= next_loaded[lookup_slot];
     end
-    segment_start     <= entry[lookup_slot][47:0];
-    segment_frequency <= entry[lookup_slot][95:48];
-    segment_rate      <= entry[lookup_slot][127:96];
+    segment_start       <= entry[lookup_slot][47:0];
+    segment_frequency_n <= ~entry[terms_slot][95:48];
+    segment_rate_n      <= ~entry[terms_slot][127:96];
   end
+
+  assign segment_frequency = ~segment_frequency_n;
+  assign segment_rate = ~segment_rate_n;
 
 endmodule
