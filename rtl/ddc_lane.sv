@@ -246,7 +246,7 @@ module ddc_lane #(
     .phase             (theta)
   );
 
-  // SINE AND COSINE (D TO G)
+  // SINE AND COSINE (D TO F)
   logic [1:0][17:0] sine;
   logic [1:0][17:0] cosine;
 
@@ -257,14 +257,14 @@ module ddc_lane #(
     .cosine (cosine)
   );
 
-  // CONTROL PIPELINE (D TO I)
-  // Stage 0 is C. Stage 4 meets the sine and cosine and reads the
-  // integrator files, stage 6 meets the mixer output and the file data.
-  logic [6:0]      run_pipe;
-  logic [6:0][3:0] slot_pipe;
-  logic [6:0]      first_pipe;
-  logic [6:0]      decimate_pipe;
-  logic [3:0]      parity_pipe;
+  // CONTROL PIPELINE (D TO H)
+  // Stage 0 is C. Stage 3 meets the sine and cosine and reads the
+  // integrator files, stage 5 meets the mixer output and the file data.
+  logic [5:0]      run_pipe;
+  logic [5:0][3:0] slot_pipe;
+  logic [5:0]      first_pipe;
+  logic [5:0]      decimate_pipe;
+  logic [2:0]      parity_pipe;
 
   assign run_pipe[0] = c_run;
   assign slot_pipe[0] = c_slot;
@@ -274,17 +274,17 @@ module ddc_lane #(
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      run_pipe[6:1] <= '0;
+      run_pipe[5:1] <= '0;
     end else begin
-      run_pipe[6:1] <= run_pipe[5:0];
+      run_pipe[5:1] <= run_pipe[4:0];
     end
-    slot_pipe[6:1]     <= slot_pipe[5:0];
-    first_pipe[6:1]    <= first_pipe[5:0];
-    decimate_pipe[6:1] <= decimate_pipe[5:0];
-    parity_pipe[3:1]   <= parity_pipe[2:0];
+    slot_pipe[5:1]     <= slot_pipe[4:0];
+    first_pipe[5:1]    <= first_pipe[4:0];
+    decimate_pipe[5:1] <= decimate_pipe[4:0];
+    parity_pipe[2:1]   <= parity_pipe[1:0];
   end
 
-  // MIXER (H TO I)
+  // MIXER (G TO H)
   // The sample is taken from its bank a stage early, so the products start
   // from a plain register. It is zero in the sweep, which then writes the
   // zero sums of the integrators.
@@ -296,7 +296,7 @@ module ddc_lane #(
     if (sweep_active) begin
       sample <= '0;
     end else begin
-      sample <= sample_bank[parity_pipe[3]];
+      sample <= sample_bank[parity_pipe[2]];
     end
   end
 
@@ -310,14 +310,14 @@ module ddc_lane #(
     .mix_q    (mix_q)
   );
 
-  // INTEGRATORS (J)
+  // INTEGRATORS (I)
   // The state counts as zero at the first sample of a run and in the sweep.
   // The sweep's zero sums start a few cycles late, behind this register and
   // the mixer, which its four passes over the 64 file words absorb.
   logic zero_state;
 
   always_ff @(posedge clk) begin
-    zero_state <= first_pipe[5] || sweep_active;
+    zero_state <= first_pipe[4] || sweep_active;
   end
 
   ddc_integrator #(
@@ -327,13 +327,13 @@ module ddc_lane #(
     .rst          (rst_q),
     .sweep_active (sweep_active),
     .sweep_addr   (sweep_addr),
-    .read_valid   (run_pipe[4]),
-    .read_slot    (slot_pipe[4]),
-    .valid        (run_pipe[6]),
-    .slot         (slot_pipe[6]),
-    .first        (first_pipe[6]),
+    .read_valid   (run_pipe[3]),
+    .read_slot    (slot_pipe[3]),
+    .valid        (run_pipe[5]),
+    .slot         (slot_pipe[5]),
+    .first        (first_pipe[5]),
     .zero_state   (zero_state),
-    .decimate     (decimate_pipe[6]),
+    .decimate     (decimate_pipe[5]),
     .mix_i        (mix_i),
     .mix_q        (mix_q),
     .cic_valid    (cic_valid),

@@ -34,50 +34,25 @@ module ddc_sincos (
     slope_1        <= fine_product[25:10];
   end
 
-  // PARTIAL PRODUCTS
-  // The slope is cut into 6, 5 and 5 bits, so each product of the first
-  // stage is a short 17x6 or 17x5 one.
-  logic [1:0]  quadrant_2;
-  logic [16:0] table_sine_2;
-  logic [16:0] table_cosine_2;
-  logic [22:0] cosine_slope_high_2;
-  logic [21:0] cosine_slope_middle_2;
-  logic [21:0] cosine_slope_low_2;
-  logic [22:0] sine_slope_high_2;
-  logic [21:0] sine_slope_middle_2;
-  logic [21:0] sine_slope_low_2;
-
-  always_ff @(posedge clk) begin
-    quadrant_2            <= quadrant_1;
-    table_sine_2          <= table_sine_1;
-    table_cosine_2        <= table_cosine_1;
-    cosine_slope_high_2   <= table_cosine_1 * slope_1[15:10];
-    cosine_slope_middle_2 <= table_cosine_1 * slope_1[9:5];
-    cosine_slope_low_2    <= table_cosine_1 * slope_1[4:0];
-    sine_slope_high_2     <= table_sine_1 * slope_1[15:10];
-    sine_slope_middle_2   <= table_sine_1 * slope_1[9:5];
-    sine_slope_low_2      <= table_sine_1 * slope_1[4:0];
-  end
-
   // CORRECTIONS
   logic [32:0] cosine_slope;
   logic [32:0] sine_slope;
 
-  assign cosine_slope = {cosine_slope_high_2, 10'd0} + {6'd0, cosine_slope_middle_2, 5'd0} + {11'd0, cosine_slope_low_2};
-  assign sine_slope = {sine_slope_high_2, 10'd0} + {6'd0, sine_slope_middle_2, 5'd0} + {11'd0, sine_slope_low_2};
+  assign cosine_slope = table_cosine_1 * slope_1;
+  assign sine_slope = table_sine_1 * slope_1;
 
-  logic [1:0]  quadrant_3;
-  logic [16:0] table_sine_3;
-  logic [16:0] table_cosine_3;
-  logic [9:0]  sine_correction_3;
-  logic [9:0]  cosine_correction_3;
+  logic [1:0]  quadrant_2;
+  logic [16:0] table_sine_2_n;             // inverted, loads from the inverted output of stage 1
+  logic [16:0] table_cosine_2_n;           // inverted as well
+  logic [9:0]  sine_correction_2;
+  logic [9:0]  cosine_correction_2;
 
   always_ff @(posedge clk) begin
-    quadrant_3          <= quadrant_2;
-    table_sine_3        <= table_sine_2;
-    table_cosine_3      <= table_cosine_2;
-    sine_correction_3   <= cosine_slope[32:23];
-    cosine_correction_3 <= sine_slope[32:23];
+    quadrant_2          <= quadrant_1;
+    table_sine_2_n      <= ~table_sine_1;
+    table_cosine_2_n    <= ~table_cosine_1;
+    sine_correction_2   <= cosine_slope[32:23];
+    cosine_correction_2 <= sine_slope[32:23];
   end
 
   // QUADRANT
@@ -92,10 +67,10 @@ module ddc_sincos (
   logic signed [17:0] cosine_positive;
   logic signed [17:0] cosine_negative;
 
-  assign sine_table = {1'b0, table_sine_3};
-  assign cosine_table = {1'b0, table_cosine_3};
-  assign sine_correction = {8'd0, sine_correction_3};
-  assign cosine_correction = {8'd0, cosine_correction_3};
+  assign sine_table = {1'b0, ~table_sine_2_n};
+  assign cosine_table = {1'b0, ~table_cosine_2_n};
+  assign sine_correction = {8'd0, sine_correction_2};
+  assign cosine_correction = {8'd0, cosine_correction_2};
   assign sine_positive = sine_table + sine_correction;
   assign sine_negative = -sine_table - sine_correction;
   assign cosine_positive = cosine_table - cosine_correction;
@@ -105,7 +80,7 @@ module ddc_sincos (
   logic signed [17:0] cosine_next;
 
   always_comb begin
-    case (quadrant_3)
+    case (quadrant_2)
       2'd0: begin
         sine_next   = sine_positive;
         cosine_next = cosine_positive;
