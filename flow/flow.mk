@@ -11,8 +11,8 @@ PLACE_RESULT ?= $(PNR_DIR)/3_place.odb
 PLACE_DEF ?= $(PNR_DIR)/3_place.def
 FLOW_SHARED ?= $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/common.tcl
 FLOORPLAN_SCRIPT ?= $(FLOW_DIR)/floorplan.tcl
-PLACE_INPUTS ?= $(FUNC_SDC) $(FLOW_SHARED) $(FLOW_DIR)/scan_stitch.tcl
-PDN_INPUTS = $(FLOW_SHARED) $(FLOW_DIR)/scan_swap.tcl $(SIGNOFF_LIMITS)
+PLACE_INPUTS ?= $(FUNC_SDC) $(FLOW_SHARED) $(FLOW_DIR)/scan_stitch.tcl $(SIGNOFF_LIMITS)
+PDN_INPUTS = $(FLOW_SHARED) $(FLOW_DIR)/scan_swap.tcl
 SIGNOFF_LIMITS = signoff/$(TOP).limits.toml
 
 FLOW_OWN_STAGES = place

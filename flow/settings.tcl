@@ -42,10 +42,13 @@ set scan_excluded_levels {u_*_sync u_*reset_catch}
 # POWER GRID
 set supply_volts 0.63
 set drop_limit_pct 3.0
-# Share of the drop limit that the grid's own estimate may take
-set drop_design_share 0.5
-# Cell power estimate at the sample clock: a flop with its clock and logic share
-set cell_power_per_flop_uw 3.5
+set rail_pitch 0.54
+set strap_m5_pitch 1.08
+set strap_m6_pitch 4.32
+set strap_m7_pitch 8.64
+set mesh_pitch 10.8
+# Extraction values for M8 and M9, which the kit's wire values leave out
+set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # PLACEMENT
 set place_density 0.70
