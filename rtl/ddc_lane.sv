@@ -54,7 +54,6 @@ module ddc_lane #(
   // SLOT CAPTURE (A)
   logic        a_valid;
   logic [3:0]  a_slot;
-  logic [47:0] a_index;
   logic        a_parity;
 
   always_ff @(posedge clk) begin
@@ -63,15 +62,17 @@ module ddc_lane #(
     end else begin
       a_valid <= slot_valid;
     end
-    a_slot  <= slot;
-    a_index <= slot_index;
+    a_slot <= slot;
   end
 
-  // The sample of a rotation is kept in one of two registers chosen by the
-  // rotation's parity, so it need not travel down the pipeline.
+  // The index and sample of a rotation are kept in one of two entries
+  // chosen by the rotation's parity, so they need not travel down the
+  // pipeline. An entry is written again two rotations later, when its
+  // last slot has long passed stage C.
   logic rotation_start;
   logic rotation_parity;
-  logic [1:0][31:0] sample_bank;
+  logic [1:0] bank_clk;
+  logic [1:0][79:0] rotation_bank;
 
   assign rotation_start = slot_valid && (slot == 4'd0);
 
@@ -84,9 +85,16 @@ module ddc_lane #(
     a_parity <= rotation_start ? !rotation_parity : rotation_parity;
   end
 
-  always_ff @(posedge clk) begin
-    if (rotation_start) begin
-      sample_bank[!rotation_parity] <= {slot_q, slot_i};
+  for (genvar p = 0; p < 2; p++) begin : g_bank
+    ddc_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      ((rotation_start && (rotation_parity != p[0])) || rst_q || sweep_active),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk[p])
+    );
+
+    always_ff @(posedge bank_clk[p]) begin
+      rotation_bank[p] <= {slot_index, slot_q, slot_i};
     end
   end
 
@@ -95,7 +103,6 @@ module ddc_lane #(
 
   logic        b_valid;
   logic [3:0]  b_slot;
-  logic [47:0] b_index_n;                  // inverted, loads from the inverted output of a_index
   logic [47:0] b_index;
   logic        b_parity;
   logic        b_enable;
@@ -105,7 +112,7 @@ module ddc_lane #(
   logic [5:0]  b_rate_mask;
   logic [3:0]  a_exponent;
 
-  assign b_index = ~b_index_n;
+  assign b_index = rotation_bank[b_parity][79:32];
   assign a_exponent = {2'd0, rcode[a_slot]} + {1'b0, h[a_slot]};
 
   always_ff @(posedge clk) begin
@@ -115,7 +122,6 @@ module ddc_lane #(
       b_valid <= a_valid;
     end
     b_slot            <= a_slot;
-    b_index_n         <= ~a_index;
     b_parity          <= a_parity;
     b_enable          <= enable[a_slot];
     b_running         <= running[a_slot];
@@ -136,14 +142,14 @@ module ddc_lane #(
   logic        apply;
   logic        aligned;
   logic        begin_run;
-  logic [15:0][1:0] apply_hold;  // rotations left before the next segment may apply
+  logic        hold_done;
 
   assign subband = SUBBAND_BASE + {8'd0, b_slot};
   assign segment_offset = b_index - segment_start;
   assign start_offset = b_index - b_start;
   // A segment applies no sooner than three rotations after the previous one,
   // so its timing never depends on how fast the prefetcher refilled.
-  assign apply = segment_loaded && !segment_offset[47] && (apply_hold[b_slot] == 2'd0);
+  assign apply = segment_loaded && !segment_offset[47] && hold_done;
   assign aligned = ((b_index[11:0] ^ subband) & b_decimation_mask) == 12'd0;
   assign begin_run = b_enable && !b_running && aligned && !start_offset[47];
 
@@ -173,25 +179,11 @@ module ddc_lane #(
     c_parity     <= b_parity;
     c_first      <= begin_run;
     c_decimate   <= ((b_index[5:0] ^ subband[5:0]) & b_rate_mask) == 6'd0;
-    origin_index <= b_index;
   end
 
+  assign origin_index = rotation_bank[c_parity][79:32];
   assign origin_subband = 5'(SUBBAND_BASE) + {1'b0, c_slot};
   assign late_subband = origin_subband;
-
-  for (genvar s = 0; s < 16; s++) begin : g_hold
-    always_ff @(posedge clk) begin
-      if (rst_q) begin
-        apply_hold[s] <= 2'd0;
-      end else if (c_valid && (c_slot == 4'(s))) begin
-        if (c_apply) begin
-          apply_hold[s] <= 2'd2;
-        end else if (apply_hold[s] != 2'd0) begin
-          apply_hold[s] <= apply_hold[s] - 2'd1;
-        end
-      end
-    end
-  end
 
   // Running drops in any cycle with enable low, so a disable is never
   // missed while no rotation runs.
@@ -243,7 +235,8 @@ module ddc_lane #(
     .apply             (c_apply),
     .segment_frequency (segment_frequency),
     .segment_rate      (segment_rate),
-    .phase             (theta)
+    .phase             (theta),
+    .hold_done         (hold_done)
   );
 
   // SINE AND COSINE (D TO F)
@@ -296,7 +289,7 @@ module ddc_lane #(
     if (sweep_active) begin
       sample <= '0;
     end else begin
-      sample <= sample_bank[parity_pipe[2]];
+      sample <= rotation_bank[parity_pipe[2]][31:0];
     end
   end
 
