@@ -4,11 +4,16 @@ foreach lef [concat $env(STD_LEFS) $env(MACRO_LEFS)] {
 }
 read_def $env(STAGE_INPUT)
 
-# The supply mesh would hide the cells; this session only draws
+# The supply mesh and its pins would hide the cells; this session only draws
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         foreach wire [$net getSWires] {
             odb::dbSWire_destroy $wire
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
         }
     }
 }
