@@ -63,23 +63,33 @@ module ddc_input (
     end
   end
 
+  // The marker and overflow registers are held inverted, so the flops'
+  // inverted outputs drive the status ports as they are.
+  logic [47:0] pps_index_n;
+  logic [15:0] pps_count_n;
+  logic [15:0] overflow_count_n;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      pps_index <= '0;
-      pps_count <= '0;
+      pps_index_n <= '1;
+      pps_count_n <= '1;
     end else if (accept && port_pps) begin
-      pps_index <= next_index;
-      pps_count <= pps_count + 16'd1;
+      pps_index_n <= ~next_index;
+      pps_count_n <= ~(pps_count + 16'd1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      overflow_count <= '0;
+      overflow_count_n <= '1;
     end else if (accept && !push && (overflow_count != 16'hFFFF)) begin
-      overflow_count <= overflow_count + 16'd1;
+      overflow_count_n <= ~(overflow_count + 16'd1);
     end
   end
+
+  assign pps_index = ~pps_index_n;
+  assign pps_count = ~pps_count_n;
+  assign overflow_count = ~overflow_count_n;
 
   // BUFFER
   logic write_pointer;
@@ -101,6 +111,8 @@ module ddc_input (
     end
   end
 
+  // The entries and the slot data are held inverted, so each loads from
+  // the inverted outputs before it and the slot ports need no inverters.
   logic [1:0]  entry_clk;
   logic [79:0] entry [2];
 
@@ -112,13 +124,13 @@ module ddc_input (
       .gated_clk   (entry_clk[e])
     );
 
-    logic [79:0] value;
+    logic [79:0] value_n;
 
     always_ff @(posedge entry_clk[e]) begin
-      value <= {next_index, port_q, port_i};
+      value_n <= ~{next_index, port_q, port_i};
     end
 
-    assign entry[e] = value;
+    assign entry[e] = ~value_n;
   end
 
   // ROTATION
@@ -144,8 +156,12 @@ module ddc_input (
     .gated_clk   (slot_data_clk)
   );
 
+  logic [79:0] slot_data_n;
+
   always_ff @(posedge slot_data_clk) begin
-    {slot_index, slot_q, slot_i} <= entry[read_pointer];
+    slot_data_n <= ~entry[read_pointer];
   end
+
+  assign {slot_index, slot_q, slot_i} = ~slot_data_n;
 
 endmodule
