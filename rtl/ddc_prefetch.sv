@@ -91,11 +91,43 @@ module ddc_prefetch (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pointer  <= 4'd0;
-      rd_count <= '0;
+      pointer <= 4'd0;
     end else if (issue_prefetch) begin
       pointer <= grant_slot_q + 4'd1;
-      rd_count[grant_slot_q] <= rd_count[grant_slot_q] + 5'd1;
+    end
+  end
+
+  // READ COUNTS
+  // A count takes its new value a cycle after the read, from one shared
+  // register, through a clock gate of its own. Its subband stays pending
+  // until the data returns, so no read looks at the count in between.
+  logic       count_valid;
+  logic [3:0] count_slot;
+  logic [4:0] count_next;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      count_valid <= 1'b0;
+      count_next  <= 5'd0;
+    end else begin
+      count_valid <= issue_prefetch;
+      count_next  <= rd_count[grant_slot_q] + 5'd1;
+    end
+    count_slot <= grant_slot_q;
+  end
+
+  for (genvar s = 0; s < 16; s++) begin : g_count
+    logic count_clk;
+
+    ddc_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      ((count_valid && (count_slot == 4'(s))) || clear),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      rd_count[s] <= count_next;
     end
   end
 
