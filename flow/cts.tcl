@@ -205,9 +205,13 @@ dict for {inst_name entries} $pins_by_inst {
 }
 
 # TRUNKS
-# Nets of the tree that reach no register run on M5 to M7 at double width
-# and spacing; the leaves keep the default rule so that they reach the pins.
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# Nets of the tree that reach no register run on M5 to M7 on a wide rule;
+# the leaves keep the default rule so that they reach the pins. The kit's
+# width tables allow no width between the minimum and five times it, and
+# the router tapers any other to the minimum, so the trunks take the first
+# wide width (0.12 um on M5, 0.16 um on M6 and M7) with the 0.072 um
+# spacing that the kit asks for it: more than double both.
+create_ndr -name clock_trunk -width {M5 0.12 M6:M7 0.16} -spacing {M5:M7 0.072}
 set trunks 0
 foreach clock [get_clocks *] {
     foreach source [get_property $clock sources] {
@@ -221,7 +225,7 @@ foreach clock [get_clocks *] {
         }
     }
 }
-puts "CTS $trunks trunk nets on the double width and spacing rule"
+puts "CTS $trunks trunk nets on the wide rule"
 
 # PORT BUDGETS
 # The budgets count from the mean clock arrival, which only the built tree
