@@ -205,43 +205,35 @@ module ddc_prefetch (
   );
 
   // RETURN
-  // access_1 marks the bank cycle, access_2 the cycle of the read data,
-  // access_3 the cycle after it, when the data sits in a register.
+  // access_1 marks the bank cycle, access_2 the cycle of the read data.
+  // The read data goes without a register to the next segment registers
+  // and to the host registers, which take it in the cycle of pred_ack;
+  // neither has logic in front of its flops but a selection.
   logic       prefetch_1;
   logic       prefetch_2;
-  logic       prefetch_3;
   logic       host_1;
   logic       host_2;
   logic [3:0] slot_1;
   logic [3:0] slot_2;
-  logic [3:0] slot_3;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       prefetch_1 <= 1'b0;
       prefetch_2 <= 1'b0;
-      prefetch_3 <= 1'b0;
       host_1     <= 1'b0;
       host_2     <= 1'b0;
-      pred_ack   <= 1'b0;
     end else begin
       prefetch_1 <= issue_prefetch;
       prefetch_2 <= prefetch_1;
-      prefetch_3 <= prefetch_2;
       host_1     <= issue_host;
       host_2     <= host_1;
-      pred_ack   <= host_2;
     end
     slot_1 <= grant_slot_q;
     slot_2 <= slot_1;
-    slot_3 <= slot_2;
   end
 
-  // Shared by the host answer and the prefetch; the host data is valid in
-  // the cycle of pred_ack only.
-  always_ff @(posedge clk) begin
-    pred_rdata <= bank_rdata;
-  end
+  assign pred_ack = host_2;
+  assign pred_rdata = bank_rdata;
 
   // NEXT SEGMENT REGISTERS
   logic [15:0]       entry_clk;
@@ -250,7 +242,7 @@ module ddc_prefetch (
   for (genvar s = 0; s < 16; s++) begin : g_entry
     ddc_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((prefetch_3 && (slot_3 == 4'(s))) || clear),
+      .enable      ((prefetch_2 && (slot_2 == 4'(s))) || clear),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[s])
     );
@@ -258,7 +250,7 @@ module ddc_prefetch (
     logic [127:0] value;
 
     always_ff @(posedge entry_clk[s]) begin
-      value <= pred_rdata;
+      value <= bank_rdata;
     end
 
     assign entry[s] = value;
@@ -268,7 +260,7 @@ module ddc_prefetch (
         next_loaded[s] <= 1'b0;
         pending[s]     <= 1'b0;
       end else begin
-        if (prefetch_3 && (slot_3 == 4'(s))) begin
+        if (prefetch_2 && (slot_2 == 4'(s))) begin
           next_loaded[s] <= 1'b1;
           pending[s]     <= 1'b0;
         end else if (consume_valid && (consume_slot == 4'(s))) begin
