@@ -240,8 +240,8 @@ module ddc_lane #(
   );
 
   // SINE AND COSINE (D TO F)
-  logic [1:0][17:0] sine;
-  logic [1:0][17:0] cosine;
+  logic signed [17:0] sine;
+  logic signed [17:0] cosine;
 
   ddc_sincos u_sincos (
     .clk    (clk),

@@ -3,34 +3,23 @@ module ddc_mixer (
   input  logic               clk,
   input  logic signed [15:0] sample_i,
   input  logic signed [15:0] sample_q,
-  input  logic        [1:0][17:0] sine,
-  input  logic        [1:0][17:0] cosine,
+  input  logic signed [17:0] sine,
+  input  logic signed [17:0] cosine,
   output logic signed [19:0] mix_i,
   output logic signed [19:0] mix_q
 );
 
   // PRODUCTS
-  // Copy 0 of the sine and cosine serves the I sample, copy 1 the Q sample
-  logic signed [17:0] sine_i;
-  logic signed [17:0] sine_q;
-  logic signed [17:0] cosine_i;
-  logic signed [17:0] cosine_q;
-
-  assign sine_i = sine[0];
-  assign sine_q = sine[1];
-  assign cosine_i = cosine[0];
-  assign cosine_q = cosine[1];
-
   logic signed [33:0] i_cosine;
   logic signed [33:0] q_sine;
   logic signed [33:0] q_cosine;
   logic signed [33:0] i_sine;
 
   always_ff @(posedge clk) begin
-    i_cosine <= cosine_i * sample_i;
-    q_sine   <= sine_q * sample_q;
-    q_cosine <= cosine_q * sample_q;
-    i_sine   <= sine_i * sample_i;
+    i_cosine <= cosine * sample_i;
+    q_sine   <= sine * sample_q;
+    q_cosine <= cosine * sample_q;
+    i_sine   <= sine * sample_i;
   end
 
   // SUMS

@@ -2,8 +2,8 @@
 module ddc_sincos (
   input  logic               clk,
   input  logic        [47:0] theta,
-  output logic        [1:0][17:0] sine,
-  output logic        [1:0][17:0] cosine
+  output logic signed [17:0] sine,
+  output logic signed [17:0] cosine
 );
 
   import ddc_tables_pkg::SIN_TABLE;
@@ -100,12 +100,9 @@ module ddc_sincos (
     endcase
   end
 
-  // Two equal copies of each output halve the load on the mixer's products.
   always_ff @(posedge clk) begin
-    sine[0]   <= sine_next;
-    sine[1]   <= sine_next;
-    cosine[0] <= cosine_next;
-    cosine[1] <= cosine_next;
+    sine   <= sine_next;
+    cosine <= cosine_next;
   end
 
 endmodule
