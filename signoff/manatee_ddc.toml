@@ -40,3 +40,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# MUTANTS
+# The row update's variable part-select becomes, as Yosys reads it, a select
+# with a negative base, which Verilator reads as base 0, so the netlist of this
+# module fails the bench where the RTL passes. Kept until it is written with
+# fixed selects.
+[[mutants.keep]]
+module = "ddc_engine_control"
+reason = "tool: Verilator misreads the negative-base part-select that Yosys makes of row_with_count"
