@@ -9,17 +9,30 @@ module ddc_mixer (
   output logic signed [19:0] mix_q
 );
 
-  // PRODUCTS
-  logic signed [33:0] i_cosine;
-  logic signed [33:0] q_sine;
-  logic signed [33:0] q_cosine;
-  logic signed [33:0] i_sine;
+  // HALF SUMS
+  // Each sample is split into a signed high byte and an unsigned low byte.
+  // The first stage sums the two products of each byte that meet in one
+  // output, so it registers four sums instead of eight products.
+  logic signed [7:0] i_high;
+  logic signed [8:0] i_low;
+  logic signed [7:0] q_high;
+  logic signed [8:0] q_low;
+
+  assign i_high = sample_i[15:8];
+  assign i_low = {1'b0, sample_i[7:0]};
+  assign q_high = sample_q[15:8];
+  assign q_low = {1'b0, sample_q[7:0]};
+
+  logic signed [25:0] i_high_sum;
+  logic signed [26:0] i_low_sum;
+  logic signed [25:0] q_high_sum;
+  logic signed [26:0] q_low_sum;
 
   always_ff @(posedge clk) begin
-    i_cosine <= cosine * sample_i;
-    q_sine   <= sine * sample_q;
-    q_cosine <= cosine * sample_q;
-    i_sine   <= sine * sample_i;
+    i_high_sum <= cosine * i_high + sine * q_high;
+    i_low_sum  <= cosine * i_low + sine * q_low;
+    q_high_sum <= cosine * q_high - sine * i_high;
+    q_low_sum  <= cosine * q_low - sine * i_low;
   end
 
   // SUMS
@@ -28,8 +41,8 @@ module ddc_mixer (
   logic signed [34:0] sum_i;
   logic signed [34:0] sum_q;
 
-  assign sum_i = 35'(i_cosine) + 35'(q_sine) + HALF;
-  assign sum_q = 35'(q_cosine) - 35'(i_sine) + HALF;
+  assign sum_i = (35'(i_high_sum) <<< 8) + 35'(i_low_sum) + HALF;
+  assign sum_q = (35'(q_high_sum) <<< 8) + 35'(q_low_sum) + HALF;
 
   always_ff @(posedge clk) begin
     mix_i <= sum_i[33:14];
