@@ -30,8 +30,8 @@ define content_stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $$(@D)
 	@for file in $(2); do test -f $$$$file || { echo "$(1): missing input $$$$file"; exit 1; }; done
-	@{ sha256sum $(2); echo '$(subst ','',$(3))'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; { sha256sum $(2); echo '$(subst ','',$(3))'; } > $$$$new; \
+		if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # LAYOUT STAGES
@@ -147,14 +147,28 @@ floorplan-check: $(PLACE_DEF)
 	$(FLOORPLAN_CHECK)
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after an earlier one failed, and the last line counts them.
+# The bench runs beside the flow, and the checks of the placed design run
+# side by side once placement is done. Every step runs even after another
+# failed; its log is printed whole, and the last line counts the steps.
+CI_DIR = $(BUILD)/ci
 CI_STEPS = bench place eqcheck early floorplan-check
+CI_AFTER_PLACE = eqcheck early floorplan-check
+CI_JOBS ?= 4
+
+$(CI_DIR)/%.status:
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory $* > $(CI_DIR)/$*.log 2>&1; echo $$? > $@
+
+$(foreach step,$(CI_AFTER_PLACE),$(CI_DIR)/$(step).status): $(CI_DIR)/place.status
 
 ci:
+	@rm -rf $(CI_DIR)
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) $(foreach step,$(CI_STEPS),$(CI_DIR)/$(step).status)
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+		cat $(CI_DIR)/$$step.log; \
+		if [ "$$(cat $(CI_DIR)/$$step.status)" = 0 ]; then passed=$$((passed + 1)); echo "=== $$step passed"; \
 		else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
