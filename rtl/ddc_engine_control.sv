@@ -179,7 +179,12 @@ module ddc_engine_control #(
     logic [ROW_WIDTH-1:0] result;
     result = row;
     case (ring)
-      4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5: result[4 * ring +: 4] = {row[4 * ring + 3] | wrapped, value[2:0]};
+      4'd0:    result[3:0] = {row[3] | wrapped, value[2:0]};
+      4'd1:    result[7:4] = {row[7] | wrapped, value[2:0]};
+      4'd2:    result[11:8] = {row[11] | wrapped, value[2:0]};
+      4'd3:    result[15:12] = {row[15] | wrapped, value[2:0]};
+      4'd4:    result[19:16] = {row[19] | wrapped, value[2:0]};
+      4'd5:    result[23:20] = {row[23] | wrapped, value[2:0]};
       4'd6:    result[26:24] = {row[26] | wrapped, value[1:0]};
       4'd7:    result[30:27] = {row[30] | wrapped, value[2:0]};
       default: result[35:31] = {row[35] | wrapped, value};

@@ -71,12 +71,3 @@ reason = "a comb output is at most 2.97e6 (full-scale I and Q at 45 degrees, CIC
 module = "ddc_resampler_path"
 text = ["if (final_s9 > 33'(MAX24)) begin", "end else if (final_s9 < 33'(MIN24)) begin"]
 reason = "the resampler input is at most 3.5e6 (comb output through halfbands of gain 1.19 at most), and the cubic weights sum in magnitude to 1.25 at most, so no legal input exceeds 24 bits here"
-
-# MUTANTS
-# The row update's variable part-select becomes, as Yosys reads it, a select
-# with a negative base, which Verilator reads as base 0, so the netlist of this
-# module fails the bench where the RTL passes. Kept until it is written with
-# fixed selects.
-[[mutants.keep]]
-module = "ddc_engine_control"
-reason = "tool: Verilator misreads the negative-base part-select that Yosys makes of row_with_count"
