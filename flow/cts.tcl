@@ -40,7 +40,7 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock M5-M7
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a tree of their own, clocked
 # well before the flops around them. Their clock pins are taken off the
-# clock net here and joined to the nearest leaf of the register tree after.
+# clock net here and hung on the register tree after.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -145,19 +145,38 @@ foreach entry $macro_clock_pins {
     dict set leaves [$root getName] $found
 }
 
-# Each macro gets a leaf buffer of its own, a copy of the leaf buffer
-# nearest to its clock pin and driven from the same net, so that it is
-# clocked as late as the registers around it. Hanging it on that leaf
+# Each macro gets a leaf buffer of its own beside its clock pin, a copy of
+# the leaf buffer nearest to the pin. Hanging the macro on that leaf
 # instead would load a small buffer with a long wire.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+set micron [$block getDbUnitsPerMicron]
 set pins_by_inst [dict create]
 foreach entry $macro_clock_pins {
     lassign $entry iterm root
     dict lappend pins_by_inst [[$iterm getInst] getName] $entry
 }
+set macro_leaves {}
 dict for {inst_name entries} $pins_by_inst {
     lassign [lindex $entries 0] iterm root
     lassign [$iterm getAvgXY] valid x y
-    set nearest {}
+    set nearest NULL
     set nearest_distance inf
     foreach leaf [dict get $leaves [$root getName]] {
         lassign $leaf net leaf_x leaf_y
@@ -167,29 +186,34 @@ dict for {inst_name entries} $pins_by_inst {
             set nearest_distance $distance
         }
     }
-    set parent $root
+
+    # The nets above that leaf, nearest first, may drive the new buffer
     set master BUFx8_ASAP7_75t_L
-    if {$nearest ne ""} {
-        foreach leaf_iterm [$nearest getITerms] {
-            if {[$leaf_iterm isOutputSignal]} {
-                set leaf_driver [$leaf_iterm getInst]
-                set master [[$leaf_driver getMaster] getName]
-                foreach input [$leaf_driver getITerms] {
-                    if {[$input isInputSignal]} {
-                        set parent [$input getNet]
-                    }
-                }
+    set candidates {}
+    if {$nearest ne "NULL"} {
+        set master [[driver_of $nearest] getMaster]
+        set master [$master getName]
+        set net $nearest
+        while {[llength $candidates] < 6} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || ![buffer_of $driver] || [inverting $driver]} {
+                break
             }
+            set net [input_net $driver]
+            lappend candidates $net
         }
     }
+    if {$candidates eq {}} {
+        set candidates [list $root]
+    }
+
     set load_pins {}
     foreach entry $entries {
         set pin_iterm [lindex $entry 0]
-        $pin_iterm connect $parent
+        $pin_iterm connect [lindex $candidates 0]
         lappend load_pins $inst_name/[[$pin_iterm getMTerm] getName]
     }
     # The buffer stands in the pin channel, just outside the halo
-    set micron [$block getDbUnitsPerMicron]
     set box [[$iterm getInst] getBBox]
     set outside [expr {($macro_halo + 0.5) * $micron}]
     if {$x - [$box xMin] < [$box xMax] - $x} {
@@ -197,12 +221,176 @@ dict for {inst_name entries} $pins_by_inst {
     } else {
         set x [expr {[$box xMax] + $outside}]
     }
-    set buffer [insert_buffer -buffer_cell $master -net [$parent getName] -load_pins [get_pins $load_pins] \
+    insert_buffer -buffer_cell $master -net [[lindex $candidates 0] getName] -load_pins [get_pins $load_pins] \
         -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name clkbuf_macro -net_name clknet_macro]
-    puts [format "CTS %s: own leaf %s from %s, nearest leaf %.1f um away" $inst_name $master \
-        [$parent getName] [expr {$nearest_distance / double($micron)}]]
+        -buffer_name clkbuf_macro -net_name clknet_macro
+    lappend macro_leaves [list [lindex $load_pins 0] [driver_of [$iterm getNet]] $candidates $root]
+    puts [format "CTS %s: own leaf %s, nearest register leaf %.1f um away" $inst_name $master \
+        [expr {$nearest_distance / double($micron)}]]
 }
+
+# MACRO LEAF TIMING
+# The wire to a macro's pin channel makes its leaf late. Each leaf buffer
+# is driven from the net above the nearest register leaf whose arrival at
+# the macro comes closest to 10 ps before the registers' mean at the slow
+# corner. Routed wires made the macros some 10 ps later again than these
+# estimates.
+proc arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc register_mean {clock corner} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set gate 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $output]} {
+                set gate 1
+            }
+        }
+        set time [arrival $pin $corner]
+        if {!$gate && $time ne ""} {
+            set total [expr {$total + $time}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+# Connects the input of a leaf buffer to the candidate net that brings the
+# probe pin's arrival closest to the target against the mean, never more
+# than 15 ps before it, so that routed wires leave no macro more than the
+# plan's 20 ps early; returns the level and the offset.
+proc tune_drive {buffer probe candidates mean target} {
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input $iterm
+        }
+    }
+    set best {}
+    set best_offset inf
+    set level 0
+    foreach net $candidates {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set offset [expr {[arrival $probe slow] - $mean}]
+        if {$offset >= -15.0 && abs($offset - $target) < abs($best_offset - $target)} {
+            set best [list $net $level]
+            set best_offset $offset
+        }
+        incr level
+    }
+    if {$best eq {}} {
+        set best [list [lindex $candidates 0] 0]
+        set best_offset nan
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    return [list [lindex $best 1] $best_offset]
+}
+
+estimate_parasitics -placement
+set means [dict create]
+foreach leaf $macro_leaves {
+    lassign $leaf pin_name buffer candidates root
+    if {![dict exists $means [$root getName]]} {
+        foreach candidate [all_clocks] {
+            foreach source [get_property $candidate sources] {
+                if {[get_full_name $source] eq [$root getName]} {
+                    set clock $candidate
+                }
+            }
+        }
+        dict set means [$root getName] [register_mean $clock slow]
+    }
+    set mean [dict get $means [$root getName]]
+    lassign [tune_drive $buffer [get_pins $pin_name] $candidates $mean -10.0] level offset
+    puts [format "CTS %s driven %d levels above its register leaf, %+.1f ps against the mean of %.1f ps" \
+        $pin_name [expr {$level + 1}] $offset $mean]
+}
+
+# PORT REGISTERS
+# The registers right at the sample input and the stream interface must
+# be clocked within 25 ps of the domain's mean. Where the port registers
+# of one leaf are on average more than 5 ps off, they get a leaf buffer of
+# their own at their centre, driven from the leaf's net or one above it,
+# whichever brings them closest to 5 ps before the mean: routed wires made
+# these leaves some 5 ps later against the mean than the estimates.
+proc ancestors {net count} {
+    set found [list $net]
+    while {[llength $found] < $count} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![buffer_of $driver] || [inverting $driver]} {
+            break
+        }
+        set net [input_net $driver]
+        lappend found $net
+    }
+    return $found
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+set port_registers [dict create]
+foreach pin [get_fanout -from [get_ports {smp_* m_axis_tready}] -endpoints_only] {
+    dict set port_registers [get_full_name [$pin instance]] [$pin instance]
+}
+foreach pin [get_fanin -to [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}] -startpoints_only] {
+    if {![$pin is_top_level_port]} {
+        dict set port_registers [get_full_name [$pin instance]] [$pin instance]
+    }
+}
+set groups [dict create]
+dict for {name register} $port_registers {
+    set clock_pin [lindex [get_pins -of_objects $register -filter "is_register_clock == 1"] 0]
+    set iterm [$block findITerm [get_full_name $clock_pin]]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+}
+
+set sample_mean [dict get $means sample_clk]
+set regrouped 0
+estimate_parasitics -placement
+dict for {leaf_name iterms} $groups {
+    set total 0.0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        set total [expr {$total + [arrival [sta_pin $iterm] slow]}]
+        lassign [$iterm getAvgXY] valid x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $iterms]
+    set offset [expr {$total / $count - $sample_mean}]
+    if {abs($offset) <= 5.0} {
+        continue
+    }
+    set leaf [$block findNet $leaf_name]
+    set master [[[driver_of $leaf] getMaster] getName]
+    set candidates [ancestors $leaf 6]
+    set pins [lmap iterm $iterms {sta_pin $iterm}]
+    insert_buffer -buffer_cell $master -net $leaf_name -load_pins $pins \
+        -location [list [expr {double($sum_x) / $count / $micron}] [expr {double($sum_y) / $count / $micron}]] \
+        -buffer_name clkbuf_port -net_name clknet_port
+    set buffer [driver_of [[lindex $iterms 0] getNet]]
+    lassign [tune_drive $buffer [lindex $pins 0] $candidates $sample_mean -5.0] level tuned
+    incr regrouped $count
+    puts [format "CTS %d port registers of %s from %+.1f to %+.1f ps against the mean, driven %d levels above" \
+        $count $leaf_name $offset $tuned $level]
+}
+puts "CTS $regrouped port registers on leaves of their own"
 
 # TRUNKS
 # Nets of the tree that reach no register run on M5 to M7 on a wide rule;

@@ -78,6 +78,8 @@ repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
+# Hold cells can take setup slack; that is won back in functional mode
+repair_timing -setup -setup_margin 5
 detailed_placement
 route_globally -end_incremental
 check_placement
@@ -86,12 +88,94 @@ stage_figures GRT
 
 # DETAILED ROUTE
 set drc_file [file join $stage_dir route_drc.rpt]
-detailed_route -output_drc $drc_file -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top
-set violations 0
-if {[file exists $drc_file]} {
-    set violations [regexp -all -line {^\s*violation type} [read [open $drc_file]]]
+set route_options [list -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top]
+
+proc violation_count {} {
+    global drc_file
+    if {![file exists $drc_file]} {
+        return 0
+    }
+    return [regexp -all -line {^\s*violation type} [read [open $drc_file]]]
 }
+
+file delete $drc_file
+detailed_route -output_drc $drc_file {*}$route_options
+set violations [violation_count]
 puts "ROUTE router DRC violations $violations"
+
+# DRC REPAIR
+# Where the router leaves violations at crowded pins, the cells named in
+# them get room of two sites on each side, the placement is legalized
+# around them, and the nets of every cell that moved are routed again,
+# each round with another seed for the router's choices.
+proc drc_cells {} {
+    global drc_file block
+    set cells [dict create]
+    set text [read [open $drc_file]]
+    foreach name [regexp -all -inline {inst:(\S+)} $text] {
+        if {[string match inst:* $name]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+            dict set cells $name $inst
+        }
+    }
+    foreach name [regexp -all -inline {net:(\S+)} $text] {
+        if {[string match net:* $name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock]} {
+                dict set cells [$inst getName] $inst
+            }
+        }
+    }
+    return $cells
+}
+
+for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+    set cells [drc_cells]
+    if {[dict size $cells] == 0} {
+        break
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [$inst getLocation]
+    }
+    set_placement_padding -instances [get_cells [dict keys $cells]] -left 2 -right 2
+    global_route -start_incremental
+    detailed_placement
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] || ![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    set_placement_padding -instances [get_cells [dict keys $cells]] -left 0 -right 0
+    file delete $drc_file
+    detailed_route -output_drc $drc_file {*}$route_options -or_seed $round
+    set violations [violation_count]
+    puts "ROUTE round $round: [dict size $cells] cells given room, [dict size $touched] nets routed again, $violations violations left"
+}
+check_placement
 
 set base [file rootname $env(STAGE_RESULT)]
 write_db $env(STAGE_RESULT)
