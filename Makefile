@@ -17,7 +17,7 @@ SYNTH_NETLIST ?= $(SYNTH_RESULT)
 
 include tools/tools.mk
 
-.PHONY: all model synth floorplan place cts route gds bench early eqcheck eqcheck-synth floorplan-check signoff ci clean FORCE
+.PHONY: all model synth floorplan place cts route gds bench early equivalence equivalence-synth floorplan-check signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -122,8 +122,8 @@ $(eval $(call content_stamp,equivalence_synth,$(SYNTH_NETLIST) $(EQUIV_INPUTS),$
 $(STAMPS)/equivalence_place.sha: | $(PLACE_NETLIST)
 $(STAMPS)/equivalence_synth.sha: | $(SYNTH_NETLIST)
 
-eqcheck: $(BUILD)/equivalence/place/passed
-eqcheck-synth: $(BUILD)/equivalence/synth/passed
+equivalence: $(BUILD)/equivalence/place/passed
+equivalence-synth: $(BUILD)/equivalence/synth/passed
 
 $(BUILD)/equivalence/place/passed: $(STAMPS)/equivalence_place.sha
 	$(EQUIV_ENV) $(EQUIV) $(PLACE_NETLIST) $(@D) --hints $(SYNTH_DIR)/stages
@@ -151,8 +151,8 @@ floorplan-check: $(PLACE_DEF)
 # side by side once placement is done. Every step runs even after another
 # failed; its log is printed whole, and the last line counts the steps.
 CI_DIR = $(BUILD)/ci
-CI_STEPS = bench place eqcheck early floorplan-check
-CI_AFTER_PLACE = eqcheck early floorplan-check
+CI_STEPS = bench place equivalence early floorplan-check
+CI_AFTER_PLACE = equivalence early floorplan-check
 CI_JOBS ?= 4
 
 $(CI_DIR)/%.status:
