@@ -17,7 +17,7 @@ SYNTH_NETLIST ?= $(SYNTH_RESULT)
 
 include tools/tools.mk
 
-.PHONY: all model synth floorplan place cts route gds bench early equivalence equivalence-synth floorplan-check signoff ci clean FORCE
+.PHONY: all model synth floorplan place cts route gds bench unit-tests early equivalence equivalence-synth floorplan-check signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -135,7 +135,11 @@ $(BUILD)/equivalence/synth/passed: $(STAMPS)/equivalence_synth.sha
 
 # SIGN-OFF
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
+
+# Self-tests of the model and of the project's own checks
+unit-tests:
+	python3 -m pytest -q tests
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
@@ -151,7 +155,7 @@ floorplan-check: $(PLACE_DEF)
 # side by side once placement is done. Every step runs even after another
 # failed; its log is printed whole, and the last line counts the steps.
 CI_DIR = $(BUILD)/ci
-CI_STEPS = bench place equivalence early floorplan-check
+CI_STEPS = unit-tests bench place equivalence early floorplan-check
 CI_AFTER_PLACE = equivalence early floorplan-check
 CI_JOBS ?= 4
 
