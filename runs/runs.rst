@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow on the whole block. Setup and hold are at the
+slow corner in mode ``func`` unless the row says otherwise; before the clock
+tree the clocks are ideal. A record of each run that decided something
+follows the table. Macro timing rests on the macros' typical-only views
+(derated by 10%), so every slack here is an estimate in that respect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2, cells)
+   * - ``synth-1``
+     - ``526c0c6`` and the engine's first version
+     - synthesis
+     - -96 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 146,404
+     - 22,716
+   * - ``place-1``
+     - working tree of ``9c2a300``, partly uncommitted
+     - placement
+     - -107.0
+     - -31,900
+     - not run
+     - n/a
+     - n/a
+     - 123,975
+     - n/a
+   * - ``lead1``
+     - ``01e0943``
+     - placement
+     - -0.2
+     - -0.2
+     - not run
+     - n/a
+     - n/a
+     - 124,303 placed (104,569 synthesized)
+     - 21,225 (58.8%)
+
+Records
+-------
+
+.. toctree::
+
+   01_first_synthesis
+   02_placement
