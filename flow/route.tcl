@@ -107,7 +107,9 @@ puts "ROUTE router DRC violations $violations"
 # Where the router leaves violations at crowded pins, the cells named in
 # them get room of two sites on each side, the placement is legalized
 # around them, and the nets of every cell that moved are routed again,
-# each round with another seed for the router's choices.
+# each round with another seed for the router's choices. A clock trunk
+# named in a violation loses its wide rule, since the router left notches
+# in wide wires that no new start removed.
 proc drc_cells {} {
     global drc_file block
     set cells [dict create]
@@ -161,6 +163,14 @@ for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
                     dict set touched [$net getName] $net
                 }
             }
+        }
+    }
+    foreach name [regexp -all -inline {net:(\S+)} [read [open $drc_file]]] {
+        set net [$block findNet $name]
+        if {![string match net:* $name] && $net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            dict set touched $name $net
+            puts "ROUTE $name routed on the default rule"
         }
     }
     dict for {name net} $touched {
