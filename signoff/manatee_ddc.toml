@@ -71,3 +71,37 @@ reason = "a comb output is at most 2.97e6 (full-scale I and Q at 45 degrees, CIC
 module = "ddc_resampler_path"
 text = ["if (final_s9 > 33'(MAX24)) begin", "end else if (final_s9 < 33'(MIN24)) begin"]
 reason = "the resampler input is at most 3.5e6 (comb output through halfbands of gain 1.19 at most), and the cubic weights sum in magnitude to 1.25 at most, so no legal input exceeds 24 bits here"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "AHB-Lite burst and protection attributes, and the bit of htrans that tells BUSY from IDLE: the slave takes single 32-bit transfers, ignores burst and protection, and treats BUSY as IDLE, as the interface specifies"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.u_request_fifo.read_gray", "u_ahb_slave.u_request_fifo.write_gray", "u_ahb_slave.u_response_fifo.read_gray", "u_ahb_slave.u_response_fifo.write_gray", "u_host_regs.crossing_open", "u_reset_ctrl.sweep_done"]
+reason = "Gray-coded FIFO pointers and the crossing-idle and sweep-done levels, each through a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.u_request_fifo.g_entry[*].value"]
+reason = "request FIFO words, read in the sample domain only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.u_response_fifo.g_entry[*].value"]
+reason = "response FIFO words, read on hclk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["sample_rst_n"]
+to = ["u_ahb_slave.u_reset_catch.caught"]
+reason = "the in-reset catcher is set asynchronously by the sample reset so that a pulse shorter than hclk is seen; its output is used only through a two-flop hclk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn", "sample_rst_n"]
+reason = "both resets assert asynchronously and release through a reset synchronizer in each domain that uses them"
