@@ -62,18 +62,25 @@ set_output_delay {*}$fabric_outside -max 800 $host_outputs
 set_output_delay {*}$fabric_outside -min 0 $host_outputs
 
 # SCAN PORTS
-# Chains of either clock may use any scan port, so each port is timed to
-# both. Every delay here adds, so a second reading of the file replaces none.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$sample_outside -max 410 -add_delay $scan_inputs
-set_input_delay {*}$sample_outside -min 0 -add_delay $scan_inputs
-set_input_delay {*}$fabric_outside -max 410 -add_delay $scan_inputs
-set_input_delay {*}$fabric_outside -min 0 -add_delay $scan_inputs
-set_output_delay {*}$sample_outside -max 455 -add_delay $scan_outputs
-set_output_delay {*}$sample_outside -min 0 -add_delay $scan_outputs
-set_output_delay {*}$fabric_outside -max 455 -add_delay $scan_outputs
-set_output_delay {*}$fabric_outside -min 0 -add_delay $scan_outputs
+# Chains 0 to 13 hold sample_clk flops and chains 14 and 15 hclk flops (the
+# stitching script's split), so each scan port is timed to its chain's clock.
+# scan_en reaches both domains and is timed to both.
+set sample_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set sample_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set fabric_scan_inputs [get_ports {scan_in[14] scan_in[15]}]
+set fabric_scan_outputs [get_ports {scan_out[14] scan_out[15]}]
+set_input_delay {*}$sample_outside -max 410 $sample_scan_inputs
+set_input_delay {*}$sample_outside -min 0 $sample_scan_inputs
+set_output_delay {*}$sample_outside -max 455 $sample_scan_outputs
+set_output_delay {*}$sample_outside -min 0 $sample_scan_outputs
+set_input_delay {*}$fabric_outside -max 410 $fabric_scan_inputs
+set_input_delay {*}$fabric_outside -min 0 $fabric_scan_inputs
+set_output_delay {*}$fabric_outside -max 455 $fabric_scan_outputs
+set_output_delay {*}$fabric_outside -min 0 $fabric_scan_outputs
+set_input_delay {*}$sample_outside -max 410 [get_ports scan_en]
+set_input_delay {*}$sample_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 410 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
 # CLOCK CROSSINGS
 # The clocks are asynchronous. Every crossing goes through a Gray-coded FIFO
