@@ -17,7 +17,7 @@ SYNTH_NETLIST ?= $(SYNTH_RESULT)
 
 include tools/tools.mk
 
-.PHONY: all model synth floorplan place cts route gds bench unit-tests early equivalence equivalence-synth floorplan-check signoff ci clean FORCE
+.PHONY: all model synth floorplan place cts route gds bench unit-tests early checks skew scan-shift fourstate slvt utilization equivalence equivalence-synth floorplan-check signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -144,8 +144,38 @@ unit-tests:
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
 
+# The whole sign-off, then the project's own checks of what it does not
+# measure. Both run even when the first fails, and either failing fails.
 signoff: $(SIGNOFF_DEPS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+SIGNOFF_THREADS ?= 4
+FINAL_DEF ?= $(PNR_DIR)/6_final.def
+FINAL_NETLIST ?= $(PNR_DIR)/6_final.v
+CHECKS_DIR = $(BUILD)/checks
+
+checks: skew scan-shift fourstate slvt utilization
+
+skew: $(ROUTE_RESULT)
+	$(PNR_ENV) DATABASE=$(ROUTE_RESULT) SPEF=$(ROUTE_RESULT:.odb=.spef) FUNC_SDC=$(FUNC_SDC) \
+		$(PNR) scripts/clock_skew.tcl
+
+scan-shift: $(GDS_RESULT)
+	python3 scripts/scan_shift.py --out $(CHECKS_DIR)/scan_shift $(FINAL_NETLIST)
+
+fourstate:
+	python3 scripts/fourstate_check.py --out $(CHECKS_DIR)/fourstate
+
+slvt: $(GDS_RESULT)
+	python3 scripts/slvt_share.py $(FINAL_NETLIST)
+
+# Starting utilization is judged where the plan sets it, at the floorplan
+utilization: $(FLOORPLAN_RESULT)
+	python3 scripts/utilization.py --lef $(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS) --target 53 \
+		$(FLOORPLAN_RESULT:.odb=.def)
 
 floorplan-check: $(PLACE_DEF)
 	$(FLOORPLAN_CHECK)

@@ -32,3 +32,6 @@ place-picture: $(PNR_DIR)/place.png
 $(PNR_DIR)/place.png: $(PLACE_DEF) flow/picture.tcl
 	$(PICTURE_ENV) openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 .PHONY: pdn place-picture
+
+# The GDS stage also runs the merge and the picture scripts
+GDS_INPUTS = $(FLOW_SHARED) flow/gds_merge.py flow/picture.tcl
