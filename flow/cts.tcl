@@ -278,6 +278,8 @@ proc tune_drive {buffer probe candidates mean target} {
     }
     set best {}
     set best_offset inf
+    set latest {}
+    set latest_offset -inf
     set level 0
     foreach net $candidates {
         $input disconnect
@@ -288,11 +290,16 @@ proc tune_drive {buffer probe candidates mean target} {
             set best [list $net $level]
             set best_offset $offset
         }
+        if {$offset > $latest_offset} {
+            set latest [list $net $level]
+            set latest_offset $offset
+        }
         incr level
     }
+    # Every candidate more than 15 ps early: take the latest of them
     if {$best eq {}} {
-        set best [list [lindex $candidates 0] 0]
-        set best_offset nan
+        set best $latest
+        set best_offset $latest_offset
     }
     $input disconnect
     $input connect [lindex $best 0]
