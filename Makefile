@@ -148,7 +148,7 @@ early: $(PLACE_DEF)
 # measure. Both run even when the first fails, and either failing fails.
 signoff: $(SIGNOFF_DEPS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/all -j $(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 

@@ -1,10 +1,14 @@
 include = "signoff/manatee_ddc.limits.toml"
 design = "design.json"
 
+# The build folder of the run under judgement: -D build=build/NAME
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/manatee_ddc.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+synth = "$build/synth/manatee_ddc.v"
+def = "$build/pnr/6_final.def"
+gds = "$build/pnr/6_final.gds"
 
 # MODES
 [[mode]]
