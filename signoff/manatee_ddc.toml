@@ -1,5 +1,7 @@
 include = "signoff/manatee_ddc.limits.toml"
 design = "design.json"
+# A whole run at this size takes over an hour; every time-out is stretched
+patience = 4
 
 # The build folder of the run under judgement: -D build=build/NAME
 [vars]
