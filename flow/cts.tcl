@@ -437,6 +437,11 @@ read_sdc $env(FUNC_SDC)
 estimate_parasitics -placement
 report_clock_skew -scenes slow > [file join $stage_dir cts_skew_before_repair.txt]
 
+# SCAN ORDER
+# The chains are taken again by clock leaf before hold repair
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
+
 # REPAIR
 # Setup is repaired in functional mode, with scan enable held low: scan
 # enable fans out to every flop and only needs the 10 ns shift period.
