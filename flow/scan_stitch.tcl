@@ -1,5 +1,7 @@
 # SCAN STITCH
 # Chains follow the first global placement, each within one clock domain.
+# This sets their membership and ports; the clock tree stage orders each
+# chain's flops again by clock leaf (scan_restitch.tcl).
 # SDFH has only QN, so the data inverts at every link; shift still moves
 # each bit through the chain, and the scan shift test expects the inversions.
 set block [ord::get_db_block]
