@@ -129,6 +129,19 @@ proc driver_location {net} {
     return {0 0}
 }
 
+# A clock gate is sequential too, but reaches its registers some 200 ps
+# later, so a net that drives only gates is no leaf for a macro.
+proc flop_sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 set leaves [dict create]
 foreach entry $macro_clock_pins {
     set root [lindex $entry 1]
@@ -138,7 +151,7 @@ foreach entry $macro_clock_pins {
     set found {}
     foreach item [tree_nets $root 0] {
         lassign $item net inversions
-        if {$inversions % 2 == 0 && [register_sinks $net] > 0} {
+        if {$inversions % 2 == 0 && [flop_sinks $net] > 0} {
             lappend found [list $net {*}[lrange [driver_location $net] end-1 end]]
         }
     }
@@ -187,7 +200,10 @@ dict for {inst_name entries} $pins_by_inst {
         }
     }
 
-    # The nets above that leaf, nearest first, may drive the new buffer
+    # The nets above that leaf, nearest first, may drive the new buffer.
+    # The clock port's own net is never one: a buffer hung there with its
+    # long wire loaded the port's driver and made the whole tree 200 ps
+    # later, while the macro seemed to meet the mean taken before.
     set master BUFx8_ASAP7_75t_L
     set candidates {}
     if {$nearest ne "NULL"} {
@@ -200,6 +216,9 @@ dict for {inst_name entries} $pins_by_inst {
                 break
             }
             set net [input_net $driver]
+            if {[driver_of $net] eq "NULL"} {
+                break
+            }
             lappend candidates $net
         }
     }
@@ -243,9 +262,12 @@ proc arrival {pin corner} {
     return ""
 }
 
-proc register_mean {clock corner} {
-    set total 0.0
-    set count 0
+# Every 64th register of the clock stands for all in the mean, which is
+# taken again after each trial connection: a leaf buffer hung on a net
+# near the root loads it and delays the whole tree, not only the macro.
+proc mean_pins {clock corner} {
+    set pins {}
+    set index 0
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
         if {[get_property $cell is_macro]} {
@@ -257,20 +279,26 @@ proc register_mean {clock corner} {
                 set gate 1
             }
         }
-        set time [arrival $pin $corner]
-        if {!$gate && $time ne ""} {
-            set total [expr {$total + $time}]
-            incr count
+        if {!$gate && [incr index] % 64 == 0 && [arrival $pin $corner] ne ""} {
+            lappend pins $pin
         }
     }
-    return [expr {$total / $count}]
+    return $pins
+}
+
+proc register_mean {pins corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [arrival $pin $corner]}]
+    }
+    return [expr {$total / [llength $pins]}]
 }
 
 # Connects the input of a leaf buffer to the candidate net that brings the
 # probe pin's arrival closest to the target against the mean, never more
 # than 15 ps before it, so that routed wires leave no macro more than the
-# plan's 20 ps early; returns the level and the offset.
-proc tune_drive {buffer probe candidates mean target} {
+# plan's 20 ps early; returns the level, the offset and the mean.
+proc tune_drive {buffer probe candidates mean_pins target} {
     foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
             set input $iterm
@@ -285,13 +313,14 @@ proc tune_drive {buffer probe candidates mean target} {
         $input disconnect
         $input connect $net
         estimate_parasitics -placement
+        set mean [register_mean $mean_pins slow]
         set offset [expr {[arrival $probe slow] - $mean}]
         if {$offset >= -15.0 && abs($offset - $target) < abs($best_offset - $target)} {
-            set best [list $net $level]
+            set best [list $net $level $mean]
             set best_offset $offset
         }
         if {$offset > $latest_offset} {
-            set latest [list $net $level]
+            set latest [list $net $level $mean]
             set latest_offset $offset
         }
         incr level
@@ -303,7 +332,7 @@ proc tune_drive {buffer probe candidates mean target} {
     }
     $input disconnect
     $input connect [lindex $best 0]
-    return [list [lindex $best 1] $best_offset]
+    return [list [lindex $best 1] $best_offset [lindex $best 2]]
 }
 
 estimate_parasitics -placement
@@ -318,10 +347,10 @@ foreach leaf $macro_leaves {
                 }
             }
         }
-        dict set means [$root getName] [register_mean $clock slow]
+        dict set means [$root getName] [mean_pins $clock slow]
     }
-    set mean [dict get $means [$root getName]]
-    lassign [tune_drive $buffer [get_pins $pin_name] $candidates $mean -10.0] level offset
+    set pins [dict get $means [$root getName]]
+    lassign [tune_drive $buffer [get_pins $pin_name] $candidates $pins -10.0] level offset mean
     puts [format "CTS %s driven %d levels above its register leaf, %+.1f ps against the mean of %.1f ps" \
         $pin_name [expr {$level + 1}] $offset $mean]
 }
@@ -341,6 +370,9 @@ proc ancestors {net count} {
             break
         }
         set net [input_net $driver]
+        if {[driver_of $net] eq "NULL"} {
+            break
+        }
         lappend found $net
     }
     return $found
@@ -366,9 +398,11 @@ dict for {name register} $port_registers {
     dict lappend groups [[$iterm getNet] getName] $iterm
 }
 
-set sample_mean [dict get $means sample_clk]
+set sample_pins [dict get $means sample_clk]
 set regrouped 0
 estimate_parasitics -placement
+set sample_mean [register_mean $sample_pins slow]
+puts [format "CTS sample_clk mean %.1f ps after the macro leaves" $sample_mean]
 dict for {leaf_name iterms} $groups {
     set total 0.0
     set sum_x 0
@@ -392,7 +426,7 @@ dict for {leaf_name iterms} $groups {
         -location [list [expr {double($sum_x) / $count / $micron}] [expr {double($sum_y) / $count / $micron}]] \
         -buffer_name clkbuf_port -net_name clknet_port
     set buffer [driver_of [[lindex $iterms 0] getNet]]
-    lassign [tune_drive $buffer [lindex $pins 0] $candidates $sample_mean -5.0] level tuned
+    lassign [tune_drive $buffer [lindex $pins 0] $candidates $sample_pins -5.0] level tuned sample_mean
     incr regrouped $count
     puts [format "CTS %d port registers of %s from %+.1f to %+.1f ps against the mean, driven %d levels above" \
         $count $leaf_name $offset $tuned $level]
