@@ -976,7 +976,10 @@ clocks at 100 MHz from their own ports). Full scan uses 16 chains. The ``hclk``
 flops have chains of their own, so no chain mixes clocks and no lockup latch is
 needed. Every flop except the synchronizer stages and the in-reset catcher is
 on a chain. Flops are swapped to scan flops after the floorplan and stitched by
-location after global placement.
+location after global placement. Chains 0 to 13 hold ``sample_clk`` flops and
+chains 14 and 15 the ``hclk`` flops. Once the clock tree is built, each chain
+is re-ordered by clock leaf, latest leaf first, so that shift paths from an
+early-clocked flop to a late-clocked one, which need hold cells, are few.
 
 
 Power grid
