@@ -17,7 +17,7 @@ SYNTH_NETLIST ?= $(SYNTH_RESULT)
 
 include tools/tools.mk
 
-.PHONY: all model synth floorplan place cts route gds bench unit-tests early checks skew scan-shift fourstate slvt utilization equivalence equivalence-synth floorplan-check signoff ci clean FORCE
+.PHONY: all model synth floorplan place cts route gds bench bench-fourstate unit-tests early checks skew scan-shift fourstate slvt utilization equivalence equivalence-synth floorplan-check signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -137,6 +137,20 @@ $(BUILD)/equivalence/synth/passed: $(STAMPS)/equivalence_synth.sha
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
 
+# The same bench in the four-state simulator, every run of design.json
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
+BENCH_SIM_FILES = $(RTL_FILES) $(foreach macro,$(MACROS),models/$(macro).sv) tb/fourstate/ICGx1_ASAP7_75t_L.sv tb/manatee_ddc_tb.sv
+
+bench-fourstate:
+	@mkdir -p $(BUILD)/bench_fourstate
+	@printf '%s\n' $(BENCH_SIM_FILES) > $(BUILD)/bench_fourstate/files.f
+	@status=0; for run in $(BENCH_RUNS); do \
+		$(SIM) -f $(BUILD)/bench_fourstate/files.f --top manatee_ddc_tb --seed 1 +test=$$run +period_ns=0.909 \
+			> $(BUILD)/bench_fourstate/$$run.log 2>&1; \
+		if [ $$? -eq 0 ] && tail -5 $(BUILD)/bench_fourstate/$$run.log | grep -q '^BENCH PASS'; then echo "$$run: BENCH PASS"; \
+		else echo "$$run: BENCH FAIL, see $(BUILD)/bench_fourstate/$$run.log"; status=1; fi; \
+	done; exit $$status
+
 # Self-tests of the model and of the project's own checks
 unit-tests:
 	python3 -m pytest -q tests
@@ -185,7 +199,7 @@ floorplan-check: $(PLACE_DEF)
 # side by side once placement is done. Every step runs even after another
 # failed; its log is printed whole, and the last line counts the steps.
 CI_DIR = $(BUILD)/ci
-CI_STEPS = unit-tests bench place equivalence early floorplan-check
+CI_STEPS = unit-tests bench bench-fourstate place equivalence early floorplan-check
 CI_AFTER_PLACE = equivalence early floorplan-check
 CI_JOBS ?= 4
 
