@@ -433,6 +433,40 @@ dict for {leaf_name iterms} $groups {
 }
 puts "CTS $regrouped port registers on leaves of their own"
 
+# LATE LEAVES
+# The builder leaves some register leaves one buffer deeper than the
+# rest, up to 45 ps after the mean, and routing stretches that by a
+# third. A leaf more than 20 ps late is driven from the net above its
+# own, or higher, whichever brings it nearest the mean.
+set retimed 0
+estimate_parasitics -placement
+set sample_mean [register_mean $sample_pins slow]
+foreach leaf [dict get $leaves sample_clk] {
+    set net [lindex $leaf 0]
+    set probe {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            set probe [sta_pin $iterm]
+            break
+        }
+    }
+    if {$probe eq {}} {
+        continue
+    }
+    set offset [expr {[arrival $probe slow] - $sample_mean}]
+    if {$offset <= 20.0} {
+        continue
+    }
+    set buffer [driver_of $net]
+    set candidates [ancestors [input_net $buffer] 3]
+    lassign [tune_drive $buffer $probe $candidates $sample_pins 0.0] level tuned sample_mean
+    incr retimed
+    puts [format "CTS %s from %+.1f to %+.1f ps against the mean, driven %d levels higher" \
+        [$net getName] $offset $tuned $level]
+}
+puts "CTS $retimed late register leaves driven from higher up"
+
 # TRUNKS
 # Nets of the tree that reach no register run on M5 to M7 on a wide rule;
 # the leaves keep the default rule so that they reach the pins. The kit's
