@@ -1,0 +1,54 @@
+set view $env(HANDOFF_VIEW)
+set out_dir $env(HANDOFF_DIR)
+set top $env(TOP)
+
+# CORNERS
+# A timing view is written in a session that holds its own corner alone,
+# because with both loaded the fast view gets the slow clock-to-output.
+# The layout views take both, as the route stage does, so that the SDC's
+# reference register is the one nearest the mean at both corners.
+if {[info exists env(FAST_STD_LIBS)]} {
+    set fast_libs [concat $env(FAST_STD_LIBS) $env(FAST_DRIVER_LIB)]
+} else {
+    set fast_libs [string map {_SS_ _FF_} [concat $env(STD_LIBS) $env(DRIVER_LIB)]]
+}
+set corner_libs [dict create \
+    slow [concat $env(STD_LIBS) $env(DRIVER_LIB) $env(MACRO_LIBS)] \
+    fast [concat $fast_libs $env(MACRO_LIBS)]]
+if {$view eq "layout"} {
+    set corners {slow fast}
+} elseif {[dict exists $corner_libs $view]} {
+    set corners [list $view]
+} else {
+    error "handoff: HANDOFF_VIEW is $view, not slow, fast or layout"
+}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach library [dict get $corner_libs $corner] {
+        read_liberty -corner $corner $library
+    }
+}
+
+# FINAL DATABASE
+# Parasitics come before the constraints, so that the port budgets are
+# taken from the mean clock arrival of the extracted tree.
+read_db $env(FINAL_DATABASE)
+foreach corner $corners {
+    read_spef -corner $corner $env(FINAL_SPEF)
+}
+
+set ::clock_tree_built 1
+# Timing views are written without the input driver, which a timing model
+# can count into every arc through the clock port
+if {$view ne "layout"} {
+    set ::block_views 1
+}
+read_sdc $env(FUNC_SDC)
+
+# VIEWS
+if {$view eq "layout"} {
+    write_sdc $out_dir/$top.sdc
+    write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
+} else {
+    write_timing_model -corner $view -library_name ${top}_$view $out_dir/${top}_$view.lib
+}
