@@ -194,6 +194,49 @@ utilization: $(FLOORPLAN_RESULT)
 floorplan-check: $(PLACE_DEF)
 	$(FLOORPLAN_CHECK)
 
+# HAND-OFF VIEWS
+# The final database's GDS, abstract, Liberty at both corners, netlist,
+# parasitics and constraints, for the chip's integration
+HANDOFF_DIR = $(BUILD)/handoff
+FINAL_DATABASE ?= $(PNR_DIR)/6_final.odb
+FINAL_SPEF ?= $(ROUTE_RESULT:.odb=.spef)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v .spef .sdc)
+HANDOFF_ENV = FINAL_DATABASE='$(FINAL_DATABASE)' FINAL_SPEF='$(FINAL_SPEF)' FUNC_SDC='$(FUNC_SDC)' \
+	HANDOFF_DIR='$(HANDOFF_DIR)'
+
+# The thread count is part of every stage's stamp, so the views take their
+# own (HANDOFF_THREADS=N), which reruns no stage.
+HANDOFF_THREADS := $(THREADS)
+$(HANDOFF_VIEWS): THREADS = $(HANDOFF_THREADS)
+
+$(FINAL_DATABASE) $(FINAL_NETLIST): $(GDS_RESULT)
+$(FINAL_SPEF): $(ROUTE_RESULT)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $^
+
+$(HANDOFF_DIR)/$(TOP).gds: $(GDS_RESULT)
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
+$(HANDOFF_DIR)/$(TOP).spef: $(FINAL_SPEF)
+$(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef:
+	@mkdir -p $(@D)
+	cp $< $@
+
+# One session for each corner's timing view, and one for the layout views
+HANDOFF_SESSION = $(PNR_ENV) $(HANDOFF_ENV) HANDOFF_VIEW=$(1) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$(1).log 2>&1 \
+	|| { tail -30 $(HANDOFF_DIR)/$(1).log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DATABASE) $(FINAL_SPEF) $(FUNC_SDC) flow/handoff.tcl
+	@mkdir -p $(@D)
+	@echo "handoff: $* timing view, log in $(HANDOFF_DIR)/$*.log"
+	@$(call HANDOFF_SESSION,$*)
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).sdc &: $(FINAL_DATABASE) $(FINAL_SPEF) $(FUNC_SDC) flow/handoff.tcl
+	@mkdir -p $(@D)
+	@echo "handoff: abstract and constraints, log in $(HANDOFF_DIR)/layout.log"
+	@$(call HANDOFF_SESSION,layout)
+
 # CONTINUOUS INTEGRATION
 # The bench runs beside the flow, and the checks of the placed design run
 # side by side once placement is done. Every step runs even after another
