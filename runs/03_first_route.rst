@@ -47,7 +47,7 @@ Diagnosis
 - A macro whose nearest registers all sit behind clock gates can only be hung
   on a shallow net (no macro may go behind a gate it did not have), so it
   stays early: history bank 6 is clocked 212 ps before the register mean.
-- 27,400 hold buffers in all, most of them on scan shift paths: the chains
+- 27,461 hold buffers in all, most of them on scan shift paths: the chains
   were stitched by location before the tree, so many links run from an
   early-clocked flop to a late-clocked one.
 

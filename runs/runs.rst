@@ -51,6 +51,27 @@ follows the table. Macro timing rests on the macros' typical-only views
      - 124,303 placed (104,569 synthesized)
      - 21,225 (58.8%)
 
+   * - ``run2``
+     - ``d3e9090`` (RTL of ``973fab8``)
+     - GDS
+     - 0.0 (met, flow's extraction)
+     - 0
+     - +10.1 slow, +6.1 fast
+     - 0 (within the tracks)
+     - 0
+     - 138,872 and 692,374 fillers
+     - 37,065 (61%)
+   * - ``run3``
+     - ``1299b40`` (RTL of ``973fab8``)
+     - GDS
+     - 0.0 (met, flow's extraction); placed +3.0
+     - 0
+     - +7.3 slow, +2.1 fast
+     - 0 (within the tracks)
+     - 0
+     - 137,835 and 695,891 fillers
+     - 36,958 (60%)
+
 Records
 -------
 
@@ -58,3 +79,5 @@ Records
 
    01_first_synthesis
    02_placement
+   03_first_route
+   04_clock_skew
