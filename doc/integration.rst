@@ -120,9 +120,10 @@ Pins
      - the same 131 stream ports over the east part of the edge, in the ECO
        revision only
 
-The outline is about 2:1 with the long edges north and south, about 308 x
-154 um before it is frozen from the first synthesis. The LEF gives the
-final size and pin places. Signal pins are on M4 to M7 and signals inside use
+The outline is 2:1 with the long edges north and south: the die is
+354.24 x 179.28 um and the core 349.92 x 174.96 um, computed from the
+synthesized netlist of the frozen RTL (standard cells and macros over the
+core at 53%). The LEF gives the final size and pin places. Signal pins are on M4 to M7 and signals inside use
 M1 to M7.
 
 
@@ -155,8 +156,25 @@ Scan
 
 The block has full scan in 16 chains, from ``scan_in[15:0]`` to
 ``scan_out[15:0]``, shifted at 100 MHz with ``scan_en`` high and both clocks
-from their own ports. The ``hclk`` flops have chains of their own, so the
-chains need no lockup latches. ``scan_en`` must be low in function mode.
+from their own ports. Chains 0 to 13 hold the ``sample_clk`` flops and
+chains 14 and 15 the ``hclk`` flops, so the chains need no lockup latches.
+Each link inverts the data (the kit's scan flop has an inverted output only),
+and the chain order is written with the layout. ``scan_en`` must be low in
+function mode.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the block's views from the final database into
+``build/handoff/``: the GDS, an abstract LEF, Liberty timing models for the
+slow and fast corners (each written in a session with only its own corner
+loaded, from the extracted SPEF), the netlist, the SPEF and the SDC written
+after the clock tree. The timing models leave out exceptions given with
+``-through`` or ``-to``, so paths through the clock-crossing bounds are
+modelled tighter than the block times them. The views were written by hand
+from the sessions of the make target on one routed run; the target itself
+has not been run end to end.
 
 
 ECO revision
