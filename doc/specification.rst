@@ -853,6 +853,14 @@ tree and repair. The cell area is recomputed from the first synthesis, the
 outline is derived again from it by the same rule, and it is frozen at RTL
 freeze.
 
+The RTL was frozen at commit ``973fab8``. Its synthesized netlist has
+104,569 cells with 17,882 um2 of standard cells, twice the plan's estimate
+(the causes are in the run records), so the frozen core is
+(17,882 + 14,665) / 0.53 = 61,410 um2, laid out on the row and site grid as
+349.92 x 174.96 um (61,222 um2, 53.2%) inside a die of 354.24 x 179.28 um
+(63,508 um2). The cells then fill 38% of the area outside the macros. Later
+RTL changes need a reason from a report, a review or a failing test.
+
 Pins
 ~~~~
 
