@@ -81,3 +81,4 @@ Records
    02_placement
    03_first_route
    04_clock_skew
+   05_first_signoff
