@@ -40,7 +40,7 @@ written before the timing group's verdict:
      - 18
    * - ``func`` TT
      - +70.9
-     - +22.5
+     - +13.8
      - 4
    * - ``func`` FF
      - +80.8
