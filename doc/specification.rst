@@ -285,7 +285,8 @@ The mixer turns sample ``x = smp_i + j smp_q`` down by ``theta``:
 Four 16x18 multipliers and two adders form the complex product, as in *Ein
 konfigurierbarer ASIC für nachrichtentechnische Anwendungen*, section 5.2
 (Realisierung der komplexwertigen Hardwarestruktur). We pipeline it over
-three stages.
+two stages: the first forms the four products as sums of byte products, the
+second adds and rounds them.
 
 The 20 bits need no saturation. The worst case is a full-scale input on both
 rails (``smp_i = smp_q = -32768``) rotated by 45 degrees, where sine and cosine
@@ -1100,8 +1101,8 @@ launch and capture clock paths that are not common costs about 15 ps.
      - 1,735 ps
 
 We plan 700 ps of logic a stage and keep the rest for wire uncertainty before
-placement. A memory output goes to a register before any arithmetic, and
-multipliers take two stages. A 48-bit adder fits in one stage, but two wide adds
+placement. A memory output goes to a register before any arithmetic, and a
+multiplier's product and the sum after it take separate stages. A 48-bit adder fits in one stage, but two wide adds
 are never chained in one.
 
 Every fakeram input needs 50 ps of hold at every corner. With write masks tied
