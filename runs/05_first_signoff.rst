@@ -71,3 +71,8 @@ Failures and causes
 
 ``run3`` has not been read by the whole sign-off. Its next run, with
 ``-j 4`` and the DRC left to run on its own, is the next work.
+
+A timing-only sign-off of ``run3`` (``--only slack,clocks,electrical -j 6``)
+had written its fast-corner reports, but not the slow and typical ones, when
+the session ended: in ``func`` setup +81.5 ps and hold +7.3 ps at FF with no
+slew violation, and in ``shift`` the same reset path at -2118.5 ps.
