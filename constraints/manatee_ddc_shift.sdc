@@ -16,6 +16,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # MODE
 # Scan enable is held high: every flop shifts
 set_case_analysis 1 [get_ports scan_en]
+# Both resets are held inactive while the chains shift. The reset
+# synchronizers and the in-reset catcher are not on a chain and clear
+# asynchronously, so a reset during shift would change what the next capture
+# reads. This also holds the OR that keeps hreadyout high during the fabric
+# reset, a path from hresetn to a port that only the function mode times.
+set_case_analysis 1 [get_ports {sample_rst_n hresetn}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -84,8 +90,5 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks sample_clk]
 
 # ASYNCHRONOUS RESETS
-# Both resets assert asynchronously and are released through synchronizers
-# in their own domain, so they get the same bound and no hold check.
-set reset_inputs [get_ports {sample_rst_n hresetn}]
-set_max_delay 909 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+# Both resets are held inactive in this mode (see MODE), so they need no
+# bound here; the function mode bounds them.
