@@ -160,7 +160,11 @@ from their own ports. Chains 0 to 13 hold the ``sample_clk`` flops and
 chains 14 and 15 the ``hclk`` flops, so the chains need no lockup latches.
 Each link inverts the data (the kit's scan flop has an inverted output only),
 and the chain order is written with the layout. ``scan_en`` must be low in
-function mode.
+function mode. Both resets, ``sample_rst_n`` and ``hresetn``, must be held high
+while the chains shift: the reset synchronizers and the in-reset catcher are
+not on a chain and clear asynchronously, so a reset during shift changes what
+the next capture reads. The shift-mode constraints hold them high by case
+analysis.
 
 
 Hand-off views

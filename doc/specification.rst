@@ -981,7 +981,7 @@ packetizer, and per register group that the host writes. Synchronizers are
 never gated.
 
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
-clocks at 100 MHz from their own ports). Full scan uses 16 chains. The ``hclk``
+clocks at 100 MHz from their own ports, both resets held high). Full scan uses 16 chains. The ``hclk``
 flops have chains of their own, so no chain mixes clocks and no lockup latch is
 needed. Every flop except the synchronizer stages and the in-reset catcher is
 on a chain. Flops are swapped to scan flops after the floorplan and stitched by
