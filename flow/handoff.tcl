@@ -39,11 +39,24 @@ foreach corner $corners {
 
 set ::clock_tree_built 1
 # Timing views are written without the input driver, which a timing model
-# can count into every arc through the clock port
+# counts into every arc through the clock port. They read a copy of the
+# function-mode constraints without its one set_driving_cell line, written
+# beside the views.
+set sdc_file $env(FUNC_SDC)
 if {$view ne "layout"} {
-    set ::block_views 1
+    set in [open $env(FUNC_SDC)]
+    set text [read $in]
+    close $in
+    set count [regsub -all -line {^set_driving_cell .*$} $text {# set_driving_cell is left out of a timing view} text]
+    if {$count != 1} {
+        error "handoff: $env(FUNC_SDC) holds $count set_driving_cell lines, not one"
+    }
+    set sdc_file $out_dir/${view}_view.sdc
+    set out [open $sdc_file w]
+    puts -nonewline $out $text
+    close $out
 }
-read_sdc $env(FUNC_SDC)
+read_sdc $sdc_file
 
 # VIEWS
 if {$view eq "layout"} {
