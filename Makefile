@@ -17,7 +17,7 @@ SYNTH_NETLIST ?= $(SYNTH_RESULT)
 
 include tools/tools.mk
 
-.PHONY: all model synth floorplan place cts route gds bench bench-fourstate unit-tests early checks skew scan-shift fourstate slvt utilization equivalence equivalence-synth floorplan-check signoff ci clean FORCE
+.PHONY: readme-picture all model synth floorplan place cts route gds bench bench-fourstate unit-tests early checks skew scan-shift fourstate slvt utilization equivalence equivalence-synth floorplan-check signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -193,6 +193,12 @@ utilization: $(FLOORPLAN_RESULT)
 
 floorplan-check: $(PLACE_DEF)
 	$(FLOORPLAN_CHECK)
+
+# README PICTURE
+# doc/images/layout.png is generated: the routed picture of the run named by
+# BUILD, scaled to 640 pixels wide and reduced to 64 colours
+readme-picture: $(GDS_RESULT)
+	convert $(PNR_DIR)/final.png -resize 640x -colors 64 doc/images/layout.png
 
 # HAND-OFF VIEWS
 # The final database's GDS, abstract, Liberty at both corners, netlist,
