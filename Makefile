@@ -162,11 +162,13 @@ early: $(PLACE_DEF)
 # measure. Both run even when the first fails, and either failing fails.
 signoff: $(SIGNOFF_DEPS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/all -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/all -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
 SIGNOFF_THREADS ?= 4
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 FINAL_DEF ?= $(PNR_DIR)/6_final.def
 FINAL_NETLIST ?= $(PNR_DIR)/6_final.v
 CHECKS_DIR = $(BUILD)/checks
