@@ -17,7 +17,7 @@ SYNTH_NETLIST ?= $(SYNTH_RESULT)
 
 include tools/tools.mk
 
-.PHONY: readme-picture all model synth floorplan place cts route gds bench bench-fourstate unit-tests early checks skew scan-shift fourstate slvt utilization equivalence equivalence-synth floorplan-check signoff ci clean FORCE
+.PHONY: hold-cells readme-picture all model synth floorplan place cts route gds bench bench-fourstate unit-tests early checks skew scan-shift fourstate slvt utilization equivalence equivalence-synth floorplan-check signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -192,6 +192,10 @@ slvt: $(GDS_RESULT)
 utilization: $(FLOORPLAN_RESULT)
 	python3 scripts/utilization.py --lef $(TECH_LEF) $(STD_LEFS) $(MACRO_LEFS) --target 53 \
 		$(FLOORPLAN_RESULT:.odb=.def)
+
+# Hold cells of the routed database, by the pin that each finally drives
+hold-cells: $(GDS_RESULT)
+	$(PNR_ENV) DATABASE=$(FINAL_DATABASE) $(PNR) scripts/hold_cells.tcl
 
 floorplan-check: $(PLACE_DEF)
 	$(FLOORPLAN_CHECK)

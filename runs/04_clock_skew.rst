@@ -70,6 +70,26 @@ Result
 The comb memory is the latest sink, 41 ps after the mean, which is inside
 the skew limit but later than the plan's picture of macros clocked up to
 20 ps early. Hold margins are thinner than in ``run2``. The hold-cell count
-is still twice the plan's budget: 1,430 cells sit at macro and other non-scan
-inputs and most of the rest on scan shift paths between clock leaves. The
+is still twice the plan's budget. ``make hold-cells`` (scripts/hold_cells.tcl)
+counts them on ``run3``'s final database by the pin that each finally drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driven pin
+     - Hold cells
+   * - scan input (SI), shift paths
+     - 6,776
+   * - data input (D)
+     - 2,681
+   * - other cells' inputs
+     - 1,629
+   * - macro pins (mostly write data)
+     - 1,442
+   * - in all
+     - 12,528
+
+The count is lower than the 12,754 of the flow's logs because the route stage
+removed some of them again. Over half sit on shift paths, which re-ordering by
+clock leaf did not remove; the cause within a leaf has not been measured. The
 scan shift simulation passes on ``run3``'s final netlist (16 chains).
