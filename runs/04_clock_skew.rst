@@ -89,7 +89,14 @@ counts them on ``run3``'s final database by the pin that each finally drives:
    * - in all
      - 12,528
 
-The count is lower than the 12,754 of the flow's logs because the route stage
-removed some of them again. Over half sit on shift paths, which re-ordering by
-clock leaf did not remove; the cause within a leaf has not been measured. The
+12,754 is the sum of the hold buffers that the tree and route logs report
+inserted; 12,528 are left in the final database, the rest having gone in
+later repair (not traced one by one). Over half sit on shift paths, which
+re-ordering by clock leaf did not remove. The route log shows where most come
+from: after setup repair on global routes, hold repair with ``scan_en`` free
+and a 15 ps margin found 7,186 endpoints under that margin (worst -14.1 ps) and
+inserted 8,693 buffers, so every endpoint within 15 ps of a hold miss gets
+cells. The margin covers the difference between global-route estimates and
+extraction: the routed block keeps only +7.3 ps (slow) and +2.1 ps (fast) of
+hold in the flow's own extracted timing, so a smaller margin was not tried. The
 scan shift simulation passes on ``run3``'s final netlist (16 chains).
