@@ -80,6 +80,8 @@ GDS_INPUTS ?= $(FLOW_SHARED)
 
 FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py $(PLACE_DEF)
 SIGNOFF_DEPS ?= $(GDS_RESULT)
+# The last routed database, with its extraction beside it
+SIGNED_ROUTE ?= $(ROUTE_RESULT)
 MODEL_COMMAND ?= python3 model/run.py
 FLOW_OWN_STAGES ?=
 
@@ -175,8 +177,8 @@ CHECKS_DIR = $(BUILD)/checks
 
 checks: skew scan-shift fourstate slvt utilization
 
-skew: $(ROUTE_RESULT)
-	$(PNR_ENV) DATABASE=$(ROUTE_RESULT) SPEF=$(ROUTE_RESULT:.odb=.spef) FUNC_SDC=$(FUNC_SDC) \
+skew: $(SIGNED_ROUTE)
+	$(PNR_ENV) DATABASE=$(SIGNED_ROUTE) SPEF=$(SIGNED_ROUTE:.odb=.spef) FUNC_SDC=$(FUNC_SDC) \
 		$(PNR) scripts/clock_skew.tcl
 
 scan-shift: $(GDS_RESULT)
@@ -211,7 +213,7 @@ readme-picture: $(GDS_RESULT)
 # parasitics and constraints, for the chip's integration
 HANDOFF_DIR = $(BUILD)/handoff
 FINAL_DATABASE ?= $(PNR_DIR)/6_final.odb
-FINAL_SPEF ?= $(ROUTE_RESULT:.odb=.spef)
+FINAL_SPEF ?= $(SIGNED_ROUTE:.odb=.spef)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v .spef .sdc)
 HANDOFF_ENV = FINAL_DATABASE='$(FINAL_DATABASE)' FINAL_SPEF='$(FINAL_SPEF)' FUNC_SDC='$(FUNC_SDC)' \
 	HANDOFF_DIR='$(HANDOFF_DIR)'
@@ -222,7 +224,7 @@ HANDOFF_THREADS := $(THREADS)
 $(HANDOFF_VIEWS): THREADS = $(HANDOFF_THREADS)
 
 $(FINAL_DATABASE) $(FINAL_NETLIST): $(GDS_RESULT)
-$(FINAL_SPEF): $(ROUTE_RESULT)
+$(FINAL_SPEF): $(SIGNED_ROUTE)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)

@@ -15,9 +15,23 @@ PLACE_INPUTS ?= $(FUNC_SDC) $(FLOW_SHARED) $(FLOW_DIR)/scan_stitch.tcl $(SIGNOFF
 PDN_INPUTS = $(FLOW_SHARED) $(FLOW_DIR)/scan_swap.tcl
 SIGNOFF_LIMITS = signoff/$(TOP).limits.toml
 
-FLOW_OWN_STAGES = place
+FLOW_OWN_STAGES = place gds
 $(eval $(call layout_stage,pdn,$(PDN_RESULT),$(FLOW_DIR)/pdn.tcl,$(FLOORPLAN_RESULT),$(PDN_INPUTS)))
 $(eval $(call layout_stage,place,$(PLACE_RESULT),$(FLOW_DIR)/place.tcl,$(PDN_RESULT),$(PLACE_INPUTS)))
+
+# The GDS stage also runs the merge and the picture scripts
+GDS_INPUTS = $(FLOW_SHARED) flow/gds_merge.py flow/picture.tcl
+
+# route -> eco (port buffers, electrical repair on the routed database) -> gds
+ROUTE_RESULT ?= $(PNR_DIR)/5_route.odb
+ECO_RESULT ?= $(PNR_DIR)/5_1_eco.odb
+GDS_RESULT ?= $(PNR_DIR)/6_final.gds
+GDS_SCRIPT ?= $(FLOW_DIR)/gds.tcl
+ECO_INPUTS = $(FUNC_SDC) $(FLOW_SHARED)
+$(eval $(call layout_stage,eco,$(ECO_RESULT),$(FLOW_DIR)/eco.tcl,$(ROUTE_RESULT),$(ECO_INPUTS)))
+$(eval $(call layout_stage,gds,$(GDS_RESULT),$(GDS_SCRIPT),$(ECO_RESULT),$(GDS_INPUTS)))
+# The routed database and extraction that the checks and the hand-off read
+SIGNED_ROUTE = $(ECO_RESULT)
 
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(PLACE_DEF) --floorplan-def $(FLOORPLAN_RESULT:.odb=.def) \
@@ -32,6 +46,3 @@ place-picture: $(PNR_DIR)/place.png
 $(PNR_DIR)/place.png: $(PLACE_DEF) flow/picture.tcl
 	$(PICTURE_ENV) openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 .PHONY: pdn place-picture
-
-# The GDS stage also runs the merge and the picture scripts
-GDS_INPUTS = $(FLOW_SHARED) flow/gds_merge.py flow/picture.tcl

@@ -1,0 +1,193 @@
+# ECO ON THE ROUTED DATABASE
+# The last electrical misses of the routed block are mended here, on the
+# route stage's database, so that placement, tree and routing stay as they
+# are:
+# - every input port whose net reaches a logic input gets a buffer between
+#   the port and all of its loads, so that the port meets one buffer;
+# - slew, capacitance and fanout are repaired with scan_en free, because in
+#   function mode its case analysis hides the scan enable nets from repair,
+#   while their slew is still judged.
+# Unchanged cells are locked while the new and resized ones are legalized,
+# and only the nets of cells that were added, resized or moved are routed
+# again.
+source [file join [file dirname [info script]] settings.tcl]
+
+# CORNERS
+if {[info exists env(FAST_STD_LIBS)]} {
+    set fast_libs [concat $env(FAST_STD_LIBS) $env(FAST_DRIVER_LIB)]
+} else {
+    set fast_libs [string map {_SS_ _FF_} [concat $env(STD_LIBS) $env(DRIVER_LIB)]]
+}
+define_corners slow fast
+foreach library [concat $env(STD_LIBS) $env(DRIVER_LIB) $env(MACRO_LIBS)] {
+    read_liberty -corner slow $library
+}
+foreach library [concat $fast_libs $env(MACRO_LIBS)] {
+    read_liberty -corner fast $library
+}
+
+read_db $env(STAGE_INPUT)
+set block [ord::get_db_block]
+set stage_dir $env(STAGE_DIR)
+set input_base [file rootname $env(STAGE_INPUT)]
+
+set ::clock_tree_built 1
+read_sdc $env(FUNC_SDC)
+
+set barred {}
+foreach cell [get_lib_cells $repair_dont_use] {
+    if {![string match $repair_dont_use_except [get_name $cell]]} {
+        lappend barred $cell
+    }
+}
+set_dont_use $barred
+
+source $env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock M5-$signal_layer_top
+
+# The route stage's extraction
+foreach corner {slow fast} {
+    read_spef -corner $corner $input_base.spef
+}
+
+proc stage_figures {stage} {
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+        set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
+        set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+        puts [format "%s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $corner \
+            [expr {min($setup, 0.0)}] $tns $hold]
+    }
+}
+stage_figures ECO-before
+
+# The placement and masters of every cell before the changes
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+proc is_buffer_master {master} {
+    set cells [get_lib_cells -quiet [$master getName]]
+    if {[llength $cells] == 0} {
+        return 0
+    }
+    set cell [lindex $cells 0]
+    return [expr {[$cell is_buffer] || [$cell is_inverter]}]
+}
+
+global_route -start_incremental
+
+# PORT BUFFERS
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {![is_buffer_master [[$iterm getInst] getMaster]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} {
+        continue
+    }
+    set port [get_ports [$bterm getName]]
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] \
+        -buffer_name port_buffer -net_name port_net]
+    incr port_buffers
+    puts "ECO buffer [get_name $buffer] after input port [$bterm getName]"
+}
+puts "ECO $port_buffers input ports buffered"
+
+# ELECTRICAL REPAIR
+# With scan_en free, so that its nets are repaired too
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# LEGALIZATION
+# Only new and resized cells may move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets of every cell that was added, resized or moved are routed again
+set added 0
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        incr changed
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set removed 0
+dict for {name value} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# DETAILED ROUTE
+set drc_file [file join $stage_dir eco_drc.rpt]
+file delete $drc_file
+detailed_route -output_drc $drc_file -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top
+set violations 0
+if {[file exists $drc_file]} {
+    set violations [regexp -all -line {^\s*violation type} [read [open $drc_file]]]
+}
+puts "ECO router DRC violations $violations"
+if {$violations > 0} {
+    error "eco: the router left $violations violations, see $drc_file"
+}
+
+set base [file rootname $env(STAGE_RESULT)]
+write_db $env(STAGE_RESULT)
+write_def $base.def
+
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $base.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $base.spef
+}
+stage_figures ECO
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > [file join $stage_dir eco_paths.txt]
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded > [file join $stage_dir eco_hold_paths.txt]
+report_check_types -max_slew -max_capacitance -violators
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators
+report_design_area
