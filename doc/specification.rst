@@ -1138,6 +1138,11 @@ interface is registered at the boundary.
      -
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
+Every input port meets a buffer before any logic. Where the layout's repairs
+leave an input port on logic inputs, the flow's last layout stage, an ECO on
+the routed database (``flow/eco.tcl``), puts one buffer after the port; the
+same stage repairs slew on the scan-enable nets, which function mode's case
+analysis hides from the earlier repairs.
 The ECO figures are why the relocated stream flops must sit at the north pins
 and the ``tready`` fan-out must stay a shallow tree next to them.
 
