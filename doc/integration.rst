@@ -173,12 +173,13 @@ Hand-off views
 ``make handoff`` writes the block's views from the final database into
 ``build/handoff/``: the GDS, an abstract LEF, Liberty timing models for the
 slow and fast corners (each written in a session with only its own corner
-loaded, from the extracted SPEF), the netlist, the SPEF and the SDC written
-after the clock tree. The timing models leave out exceptions given with
-``-through`` or ``-to``, so paths through the clock-crossing bounds are
-modelled tighter than the block times them. The views were written by hand
-from the sessions of the make target on one routed run; the target itself
-has not been run end to end.
+loaded, from the extracted SPEF, and without the input driving cell), the
+netlist, the SPEF of the routed database after its ECO stage and the SDC
+written after the clock tree. The timing models leave out exceptions given
+with ``-through`` or ``-to``, so paths through the clock-crossing bounds are
+modelled tighter than the block times them. The target ran end to end on the
+routed runs ``run3`` and ``run4``; the views were written, and were not read
+back into a chip-level timing run here.
 
 
 ECO revision
