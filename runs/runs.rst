@@ -71,6 +71,16 @@ follows the table. Macro timing rests on the macros' typical-only views
      - 0
      - 137,835 and 695,891 fillers
      - 36,958 (60%)
+   * - ``run4``
+     - ``ff17983`` (RTL of ``973fab8``)
+     - GDS, after the ECO stage on ``run3``'s routed database
+     - 0.0 (met, flow's extraction)
+     - 0
+     - +7.3 slow, +2.1 fast
+     - 0 (within the tracks)
+     - 0
+     - 137,859 and 695,830 fillers
+     - 36,960 (60%)
 
 Records
 -------
@@ -82,3 +92,4 @@ Records
    03_first_route
    04_clock_skew
    05_first_signoff
+   06_whole_signoff
