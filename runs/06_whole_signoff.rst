@@ -144,3 +144,88 @@ pending row), but the kernel's out-of-memory killer stopped it after 5,349 s,
 while a second sign-off run and a CI run shared the 48 GB machine; the
 routing, macro and IR checks had not ended. One whole run at a time, alone,
 stays near 20 GB.
+
+run4: the whole sign-off
+------------------------
+
+The whole sign-off ran again on ``run4`` alone, with the pending rows
+cleared (configuration of ``097a1a8``, signoff 1.6d):
+
+::
+
+   signoff run signoff/manatee_ddc.toml -D build=build/run4 --out build/run4/signoff/final -j 12 --record
+
+Its lines:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  bench        14 of 14 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  coverage     11 of 11 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  macros       19 of 19 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      5 of 5 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS manatee_ddc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``func`` worst setup (ps)
+     - +25.2
+     - +57.7
+     - +71.0
+   * - ``func`` worst hold (ps)
+     - +25.8
+     - +18.4
+     - +7.3
+   * - ``shift`` worst setup (ps)
+     - +623.8
+     - +710.8
+     - +757.1
+   * - ``shift`` worst hold (ps)
+     - +25.8
+     - +18.4
+     - +7.3
+
+Clock latency 342.0 ps at SS, clock skew 42.6 ps and port skew
+24.2 ps by sign-off's measure; power 209.6 mW at SS with the workload's
+activity (macros 164.8 mW of it); static drop 11.4 mV (1.81%);
+DRC 0 in the windows that the deck read (227,609 markers in rules that
+stock blocks break too, not judged); router violations 0. These figures
+are in ``runs/signoff.csv`` (written by ``--record``). The macros' views are
+typical only, so slack, power and drop are estimates in that respect. The
+project's own checks (``make checks``) passed on the same layout: skew 67.3 /
+40.7 ps, port registers +21.4 / +15.0 ps, scan shift through 16 chains,
+four-state, SLVT 15.41%, utilization 53.6% with taps.
