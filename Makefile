@@ -139,9 +139,11 @@ $(BUILD)/equivalence/synth/passed: $(STAMPS)/equivalence_synth.sha
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
 
-# The same bench in the four-state simulator, every run of design.json
+# The same bench in the four-state simulator, every run of design.json, with
+# the checkers of the predict banks' and the engine's enables bound inside
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
-BENCH_SIM_FILES = $(RTL_FILES) $(foreach macro,$(MACROS),models/$(macro).sv) tb/fourstate/ICGx1_ASAP7_75t_L.sv tb/manatee_ddc_tb.sv
+BENCH_SIM_FILES = $(RTL_FILES) $(foreach macro,$(MACROS),models/$(macro).sv) tb/fourstate/ICGx1_ASAP7_75t_L.sv tb/manatee_ddc_tb.sv \
+	tb/manatee_ddc_enable_checks.sv
 
 bench-fourstate:
 	@mkdir -p $(BUILD)/bench_fourstate
