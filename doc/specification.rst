@@ -61,7 +61,9 @@ Units and data flow
      -
 
 Subband ``k`` is served by lane ``k >> 4`` in slot ``s = k mod 16``. The lane
-count is the top's parameter ``LANES``, planned 2 and accepted from 1 to 3.
+count is the top's parameter ``LANES``, which is 2. The engine, the packetizer
+and the host registers are written for two lanes and 32 subbands, so the
+parameter is not free (section "Outline" gives what a synthesis at 1 shows).
 Two lanes give the 21 macros and the 32 subbands for which the engine's
 memories are sized.
 
@@ -185,6 +187,10 @@ one cycle. On an even cycle the prefetcher takes, round robin, one subband with
 ``NV = 0`` and ``RD != C``, reads entry ``RD[3:0]``, and increments ``RD``. The
 data sets ``NV`` when it returns. With no next segment committed, the current
 segment simply continues.
+
+The bank's chip enable is high only in a cycle in which the bank is written
+(the sweep or a host write) or read for the prefetcher or the host. In every
+other cycle it is low, so an idle bank makes no reads.
 
 Short and late segments
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -617,6 +623,12 @@ If a lane push ever finds its queue full, the entry is dropped and the sticky
 ``ENGINE_OVERRUN`` bit of ``INPUT_STATUS`` is set. At the specified rates this
 never happens.
 
+The engine runs on a clock gate of its own. Its enable is high while the
+engine holds work: its reset or the sweep, a CIC value arriving or queued, a
+job pending or in flight, a result not yet written to the history banks, or a
+sample in the output queue. With none of these the enable is low, and it rises
+in the cycle in which a lane sends a CIC value.
+
 Memory maps
 ~~~~~~~~~~~
 
@@ -854,13 +866,59 @@ tree and repair. The cell area is recomputed from the first synthesis, the
 outline is derived again from it by the same rule, and it is frozen at RTL
 freeze.
 
-The RTL was frozen at commit ``973fab8``. Its synthesized netlist has
-104,569 cells with 17,882 um2 of standard cells, twice the plan's estimate
+The RTL was frozen at commit ``973fab8``. The outline was derived from the
+synthesis of commit ``01e0943``, one RTL change earlier (the engine's row
+update, written with fixed part-selects), whose netlist has 104,569 cells with
+17,882 um2 of standard cells, twice the plan's estimate
 (the causes are in the run records), so the frozen core is
 (17,882 + 14,665) / 0.53 = 61,410 um2, laid out on the row and site grid as
 349.92 x 174.96 um (61,222 um2, 53.2%) inside a die of 354.24 x 179.28 um
 (63,508 um2). The cells then fill 38% of the area outside the macros. Later
 RTL changes need a reason from a report, a review or a failing test.
+
+The planned size is therefore about 105,000 synthesized cells, against a first
+estimate of about 55,000. The synthesis of ``run4`` (RTL of ``973fab8``) gives
+104,410 cells, 33,013 of them registers, and its routed database places
+137,859 cells without the fillers. In the first synthesis three quarters of
+the cells were registers and the cells that each register brings. ASAP7's flop
+has only an inverted output and no enable, so a stored bit that keeps its
+polarity and has an enable and a reset costs a flop, an inverter and an AO32
+multiplexer. The plan counted 22,200 flops, but much of the state of the 32
+subbands is held in flops (tag accumulators, next-segment terms, engine job
+state). The run record "First synthesis: 146,000 cells against about 55,000
+planned" gives the counts by unit and the changes that followed (samples
+merged in the packet buffer, clock-gated register groups).
+
+The lane count stays at 2. The function has 32 subbands and a lane serves 16,
+one in each slot. The memory list has two predict banks and eight integrator
+files, one bank and four files per lane. One lane would halve the subbands,
+and three would need memories that the list does not have. A synthesis run
+(``lanes1``) of the RTL of commit ``973fab8`` with ``LANES`` = 1, in the same
+settings otherwise, shows what one lane costs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Macros
+   * - 2 (``run4``)
+     - 104,410
+     - 33,013
+     - 21
+   * - 1 (``lanes1``)
+     - 87,660
+     - 27,251
+     - 16 (one predict bank and four integrator files fewer)
+
+The RTL elaborates at 1, with warnings, but is not a working one-lane block.
+Only the lane instances follow the parameter. The filter engine, the
+packetizer and the host registers keep their two lane inputs and 32 subbands,
+and the second lane's inputs read past the end of the one-lane arrays. The
+difference of 16,750 cells, 5,762 registers and 5 macros is one lane's
+instance (15,295 cells in ``run4``) and about 1,450 cells elsewhere behind the
+second lane's inputs. It is not the size of a block with 16 subbands.
 
 Pins
 ~~~~
