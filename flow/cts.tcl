@@ -515,11 +515,11 @@ estimate_parasitics -placement
 # enable fans out to every flop and only needs the 10 ns shift period.
 # Hold is repaired with scan enable free, so that the shift paths get
 # their hold cells too. Every fakeram input needs 50 ps of hold at each
-# corner, which its Liberty states; the margin is for the wires to come.
+# corner, which its Liberty states.
 repair_design
 repair_timing -setup -setup_margin 10
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin_cts
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement

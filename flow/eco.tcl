@@ -109,6 +109,15 @@ puts "ECO $port_buffers input ports buffered"
 # With scan_en free, so that its nets are repaired too
 unset_case_analysis [get_ports scan_en]
 repair_design
+
+# HOLD ON EXTRACTED WIRES
+# Scan inputs and the other ends in two passes, each with its own margin;
+# the second pass leaves the scan inputs out of the hold check.
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SI"]
+repair_timing -hold -hold_margin $hold_margin_eco_scan
+set_false_path -hold -to $scan_inputs
+repair_timing -hold -hold_margin $hold_margin_eco_data
+unset_path_exceptions -hold -to $scan_inputs
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION

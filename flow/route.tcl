@@ -76,7 +76,13 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15
+# Scan inputs take a smaller margin than the other ends. The second pass
+# leaves them out of the hold check for its own duration only.
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SI"]
+repair_timing -hold -hold_margin $hold_margin_route_scan
+set_false_path -hold -to $scan_inputs
+repair_timing -hold -hold_margin $hold_margin_route_data
+unset_path_exceptions -hold -to $scan_inputs
 set_case_analysis 0 [get_ports scan_en]
 # Hold cells can take setup slack; that is won back in functional mode
 repair_timing -setup -setup_margin 5

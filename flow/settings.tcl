@@ -52,7 +52,23 @@ set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # PLACEMENT
 set place_density 0.70
-# Cells that synthesis bars stay barred in repair; hold buffers may use the
-# HB delay cells
-set repair_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG* SDF*}
-set repair_dont_use_except HB*
+# Cells that synthesis bars stay barred in repair. Hold cells are the HB
+# delay cells from HB2 up, because repair strung HB1, the smallest, two and
+# three deep on ends that one larger cell serves.
+set repair_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG* SDF* HB1xp67_*}
+set repair_dont_use_except {HB[234]*}
+
+# HOLD MARGINS
+# Slack in ps that hold repair keeps at scan inputs (SI) and at every other
+# end, after the tree, on global routes and on the extracted routed block.
+# Sign-off's fast corner reads up to 1.8 ps under the flow's extraction at
+# 99% of the scan inputs within 30 ps of a miss, and up to 8.4 ps under it at
+# data and macro pins. Global routes lose nothing on the median against the
+# extraction, and the routed block's repair takes the tail. The tree stage
+# keeps none: its placement estimate misses macro pins by up to 80 ps, and a
+# cell added there is never taken out.
+set hold_margin_cts 0
+set hold_margin_route_scan 2
+set hold_margin_route_data 9
+set hold_margin_eco_scan 2
+set hold_margin_eco_data 9
