@@ -1167,6 +1167,16 @@ Every fakeram input needs 50 ps of hold at every corner. With write masks tied
 that is about 2,000 inputs, and we budget one to three hold cells each (2,000
 to 6,000 cells), placed in the pin channels.
 
+The layout holds more than that budget. Hold repair keeps no margin after the
+tree, 2 ps at scan inputs and 9 ps at other ends on global routes, and the
+same on the extracted routed block, because sign-off's fast corner read up to
+1.8 ps and 8.4 ps under the flow's extraction at 99% of the ends near a miss.
+With these margins the best trial had 8,782 hold cells: about 1,900 at macro
+pins, 1,900 on scan hops and 5,000 on data ends, most of those added on
+global routes and later. The run record "Hold cells: margins from the
+correlation with sign-off" gives the trials and the figures of the signed-off
+layout.
+
 Port budgets
 ~~~~~~~~~~~~
 
