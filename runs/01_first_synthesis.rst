@@ -78,3 +78,33 @@ We kept the function and changed how state is held:
 
 The figures after come from unit synthesis runs in the same settings. The whole
 block's count after these changes is in the placement records.
+
+One lane (``lanes1``)
+---------------------
+
+To give the figure behind the lane count, the RTL of ``973fab8`` was
+synthesized once more with the top's parameter ``LANES`` set to 1, through a
+copy of the synthesis script that overrides only that parameter, in the same
+settings otherwise (4 threads, 47 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Macros
+   * - 2 (``run4``)
+     - 104,410
+     - 33,013
+     - 21
+   * - 1 (``lanes1``)
+     - 87,660
+     - 27,251
+     - 16
+
+It elaborates with warnings: the engine, the packetizer and the host
+registers still take the second lane's inputs, which read past the end of the
+one-lane arrays, so the result is no working one-lane block. Lane 1's instance
+was 15,295 cells in ``run4``; the other 1,450 of the difference are logic
+behind the second lane's inputs elsewhere.

@@ -81,6 +81,76 @@ follows the table. Macro timing rests on the macros' typical-only views
      - 0
      - 137,859 and 695,830 fillers
      - 36,960 (60%)
+   * - ``holdA``
+     - trial scripts (record 07), RTL of ``973fab8``
+     - ECO stage, from ``run4``'s placement
+     - 0.0 (met, flow's extraction)
+     - 0
+     - +23.7 slow, +8.5 fast
+     - 0 (within the tracks)
+     - 0
+     - 135,512
+     - 36,793 (60%)
+   * - ``holdB``
+     - trial scripts (record 07), RTL of ``973fab8``
+     - ECO stage, from ``run4``'s placement
+     - 0.0 (met, flow's extraction)
+     - 0
+     - +25.3 slow, +7.9 fast
+     - 0 (within the tracks)
+     - 0
+     - 133,646
+     - 36,754 (60%)
+   * - ``holdC``
+     - trial scripts (record 07), RTL of ``973fab8``
+     - ECO stage, from ``run4``'s placement
+     - -1.7 (flow's extraction)
+     - -2.0
+     - +24.9 slow, +7.5 fast
+     - 0 (within the tracks)
+     - 0
+     - 134,146
+     - 36,896 (60%)
+   * - ``holdD``
+     - trial scripts (record 07), RTL of ``973fab8``
+     - ECO stage, from ``run4``'s placement
+     - 0.0 (met, flow's extraction)
+     - 0
+     - +24.0 slow, +7.2 fast
+     - 0 (within the tracks)
+     - 0
+     - 135,009
+     - 36,808 (60%)
+   * - ``holdE``
+     - trial scripts (record 07), RTL of ``973fab8``
+     - ECO stage, from ``run4``'s placement
+     - 0.0 (met, flow's extraction)
+     - 0
+     - +24.9 slow, +7.9 fast
+     - 0 (within the tracks)
+     - 0
+     - 136,102
+     - 36,847 (60%)
+   * - ``clean5``
+     - ``4b79c99`` (RTL of ``973fab8``), fresh clone
+     - GDS
+     - 0.0 (met, flow's extraction)
+     - 0
+     - +21.9 slow, +7.3 fast
+     - 0 (within the tracks)
+     - 0
+     - 133,613
+     - 36,744 (60%)
+   * - ``lanes1``
+     - RTL of ``973fab8`` with ``LANES`` = 1
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 87,660
+     - n/a
 
 Records
 -------
@@ -93,3 +163,5 @@ Records
    04_clock_skew
    05_first_signoff
    06_whole_signoff
+   07_hold_cells
+   08_clean_rebuild
