@@ -105,19 +105,31 @@ foreach bterm [$block getBTerms] {
 }
 puts "ECO $port_buffers input ports buffered"
 
-# ELECTRICAL REPAIR
-# With scan_en free, so that its nets are repaired too
+# REPAIR ON EXTRACTED WIRES
+# Scan inputs and the other ends take hold repair in two passes, each with
+# its own margin; the second pass leaves the scan inputs out of the hold
+# check. Setup is repaired in functional mode to a margin of its own: on a
+# setup path the flow's timer takes the capture clock late, as the launch,
+# where sign-off takes it early, so on port paths, whose reference register
+# shares only the clock root with the capture register, sign-off read up to
+# 23.5 ps less slack than the flow. Hold is repaired again after that, and
+# slew and capacitance last, with scan_en free so that its nets are repaired
+# too.
+set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SI"]
+proc repair_hold {scan_margin data_margin} {
+    global scan_inputs
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $scan_margin
+    set_false_path -hold -to $scan_inputs
+    repair_timing -hold -hold_margin $data_margin
+    unset_path_exceptions -hold -to $scan_inputs
+    set_case_analysis 0 [get_ports scan_en]
+}
+repair_hold $hold_margin_eco_scan $hold_margin_eco_data
+repair_timing -setup -setup_margin $setup_margin_eco
+repair_hold $hold_margin_eco_scan $hold_margin_eco_data
 unset_case_analysis [get_ports scan_en]
 repair_design
-
-# HOLD ON EXTRACTED WIRES
-# Scan inputs and the other ends in two passes, each with its own margin;
-# the second pass leaves the scan inputs out of the hold check.
-set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SI"]
-repair_timing -hold -hold_margin $hold_margin_eco_scan
-set_false_path -hold -to $scan_inputs
-repair_timing -hold -hold_margin $hold_margin_eco_data
-unset_path_exceptions -hold -to $scan_inputs
 set_case_analysis 0 [get_ports scan_en]
 
 # LEGALIZATION

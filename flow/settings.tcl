@@ -72,3 +72,7 @@ set hold_margin_route_scan 2
 set hold_margin_route_data 9
 set hold_margin_eco_scan 2
 set hold_margin_eco_data 9
+
+# Setup margin in ps of the repair on the extracted routed block; the route
+# stage keeps 5 on global routes
+set setup_margin_eco 30
