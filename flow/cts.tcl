@@ -29,6 +29,7 @@ foreach cell [get_lib_cells $repair_dont_use] {
     }
 }
 set_dont_use $barred
+set_dont_use [get_lib_cells $tree_dont_use]
 
 # WIRES
 # Clock wires are estimated on M5, where the trunks run; the kit's clock

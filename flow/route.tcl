@@ -28,6 +28,7 @@ foreach cell [get_lib_cells $repair_dont_use] {
     }
 }
 set_dont_use $barred
+set_dont_use [get_lib_cells $tree_dont_use]
 
 source $env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -52,11 +52,15 @@ set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # PLACEMENT
 set place_density 0.70
-# Cells that synthesis bars stay barred in repair. Hold cells are the HB
-# delay cells from HB2 up, because repair strung HB1, the smallest, two and
-# three deep on ends that one larger cell serves.
-set repair_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG* SDF* HB1xp67_*}
-set repair_dont_use_except {HB[234]*}
+# Cells that synthesis bars stay barred in repair; hold buffers may use the
+# HB delay cells
+set repair_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG* SDF*}
+set repair_dont_use_except HB*
+# From the tree on, HB1 is barred too, because hold repair strung it two and
+# three deep on ends that one larger cell serves. Placement keeps it as a
+# buffer: barred there, it changed the placement, and the tree built on that
+# one put the stream port's registers 55 ps after the mean.
+set tree_dont_use HB1xp67_*
 
 # HOLD MARGINS
 # Slack in ps that hold repair keeps at scan inputs (SI) and at every other
