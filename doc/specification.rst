@@ -1232,9 +1232,15 @@ resized. The ECO is proved equivalent to the frozen RTL.
 It is signed off with its own configuration, which includes the same locked
 limits and adds its own targets: the ``m_axis_*`` input and output delays of
 591 ps, at most 3% touched standard-cell instances, and a ``[frozen]`` table
-for the frozen parts. The ECO is not built yet, and this is the rule it will
-be held to. Its report gives the touched-instance count and a clock-tree
-comparison with the base.
+for the frozen parts. Its report gives the touched-instance count and a
+clock-tree comparison with the base.
+
+The ECO starts from the base as built from a clean checkout and signed off
+whole. The first such build, of commit ``123e80f`` (``clean6``), failed the
+project's skew target, and commit ``c68d1ac`` restores the placement of
+``run4``. The clean rebuild of that commit, once signed off, is the ECO's
+start; until then the ECO scripts are tried on ``run4``'s database, which has
+the same placement.
 
 
 Cases settled after the second review

@@ -172,7 +172,9 @@ The clean rebuild of commit ``4b79c99`` (``clean5``, record "Clean rebuild
 of the base") differs from ``holdB`` from placement on, because the
 placement's repair also took HB1 as a plain buffer: ``run4``'s placement had
 3,066 of them (``load_slew*`` and ``rebuffer*``), and ``clean5``'s has none
-and 4,289 fewer cells. Its hold cells against ``run4``:
+and 4,289 fewer cells. ``clean5`` failed sign-off on two cells that the ECO
+stage's hold repair left over the capacitance limit and on a port path, and
+``clean6`` (commit ``123e80f``) has the fix. Its hold cells against ``run4``:
 
 .. list-table::
    :header-rows: 1
@@ -180,21 +182,65 @@ and 4,289 fewer cells. Its hold cells against ``run4``:
    * - End
      - ``run4``
      - ``clean5``
+     - ``clean6``
    * - scan input (SI)
      - 6,776
      - 1,644
+     - 1,639
    * - data input (D)
      - 2,681
      - 2,865
+     - 2,831
    * - other cell input
      - 1,629
      - 1,591
+     - 1,588
    * - macro pin
      - 1,442
      - 2,316
+     - 2,314
+   * - none of these (ends at ports)
+     - 0
+     - 0
+     - 39
    * - all
      - 12,528
      - 8,416
+     - 8,411
 
-The flow's own figures after its ECO stage: setup met, hold +7.3 ps (fast)
-and +21.9 ps (slow).
+The flow's own figures for ``clean6`` after its ECO stage: setup met (no end
+under 20 ps at SS), hold +7.4 ps (fast) and +22.1 ps (slow).
+
+HB1 at placement
+----------------
+
+``clean6`` passed sign-off's clock checks but failed the project's skew
+script: 89.5 ps over the sample domain at SS (limit 80) and the stream port's
+registers up to +55.6 ps from the mean (limit 25). Its tree was built on the
+changed placement, whose leaves near the stream port came out about 50 ps
+late before the tree stage's tuning. HB1 is now barred only from the tree
+stage on (commit ``c68d1ac``), so the placement equals ``run4``'s byte for
+byte. From it (trial ``holdG``, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``clean6``
+     - ``holdG``
+   * - sample-domain skew, SS / FF (project script)
+     - 89.5 / 46.9 ps
+     - 66.3 / 45.6 ps
+   * - port registers from the mean, SS / FF
+     - +55.6 / +23.4 ps
+     - +20.5 / +15.4 ps
+   * - hold cells (SI, D, other, macro)
+     - 8,411 (1,639, 2,831, 1,588, 2,314)
+     - 9,128 (1,953, 3,112, 2,105, 1,955)
+   * - flow's setup ends under 20 ps at SS
+     - 0
+     - 4
+
+``signoff run ... --only slack,electrical,clocks`` on ``holdG`` passed slack
+and electrical (clocks: see the record "Clean rebuild of the base"). The
+clean rebuild of ``c68d1ac`` and its whole sign-off are not run yet.

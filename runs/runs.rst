@@ -133,13 +133,23 @@ follows the table. Macro timing rests on the macros' typical-only views
      - 36,847 (60%)
    * - ``clean5``
      - ``4b79c99`` (RTL of ``973fab8``), fresh clone
-     - GDS
+     - GDS; whole sign-off failed electrical and slack (record 08)
      - 0.0 (met, flow's extraction)
      - 0
      - +21.9 slow, +7.3 fast
      - 0 (within the tracks)
      - 0
      - 133,613
+     - 36,744 (60%)
+   * - ``clean6``
+     - ``123e80f`` (RTL of ``973fab8``), fresh clone
+     - GDS and whole sign-off (record 08)
+     - 0.0 (met, flow's extraction)
+     - 0
+     - +22.1 slow, +7.4 fast
+     - 0 (within the tracks)
+     - 0
+     - 133,608 and 701,936 fillers
      - 36,744 (60%)
    * - ``lanes1``
      - RTL of ``973fab8`` with ``LANES`` = 1
