@@ -283,3 +283,6 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/equivalence $(BUILD)/signoff $(STAMPS)
+
+# ECO REVISION
+include eco/eco.mk

@@ -37,6 +37,22 @@ foreach corner $corners {
     read_spef -corner $corner $env(FINAL_SPEF)
 }
 
+# A constraints file may read another one beside it, as the ECO revision's
+# reads the base revision's; a copy then holds that file's text in place of
+# the line that reads it.
+proc sdc_text {path} {
+    set in [open $path]
+    set text [read $in]
+    close $in
+    set pattern {^source \[file join \[file dirname \[info script\]\] (\S+)\]$}
+    while {[regexp -line $pattern $text line name]} {
+        set start [string first $line $text]
+        set inner [sdc_text [file join [file dirname $path] $name]]
+        set text [string replace $text $start [expr {$start + [string length $line] - 1}] $inner]
+    }
+    return $text
+}
+
 set ::clock_tree_built 1
 # Timing views are written without the input driver, which a timing model
 # counts into every arc through the clock port. They read a copy of the
@@ -44,9 +60,7 @@ set ::clock_tree_built 1
 # beside the views.
 set sdc_file $env(FUNC_SDC)
 if {$view ne "layout"} {
-    set in [open $env(FUNC_SDC)]
-    set text [read $in]
-    close $in
+    set text [sdc_text $env(FUNC_SDC)]
     set count [regsub -all -line {^set_driving_cell .*$} $text {# set_driving_cell is left out of a timing view} text]
     if {$count != 1} {
         error "handoff: $env(FUNC_SDC) holds $count set_driving_cell lines, not one"

@@ -1,0 +1,134 @@
+# The ECO's own targets come first: the first [[timing.port]] entry that
+# matches binds, so its stream port budgets stand before the locked ones.
+include = ["signoff/manatee_ddc_eco.limits.toml", "signoff/manatee_ddc.limits.toml", "$build/eco/frozen_except.toml"]
+name = "manatee_ddc-eco"
+design = "design.json"
+# A whole run at this size takes over an hour; every time-out is stretched
+patience = 4
+
+# The build folder that holds both revisions (-D build=build/NAME), and the
+# one that holds the base revision, when that is another (-D base=...)
+[vars]
+build = "build"
+base = "build"
+
+[files]
+synth = "$base/synth/manatee_ddc.v"
+def = "$build/eco/6_final.def"
+gds = "$build/eco/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/manatee_ddc_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/manatee_ddc_shift.sdc"]
+
+# FROZEN PARTS
+# Against the base revision's signed-off routed database. The stream port's
+# registers, their logic and their port cells move to the north strip, and
+# the registers stay on their clock leaves, which then reach them there.
+[frozen]
+start = "$base/pnr/5_1_eco.def"
+keep = ["ports", "outline", "logic", "clock_tree", "placement"]
+
+# TOUCHED CELLS
+# At most 3% of the base revision's 128,735 standard cells (fill and taps
+# aside), all classes together
+[[goal]]
+figure = "touched_cells"
+value = "cells_added + cells_moved + cells_resized + cells_removed"
+max = 3862
+
+# MACRO MODELS
+# The kit's fakeram models OR their writes and its register-file model has
+# other pins, so every macro is simulated by the project's own model.
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ddc_ahb_slave"
+text = ["end else if (state == STATE_WRITE && kind == KIND_STAGE) begin"]
+reason = "the staging clock gate opens only for a staging write or the fabric reset, so with scan_en low every edge takes one of those two branches"
+
+[[coverage.exclude]]
+module = "ddc_packetizer"
+text = ["if (close_write) begin"]
+reason = "close_write is low in the write state only during the sweep, and no close starts before the sweep after reset has ended"
+
+[[coverage.exclude]]
+module = "ddc_engine_control"
+text = ["if (prep_valid && sampler_again) begin"]
+reason = "a second resampler output from one input needs STEP below 0x40000000, which the STEP register refuses"
+
+[[coverage.exclude]]
+module = "ddc_engine"
+text = ["end else if ((cic0_valid && lane_full[0]) || (cic1_valid && lane_full[1])) begin"]
+reason = "a lane sends at most two CIC outputs a rotation, and the model's worst lane queue at full load is 2 of the 4 entries, so no legal input overruns it"
+
+[[coverage.exclude]]
+module = "ddc_engine_filter"
+text = ["if (rounded[part] > 48'sh7FFFFF) begin", "end else if (rounded[part] < -48'sh800000) begin"]
+reason = "a comb output is at most 2.97e6 (full-scale I and Q at 45 degrees, CIC gain 8), and no filter path after it sums its tap magnitudes above 1.51, so no legal input exceeds 24 bits here"
+
+[[coverage.exclude]]
+module = "ddc_resampler_path"
+text = ["if (final_s9 > 33'(MAX24)) begin", "end else if (final_s9 < 33'(MIN24)) begin"]
+reason = "the resampler input is at most 3.5e6 (comb output through halfbands of gain 1.19 at most), and the cubic weights sum in magnitude to 1.25 at most, so no legal input exceeds 24 bits here"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "AHB-Lite burst and protection attributes, and the bit of htrans that tells BUSY from IDLE: the slave takes single 32-bit transfers, ignores burst and protection, and treats BUSY as IDLE, as the interface specifies"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.u_request_fifo.read_gray", "u_ahb_slave.u_request_fifo.write_gray", "u_ahb_slave.u_response_fifo.read_gray", "u_ahb_slave.u_response_fifo.write_gray", "u_host_regs.crossing_open", "u_reset_ctrl.sweep_done"]
+reason = "Gray-coded FIFO pointers and the crossing-idle and sweep-done levels, each through a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.u_request_fifo.g_entry[*].value"]
+reason = "request FIFO words, read in the sample domain only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.u_response_fifo.g_entry[*].value"]
+reason = "response FIFO words, read on hclk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["sample_rst_n"]
+to = ["u_ahb_slave.u_reset_catch.caught"]
+reason = "the in-reset catcher is set asynchronously by the sample reset so that a pulse shorter than hclk is seen; its output is used only through a two-flop hclk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn", "sample_rst_n"]
+reason = "both resets assert asynchronously and release through a reset synchronizer in each domain that uses them"
