@@ -68,8 +68,11 @@ Open and known weaknesses:
   scratch copy of the RTL.
 - Alias rejection is only 15 to 35 dB for a resampling ratio between 0.625
   and about 0.85 (specification, Filter chain).
-- The ECO revision's scripts are not in the repository yet and it has no
-  sign-off.
+- The ECO revision (stream pins on the north edge, `eco/`, `make
+  eco-revision`) is in development: tried on `run4`'s database, which has
+  the placement of `c68d1ac`, it passed sign-off's frozen and electrical
+  checks and missed slack by 2 to 3 ps on `m_axis_tready` paths. It has no
+  whole sign-off.
 
 ## Documents
 
@@ -105,6 +108,7 @@ changes.
 | `make handoff` | GDS, abstract LEF, slow and fast Liberty, netlist, SPEF and SDC for chip integration |
 | `make bench` | the testbench's ten runs through `signoff --only lock,design,bench` |
 | `make signoff` | the whole sign-off and the project's own checks, from a clean checkout (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco-revision`, `make eco-signoff` | the ECO revision on the base's routed database, and its own sign-off (in development) |
 | `make hold-cells` | hold cells of the final database, by the kind of pin each drives |
 | `make checks` | the project's own checks: skew, scan shift, four-state, SLVT share, utilization |
 
