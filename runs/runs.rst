@@ -151,6 +151,16 @@ follows the table. Macro timing rests on the macros' typical-only views
      - 0
      - 133,608 and 701,936 fillers
      - 36,744 (60%)
+   * - ``holdG``
+     - ``c68d1ac``'s scripts, from its own placement (equal to ``run4``'s)
+     - ECO stage; sign-off ``--only slack,electrical,clocks`` passed
+     - 0.0 (met, flow's extraction); sign-off +26.0
+     - 0
+     - +25.2 slow, +8.2 fast; sign-off +5.0
+     - 0 (within the tracks)
+     - 0
+     - n/a
+     - n/a
    * - ``lanes1``
      - RTL of ``973fab8`` with ``LANES`` = 1
      - synthesis
