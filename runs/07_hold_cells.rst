@@ -1,5 +1,5 @@
 Hold cells: margins from the correlation with sign-off
-=====================================================
+======================================================
 
 ``run4`` carried 12,528 hold cells, against the plan's 2,000 to 6,000. Most
 came from the route stage's flat 15 ps hold margin: with ``scan_en`` free it
