@@ -10,8 +10,8 @@ off whole:
    git clone REPOSITORY repo && cd repo && ln -s EMPTY_FOLDER build
    make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record
 
-The clone has no ``../shared/lock`` beside it, so sign-off's ``lock`` check is
-not applicable there; CI compares the lock on every landing.
+The clone has no copy of the locked limits' source beside it, so sign-off's
+``lock`` check is not applicable there; CI compares the lock on every landing.
 
 clean5
 ------
@@ -64,7 +64,7 @@ one process). Sign-off's lines:
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no source of the locked limits beside the clone)
    PASS  design       14 of 14 items passed, 103 s
    PASS  bench        14 of 14 items passed, 169 s
    PASS  coverage     11 of 11 items passed, 409 s
