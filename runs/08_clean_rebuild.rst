@@ -64,7 +64,6 @@ one process). Sign-off's lines:
 
 ::
 
-   N/A   lock         (no source of the locked limits beside the clone)
    PASS  design       14 of 14 items passed, 103 s
    PASS  bench        14 of 14 items passed, 169 s
    PASS  coverage     11 of 11 items passed, 409 s
