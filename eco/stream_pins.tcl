@@ -31,6 +31,13 @@ foreach corner {slow fast} {
     read_spef -corner $corner [file rootname $env(STAGE_INPUT)].spef
 }
 set ::clock_tree_built 1
+# The stream port's late budgets take 25 ps more here than at sign-off (the
+# constraints file gives the reason). On the 131 tready paths of trial eco4
+# sign-off's setup slack at the slow corner was at most 3.0 ps under this
+# session's, so 8 ps would serve; with 8 ps and 14 ps of tready hold margin
+# (below) the wide leaves kept two spacing violations on M7 through four new
+# routes (trial eco7), so the settings of the clean route (eco8) stand.
+set ::stream_port_margin 25
 read_sdc $env(FUNC_SDC)
 
 set barred {}
@@ -200,6 +207,26 @@ while {$grown} {
     }
 }
 puts "ECO [dict size $moved] cells go north with the stream port"
+
+# HOLD CELLS OF THE BASE
+# The hold cells among the moving cells were sized for the base revision's
+# wires, which the move replaces: on clean7 three of them (56 ps at the slow
+# corner) stood between the tready logic and each data register's input, and
+# one after the tready pin, all on the tready setup paths. They are taken
+# out, and hold is repaired again on the new routes.
+set base_hold {}
+dict for {name inst} $moved {
+    if {[regexp {^hold[0-9]+$} $name] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend base_hold $name
+    }
+}
+if {[llength $base_hold] > 0} {
+    remove_buffers {*}$base_hold
+}
+foreach name $base_hold {
+    dict unset moved $name
+}
+puts "ECO [llength $base_hold] hold cells of the base taken out of the stream port's logic"
 
 # STREAM PINS
 # West to east: tready, tvalid, tlast, then the data from bit 0 up. The pins
@@ -428,6 +455,28 @@ foreach leaf $leaf_order {
         [dict get $leaf_arrival $leaf] [dict get $shares $leaf]]
 }
 
+# LEAF WIRES
+# Every leaf that the base tree has in the north strip lies behind a clock
+# gate, so each of these leaves now runs from its buffer beside the old
+# place of the port up to the strip, some 95 um. On the default rule that
+# wire made the relocated registers 27 to 43 ps later than the domain's mean
+# at the slow corner and 22 to 38 ps at the fast one (trial eco2 on clean7),
+# and limiting the leaves to M6 and M7 changed nothing (eco4). On the wide
+# rule of the base tree's trunks (five times the minimum width on M5 to M7,
+# flow/cts.tcl) the wire's own delay fell from 24 to 11 ps and the leaf
+# buffer's rose from 36 to 47 ps with the wider wire's capacitance, which
+# left them 28 to 34 ps and 16 to 25 ps late (eco3). Even so the clock slew
+# at their pins reached 98 ps at the slow corner (eco8). With narrower
+# leaves it read 152 ps there (eco6) and sign-off 154 ps at the typical
+# corner (eco4), against sign-off's limit of 60 ps at the typical corner: a
+# leaf buffer of the frozen tree does not drive some 95 um of wire and 20
+# registers within that. The clock buffers stay as they are.
+set leaf_rule clock_trunk
+foreach leaf $leaf_order {
+    assign_ndr -ndr $leaf_rule -net $leaf
+}
+puts "ECO [llength $leaf_order] leaves on the wide rule $leaf_rule"
+
 # No clock buffer or clock net may change from here on
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -547,7 +596,9 @@ set repair_rounds 6
 # hold repair puts it. Sign-off's extraction made the long leaves some 9 ps
 # later at the fast corner than this flow's on run4, and the data paths
 # 2 ps faster, and it took the port budgets from another register at the
-# mean, so these inputs keep 20 ps of hold slack here.
+# mean, so these inputs keep 20 ps of hold slack here. On the 131 tready
+# paths of trial eco4 sign-off's hold slack at the fast corner was at most
+# 10.6 ps under this session's.
 set tready_hold_margin 20
 set tready_hold_cell HB1xp67_ASAP7_75t_L
 set tready_inputs {}
@@ -686,7 +737,7 @@ report_design_area
 # listed. Any other cell that moved fails the check.
 set repaired {}
 dict for {name state} $before {
-    if {[dict exists $moved $name]} {
+    if {[dict exists $moved $name] || $name in $base_hold} {
         continue
     }
     set inst [$block findInst $name]
@@ -700,6 +751,10 @@ puts $except "reason = \"the stream port's registers, their port cells and the l
 puts $except "except = \["
 puts $except "    # Relocated with the stream port"
 foreach name [lsort [dict keys $moved]] {
+    puts $except "    \"[string map {\\ {}} $name]\","
+}
+puts $except "    # Hold cells of the base, taken out of the stream port's logic"
+foreach name [lsort $base_hold] {
     puts $except "    \"[string map {\\ {}} $name]\","
 }
 puts $except "    # Moved or taken out by repair"
