@@ -17,7 +17,7 @@ SYNTH_NETLIST ?= $(SYNTH_RESULT)
 
 include tools/tools.mk
 
-.PHONY: hold-cells readme-picture all model synth floorplan place cts route gds bench bench-fourstate unit-tests early checks skew scan-shift fourstate slvt utilization equivalence equivalence-synth floorplan-check signoff ci clean FORCE
+.PHONY: hold-cells readme-picture all model synth floorplan place cts route gds bench bench-fourstate unit-tests early checks skew scan-shift fourstate slvt utilization equivalence equivalence-synth floorplan-check signoff signoff-base ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -162,9 +162,29 @@ unit-tests:
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
 
-# The whole sign-off, then the project's own checks of what it does not
-# measure. Both run even when the first fails, and either failing fails.
-signoff: $(SIGNOFF_DEPS)
+# The whole sign-off of both revisions. The base revision is built first,
+# then the ECO revision from the base's routed database (eco/eco.mk); the two
+# sign-offs then run side by side, SIGNOFF_THREADS cores each, and each is
+# followed by the project's own checks of what it does not measure, on the
+# same layout. Their output goes to a log each, printed when both are done.
+# Every part runs even when another failed, and any failing fails.
+SIGNOFF_PARTS = signoff-base eco-signoff
+
+signoff:
+	@$(MAKE) --no-print-directory $(SIGNOFF_DEPS)
+	@$(MAKE) --no-print-directory eco-revision
+	@mkdir -p $(BUILD)/signoff
+	@for part in $(SIGNOFF_PARTS); do \
+		{ $(MAKE) --no-print-directory $$part > $(BUILD)/signoff/$$part.log 2>&1; \
+			echo $$? > $(BUILD)/signoff/$$part.status; } & \
+	done; wait
+	@status=0; for part in $(SIGNOFF_PARTS); do \
+		echo "=== $$part"; cat $(BUILD)/signoff/$$part.log; \
+		if [ "$$(cat $(BUILD)/signoff/$$part.status)" = 0 ]; then echo "=== $$part passed"; \
+		else echo "=== $$part FAILED"; status=1; fi; \
+	done; exit $$status
+
+signoff-base: $(SIGNOFF_DEPS)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff/all -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
@@ -216,9 +236,9 @@ readme-picture: $(GDS_RESULT)
 HANDOFF_DIR = $(BUILD)/handoff
 FINAL_DATABASE ?= $(PNR_DIR)/6_final.odb
 FINAL_SPEF ?= $(SIGNED_ROUTE:.odb=.spef)
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v .spef .sdc)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
 HANDOFF_ENV = FINAL_DATABASE='$(FINAL_DATABASE)' FINAL_SPEF='$(FINAL_SPEF)' FUNC_SDC='$(FUNC_SDC)' \
-	HANDOFF_DIR='$(HANDOFF_DIR)'
+	SHIFT_SDC='$(SHIFT_SDC)' HANDOFF_DIR='$(HANDOFF_DIR)'
 
 # The thread count is part of every stage's stamp, so the views take their
 # own (HANDOFF_THREADS=N), which reruns no stage.
@@ -239,7 +259,8 @@ $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef:
 	@mkdir -p $(@D)
 	cp $< $@
 
-# One session for each corner's timing view, and one for the layout views
+# One session for each corner's timing view, one for the abstract and the
+# function-mode constraints, and one for the shift-mode constraints
 HANDOFF_SESSION = $(PNR_ENV) $(HANDOFF_ENV) HANDOFF_VIEW=$(1) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$(1).log 2>&1 \
 	|| { tail -30 $(HANDOFF_DIR)/$(1).log; exit 1; }
 
@@ -248,10 +269,15 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DATABASE) $(FINAL_SPEF) $(FUNC_SDC) flow/ha
 	@echo "handoff: $* timing view, log in $(HANDOFF_DIR)/$*.log"
 	@$(call HANDOFF_SESSION,$*)
 
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).sdc &: $(FINAL_DATABASE) $(FINAL_SPEF) $(FUNC_SDC) flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)_func.sdc &: $(FINAL_DATABASE) $(FINAL_SPEF) $(FUNC_SDC) flow/handoff.tcl
 	@mkdir -p $(@D)
-	@echo "handoff: abstract and constraints, log in $(HANDOFF_DIR)/layout.log"
+	@echo "handoff: abstract and function-mode constraints, log in $(HANDOFF_DIR)/layout.log"
 	@$(call HANDOFF_SESSION,layout)
+
+$(HANDOFF_DIR)/$(TOP)_shift.sdc: $(FINAL_DATABASE) $(FINAL_SPEF) $(SHIFT_SDC) flow/handoff.tcl
+	@mkdir -p $(@D)
+	@echo "handoff: shift-mode constraints, log in $(HANDOFF_DIR)/shift.log"
+	@$(call HANDOFF_SESSION,shift)
 
 # CONTINUOUS INTEGRATION
 # The bench runs beside the flow, and the checks of the placed design run

@@ -15,12 +15,12 @@ if {[info exists env(FAST_STD_LIBS)]} {
 set corner_libs [dict create \
     slow [concat $env(STD_LIBS) $env(DRIVER_LIB) $env(MACRO_LIBS)] \
     fast [concat $fast_libs $env(MACRO_LIBS)]]
-if {$view eq "layout"} {
+if {$view in {layout shift}} {
     set corners {slow fast}
 } elseif {[dict exists $corner_libs $view]} {
     set corners [list $view]
 } else {
-    error "handoff: HANDOFF_VIEW is $view, not slow, fast or layout"
+    error "handoff: HANDOFF_VIEW is $view, not slow, fast, layout or shift"
 }
 define_corners {*}$corners
 foreach corner $corners {
@@ -59,7 +59,9 @@ set ::clock_tree_built 1
 # function-mode constraints without its one set_driving_cell line, written
 # beside the views.
 set sdc_file $env(FUNC_SDC)
-if {$view ne "layout"} {
+if {$view eq "shift"} {
+    set sdc_file $env(SHIFT_SDC)
+} elseif {$view ne "layout"} {
     set text [sdc_text $env(FUNC_SDC)]
     set count [regsub -all -line {^set_driving_cell .*$} $text {# set_driving_cell is left out of a timing view} text]
     if {$count != 1} {
@@ -74,8 +76,10 @@ read_sdc $sdc_file
 
 # VIEWS
 if {$view eq "layout"} {
-    write_sdc $out_dir/$top.sdc
+    write_sdc $out_dir/${top}_func.sdc
     write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
+} elseif {$view eq "shift"} {
+    write_sdc $out_dir/${top}_shift.sdc
 } else {
     write_timing_model -corner $view -library_name ${top}_$view $out_dir/${top}_$view.lib
 }

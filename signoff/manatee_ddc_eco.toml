@@ -1,7 +1,7 @@
 # The ECO's own targets come first: the first [[timing.port]] entry that
 # matches binds, so its stream port budgets stand before the locked ones.
 include = ["signoff/manatee_ddc_eco.limits.toml", "signoff/manatee_ddc.limits.toml", "$build/eco/frozen_except.toml"]
-name = "manatee_ddc-eco"
+name = "manatee_ddc_eco"
 design = "design.json"
 # A whole run at this size takes over an hour; every time-out is stretched
 patience = 4
@@ -35,12 +35,13 @@ start = "$base/pnr/5_1_eco.def"
 keep = ["ports", "outline", "logic", "clock_tree", "placement"]
 
 # TOUCHED CELLS
-# At most 3% of the base revision's 128,735 standard cells (fill and taps
-# aside), all classes together
+# At most 3% of the base revision's 124,704 standard cells (fill and taps
+# aside, as the ECO stage counts them on the clean rebuild clean8), all
+# classes together
 [[goal]]
 figure = "touched_cells"
 value = "cells_added + cells_moved + cells_resized + cells_removed"
-max = 3862
+max = 3741
 
 # MACRO MODELS
 # The kit's fakeram models OR their writes and its register-file model has
