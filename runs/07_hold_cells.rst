@@ -243,4 +243,46 @@ byte. From it (trial ``holdG``, 8 threads):
 
 ``signoff run ... --only slack,electrical,clocks`` on ``holdG`` passed slack
 and electrical (clocks: see the record "Clean rebuild of the base"). The
-clean rebuild of ``c68d1ac`` and its whole sign-off are not run yet.
+clean rebuild of commit ``b721132``, which has ``c68d1ac``'s flow
+(``clean8``, same record), gave the same 9,128 hold cells and passed the
+whole sign-off and the skew script.
+
+Result
+------
+
+Two well-founded attempts (margins from the correlation with sign-off, and
+HB1 barred from the tree on) and three more trials stayed above the
+specification's 6,000 hold cells. The signed-off base keeps 9,128 (``run4``:
+12,528), by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - ``run4`` (before)
+     - ``clean8`` (signed off)
+   * - scan input (SI)
+     - 6,776
+     - 1,953
+   * - data input (D)
+     - 2,681
+     - 3,112
+   * - other cell input
+     - 1,629
+     - 2,105
+   * - macro pin
+     - 1,442
+     - 1,955
+   * - none of these (ends at ports)
+     - 0
+     - 3
+   * - all
+     - 12,528
+     - 9,128
+
+The scan class fell to less than a third. What stays over the budget is the
+data and other-input classes, padded to the 9 ps margin that the fast
+corner's correlation with sign-off asks for at data pins, and the macro pins,
+whose inputs need about 50 ps at every corner (section "Hold cells" of the
+specification). ``clean6``'s placement gave 717 fewer, but its tree missed
+the skew target; the count stays listed in ``signoff/pending``.
