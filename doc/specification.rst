@@ -998,7 +998,10 @@ widths. Each channel also keeps room for the hold cells at the macro inputs.
 
 The north strip of the east band holds some packetizer registers from the
 start, so the base clock tree already has leaves there, and those leaves keep
-spare load for the 131 relocated stream flops of the ECO revision.
+spare load for the 131 relocated stream flops of the ECO revision. The
+signed-off base does not meet this: the placer filled the strip with gated
+packetizer registers, so every leaf there lies behind a clock gate, and no
+script places ungated registers in the strip (section "ECO revision").
 
 
 Clocking
@@ -1173,9 +1176,12 @@ same on the extracted routed block, because sign-off's fast corner read up to
 1.8 ps and 8.4 ps under the flow's extraction at 99% of the ends near a miss.
 With these margins the best trial had 8,782 hold cells: about 1,900 at macro
 pins, 1,900 on scan hops and 5,000 on data ends, most of those added on
-global routes and later. The run record "Hold cells: margins from the
-correlation with sign-off" gives the trials and the figures of the signed-off
-layout.
+global routes and later. The signed-off base (``clean8``) has 9,128: 1,955 at
+macro pins, 1,953 on scan inputs, 3,112 on data inputs, 2,105 on other cell
+inputs and 3 at ports, so the budget is missed by about half; the data and
+other-input classes, padded to the 9 ps margin, are most of the excess. The
+run record "Hold cells: margins from the correlation with sign-off" gives the
+trials.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1236,11 +1242,22 @@ for the frozen parts. Its report gives the touched-instance count and a
 clock-tree comparison with the base.
 
 The ECO starts from the base as built from a clean checkout and signed off
-whole. The first such build, of commit ``123e80f`` (``clean6``), failed the
-project's skew target, and commit ``c68d1ac`` restores the placement of
-``run4``. The clean rebuild of that commit, once signed off, is the ECO's
-start; until then the ECO scripts are tried on ``run4``'s database, which has
-the same placement.
+whole: ``clean8``, the clean rebuild of commit ``b721132`` (the flow of
+``c68d1ac``), which passed the whole sign-off and the project's checks (run
+record "Clean rebuild of the base"). Its routed database
+(``build/pnr/5_1_eco.odb`` with its SPEF) is the ECO's start, and make
+rebuilds it byte for byte at 8 threads.
+
+The base tree has no ungated leaf in the north strip: every leaf there lies
+behind a clock gate, so the relocated stream flops cannot join one and keep
+the leaves that clocked them beside the east pins, whose wires then run some
+95 um north. Their clock arrives 26 to 34 ps after the mean at SS, and the
+clock slew at their pins reaches 98 ps at SS with the widest wire rule, over
+sign-off's 60 ps at the typical corner (run record "ECO revision"). With the
+clock buffers frozen, the ECO revision does not meet the clock-slew limit or
+the 25 ps port-register window, and is not signed off; the base's plan of
+ungated leaves in the strip with spare load (section "Floorplan") was not
+carried into the base's placement.
 
 
 Cases settled after the second review

@@ -161,6 +161,36 @@ follows the table. Macro timing rests on the macros' typical-only views
      - 0
      - n/a
      - n/a
+   * - ``clean7``
+     - ``b721132``, fresh clone
+     - stopped during sign-off (another make rebuilt stages in its folder)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``clean8``
+     - ``b721132`` (``c68d1ac``'s flow), fresh clone, 8 threads
+     - GDS and whole sign-off: SIGNOFF PASS, project checks pass
+     - 0.0 (met, flow's extraction); sign-off +26.0
+     - 0
+     - +25.2 slow, +8.2 fast; sign-off +5.0
+     - 0 (within the tracks)
+     - 0
+     - 124,704 placed (104,410 synthesized)
+     - 21,829
+   * - ``eco1`` to ``eco8``
+     - ECO revision on ``clean7`` and ``clean8`` (record "ECO revision")
+     - ECO stage; ``eco4``: sign-off ``--only slack,clocks`` failed
+     - ``eco8``: -9.9 with 25 ps of port margin; ``eco4``: sign-off -2.5
+     - ``eco8``: -139.7 with the margin
+     - ``eco8``: +15.7 slow, +4.8 fast; ``eco4``: sign-off +2.8
+     - 0 (within the tracks)
+     - 0
+     - ``eco8``: 1,486 touched
+     - n/a
    * - ``lanes1``
      - RTL of ``973fab8`` with ``LANES`` = 1
      - synthesis
@@ -185,3 +215,4 @@ Records
    06_whole_signoff
    07_hold_cells
    08_clean_rebuild
+   09_eco_revision

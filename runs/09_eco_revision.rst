@@ -1,0 +1,203 @@
+ECO revision
+============
+
+The ECO revision moves the 131 stream pins to the north edge over the east
+band and their registers into the north strip, by a script on the signed-off
+base's routed database (``eco/stream_pins.tcl``, ``make eco-revision``). The
+base is ``clean8`` (record "Clean rebuild of the base"); ``clean7``'s routed
+database, which equals it byte for byte, served the first trials. Every trial
+ran at 4 threads in a build folder of its own, from ``make eco-revision
+BASE_BUILD=...``. The ECO revision is **not signed off**: with the base's
+clock tree frozen, the clock slew at the relocated registers stays over
+sign-off's limit.
+
+What the script does
+--------------------
+
+- finds the stream port's 131 registers (the flops that drive the stream
+  outputs and those that ``m_axis_tready`` reaches), the cells on the port
+  nets and every cell that feeds only these: 749 cells;
+- takes out the 84 hold cells among them, which were sized for the base's
+  wires (below), leaving 665 to move;
+- places the pins on M5 at the north edge, west to east ``m_axis_tready``,
+  ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tdata[0]`` to ``[127]``, every
+  other track (0.096 um apart), over the cells that feed the port logic
+  (``doc/eco_stream_pins.txt``);
+- legalizes the moving cells inside the north strip of the east band with
+  every other cell locked, the registers in the strip's lowest row;
+- keeps each register on a leaf of the 8 that clocked the port registers in
+  the base (no clock buffer changes), shares them out by arrival, and puts
+  those leaves on the base tree's wide trunk rule;
+- reroutes only the nets whose pins moved or changed, then repairs slew,
+  capacitance, setup and hold in rounds on each new extraction, with every
+  unchanged cell locked;
+- writes the touched-cell counts and the list of moved cells for sign-off's
+  ``[frozen]`` table (``frozen_except.toml`` in the build folder).
+
+Trials
+------
+
+Offsets are from the sample domain's mean clock arrival over its registers;
+"flow WNS" is the script's own worst setup slack at SS after its last round,
+with the stream port's late budgets raised by the layout margin named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Flow WNS (margin)
+     - Port registers, SS / FF
+     - Touched cells
+   * - ``eco1``
+     - first version, on ``clean7``
+     - -44.1 ps (25 ps)
+     - not measured
+     - 1,068 (0.86%)
+   * - ``eco2``
+     - the base's hold cells taken out of the moving logic
+     - -27.1 ps (25 ps)
+     - +27 to +43 / +22 to +38 ps
+     - 1,714 (1.37%)
+   * - ``eco3``
+     - the 8 leaves on the wide trunk rule (M5 to M7)
+     - -9.9 ps (25 ps)
+     - +19 to +34 / +7 to +25 ps
+     - 1,486 (1.19%)
+   * - ``eco4``
+     - leaves on M6 and M7 at the default width instead
+     - -32.1 ps (25 ps)
+     - +6 to +45 / +1 to +40 ps
+     - 1,259 (1.01%)
+   * - ``eco5``
+     - ``eco3``'s script on ``clean8``
+     - equal to ``eco3``
+     - equal to ``eco3``
+     - equal to ``eco3``
+   * - ``eco6``
+     - margins 8 ps (setup) and 14 ps (tready hold) from ``eco4``'s
+       correlation; the trunk rule left 2 spacing violations on M7 through
+       four new routes, so the leaves took a rule wide on M5 and M6 only
+     - -4.7 ps (8 ps)
+     - +28.3 to +45.6 / +23.1 to +40.7 ps, clock slew up to 152 ps
+     - 1,740 (1.40%)
+   * - ``eco7``
+     - ``eco6``'s margins with the trunk rule
+     - router left 2 violations on M7
+     -
+     -
+   * - ``eco8``
+     - ``eco3``'s settings again (the committed script)
+     - -9.9 ps (25 ps)
+     - +25.8 to +33.9 / +14.4 to +24.9 ps, clock slew up to 98 ps
+     - 1,486 (1.19%)
+
+The offsets of ``eco2`` to ``eco4`` come from a probe over every rising-edge
+register; those of ``eco6`` and ``eco8`` from the ECO report (``make
+eco-report``), which also counts the macros' clock pins in the mean. The
+project's skew script on ``eco8`` reads the same: port registers +33.9 ps at
+SS (limit 25) and +24.9 ps at FF, skew 65.6 and 45.6 ps (limit 80).
+
+In ``eco1`` the worst tready path ran through three hold cells of the base
+(56 ps at SS) before the register's input and one after the pin. They had
+been sized for the base's wires, which the move replaces, so the script takes
+the hold cells of the moving logic out and repairs hold on the new routes.
+
+Sign-off on trial ``eco4``
+--------------------------
+
+``signoff run signoff/manatee_ddc_eco.toml --only slack,clocks`` on ``eco4``:
+
+::
+
+   FAIL  slack        38 of 39 items passed, 2260 s
+           fail setup/func/SS: -0.00254 ns (at least 0), m_axis_tready to u_packetizer.u_stream_port.m_axis_tdata[55]$_DFFE_PP_/D; 1 of 68258 endpoints miss, by 0.00254 ns in all
+   FAIL  clocks       14 of 16 items passed, 3737 s
+           fail slew/func/TT: 154.1 ps (at most 60), u_packetizer.u_stream_port.m_axis_tdata[75]$_DFFE_PP_/CLK; 126 of 33013 pins over
+           fail slew/shift/TT: 154.1 ps (at most 60), u_packetizer.u_stream_port.m_axis_tdata[75]$_DFFE_PP_/CLK; 126 of 33013 pins over
+
+Its port skew figure was 44.1 ps, which the clock check passed, and hold
++2.8 ps at FF. On the 131 tready paths, sign-off's setup slack at SS lay
+between 3.0 ps under and 9.0 ps over the script's (median 2.6 ps over), and
+its hold slack at FF between 10.6 and 1.1 ps under the script's (median
+5.4 ps under). ``eco6`` used margins from these figures; with the trunk rule
+they changed the routing order enough that the router left two spacing
+violations on M7 (``eco6``, ``eco7``), so the committed script keeps
+``eco3``'s margins (25 ps on the late budgets, 20 ps of hold at the tready
+registers' inputs).
+
+On ``eco6``, ``--only frozen`` passed all 6 items (``clock_tree``: 123
+changes allowed by its except list, ``placement``: 762).
+
+Cause
+-----
+
+Every clock leaf that the base tree has in the north strip lies behind a
+clock gate, so the relocated registers cannot join one. They keep the eight
+ungated leaves that clocked them beside the east pins, whose buffers (BUFx8
+and smaller) stand some 95 um south of the strip. Each such leaf now drives
+30 to 54 fF of wire and registers: on the trunk rule (five times the
+minimum width, the kit's first wide width) its registers arrive 26 to 34 ps
+after the mean at SS, and the clock slew at their pins reaches 98 ps at SS
+(``eco8``); on narrower leaves it passed 150 ps (``eco4``, ``eco6``), against
+sign-off's 60 ps at the typical corner. The specification's floorplan planned ungated leaves with spare load
+in the strip, but the base's placement filled the strip with gated
+packetizer registers, and no script placed ungated ones there.
+
+With no clock buffer added, moved or resized, no leaf choice or wire rule
+tried here brings the slew under 60 ps. Either the base gets ungated leaves
+with spare load in the strip (a change to the base, which then needs its
+closure again) or the ECO may add or resize leaf buffers in the strip (a
+change to the ECO's rules). Both need a decision on the requirements, and
+neither was made here.
+
+Touched cells and clock tree (``eco8``)
+---------------------------------------
+
+``make eco-report`` on ``eco8``, against ``clean8``:
+
+::
+
+   class      cells
+   added        419
+   moved        415
+   resized      568
+   removed       84
+   touched     1486
+   base      124704
+   percent     1.19
+
+   SS corner
+   figure                                           base                eco
+   mean register arrival                           349.4              350.4
+   skew over all sinks                              66.3               65.6
+   stream port registers window            -6.0 .. +20.5     +25.8 .. +33.9
+   sample input registers window            -2.1 .. +3.0       -3.0 .. +2.1
+
+   leaf                           rev   regs stream  load_fF          latency    slew
+   clknet_leaf_219_sample_clk     base    19     17    13.44   351.4 .. 352.8    30.3
+   clknet_leaf_219_sample_clk     eco     21     19    41.93   368.9 .. 380.3    85.3
+   clknet_leaf_220_sample_clk     base    20     20    13.90   351.0 .. 351.9    29.9
+   clknet_leaf_220_sample_clk     eco     20     20    41.11   381.9 .. 384.3    98.3
+   clknet_leaf_221_sample_clk     base    23     23    15.25   352.4 .. 352.8    32.0
+   clknet_leaf_221_sample_clk     eco     19     19    38.83   380.5 .. 381.4    96.1
+   clknet_leaf_222_sample_clk     base    22     22    14.98   351.8 .. 353.3    32.1
+   clknet_leaf_222_sample_clk     eco     18     18    40.51   379.5 .. 380.4    88.5
+   clknet_leaf_223_sample_clk     base    22     22    13.72   351.1 .. 351.9    29.8
+   clknet_leaf_223_sample_clk     eco     20     20    40.77   380.3 .. 381.6    93.8
+   clknet_port44803               base    19     19    13.16   369.5 .. 369.9    20.6
+   clknet_port44803               eco      2      2    31.17   383.7 .. 383.7    50.5
+   clknet_port44804               base     7      7     5.20   366.2 .. 366.4    14.1
+   clknet_port44804               eco      5      5    29.51   380.7 .. 380.9    42.0
+   clknet_port44805               base     1      1     0.70   343.4 .. 343.4    13.1
+   clknet_port44805               eco     28     28    53.98   376.2 .. 382.2    93.0
+
+   FF corner
+   figure                                           base                eco
+   mean register arrival                           207.4              207.9
+   skew over all sinks                              45.6               45.6
+   stream port registers window            -5.5 .. +15.4     +14.4 .. +24.9
+   sample input registers window            -3.6 .. -0.0       -4.1 .. -0.5
+
+The slew column is the largest clock slew at the leaf's sinks over both
+corners. The FF rows of the leaf table are in the report in the build folder.
