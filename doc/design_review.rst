@@ -116,7 +116,12 @@ run. It says what exercises the case, not that it has passed.
      - Port flops within 25 ps of the domain's mean at every corner. Spare
        leaf load in the north strip, which has leaves from the start.
      - early sign-off on the placed design (clocks check), then the ECO
-       revision's sign-off
+       revision's sign-off. Base ``clean8``: port flops +20.5 ps at SS
+       (project script), sign-off's clocks check passed. ECO trials: every
+       leaf in the north strip of ``clean8`` is gated, so the relocated
+       flops keep leaves 95 um away and arrive 26 to 34 ps after the mean at
+       SS (``eco8``); sign-off's clocks check failed on their clock slew
+       (``eco4``). Open (run record "ECO revision").
    * - DR-12
      - 50 ps of skew plus macros 40 ps early is 90 ps, over the limit, and
        the offset halves at the fast corner, so hold at macro inputs still
@@ -222,5 +227,10 @@ run. It says what exercises the case, not that it has passed.
      - major
      - The ECO revision has its own configuration with the locked limits,
        591 ps ``m_axis_*`` delays, at most 3% touched standard-cell instances
-       and a frozen table. The ECO is not built yet.
-     - the ECO revision's early sign-off and sign-off, once it is built
+       and a frozen table.
+     - the ECO revision's sign-off. ``signoff run
+       signoff/manatee_ddc_eco.toml --only slack,clocks`` on trial ``eco4``
+       timed the stream ports against 591 ps (its SDC's input and output
+       delays) and failed setup by 2.5 ps on one tready path and the clock
+       slew; ``--only frozen`` passed on ``eco6`` with its except list. No
+       whole sign-off has passed (run record "ECO revision").

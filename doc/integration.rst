@@ -32,9 +32,31 @@ Clocks
 The two clocks are asynchronous, and the block needs no phase relation
 between them. Every crossing inside is synchronized. The stream and sample
 ports are in the ``sample_clk`` domain, the AHB-Lite ports in the ``hclk``
-domain. The block's own trees start at its clock pins, its port flops
-arrive within 25 ps of each domain's mean latency, and the Liberty view gives
-the timing at every port.
+domain. The block's own trees start at its clock pins, and the Liberty view
+gives the timing at every port. The mean clock arrival at the registers,
+from the clock pin, in the signed-off base revision (``clean8``, sign-off's
+figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``sample_clk``
+     - 339.5 ps
+     - 258.3 ps
+     - 212.4 ps
+   * - ``hclk``
+     - 223.6 ps
+     - 169.0 ps
+     - 138.3 ps
+
+In the base revision the port flops arrive within 25 ps of their domain's
+mean (+20.5 ps at SS at most). In the ECO revision the stream port's flops
+arrive 26 to 34 ps after it at SS (trial ``eco8``), and that revision is not
+signed off (section "ECO revision").
 
 
 Resets
@@ -170,26 +192,79 @@ analysis.
 Hand-off views
 --------------
 
-``make handoff`` writes the block's views from the final database into
-``build/handoff/``: the GDS, an abstract LEF, Liberty timing models for the
-slow and fast corners (each written in a session with only its own corner
-loaded, from the extracted SPEF, and without the input driving cell), the
-netlist, the SPEF of the routed database after its ECO stage and the SDC
-written after the clock tree. The timing models leave out exceptions given
-with ``-through`` or ``-to``, so paths through the clock-crossing bounds are
-modelled tighter than the block times them. The target ran end to end on the
-routed runs ``run3`` and ``run4``; the views were written, and were not read
-back into a chip-level timing run here.
+``make handoff`` writes the base revision's views from its final database
+into ``build/handoff/``, and ``make eco-handoff`` the ECO revision's into
+``build/eco/handoff/``. Each folder holds the same set:
 
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Corners and modes
+   * - ``manatee_ddc.gds``
+     - layout, with the kit's drawn standard cells merged in; the kit ships
+       the macros without a drawn layout, so their cells are empty and the
+       chip takes them from the macros' own views
+     - n/a
+   * - ``manatee_ddc.lef``
+     - abstract: outline, pins, obstructions by layer
+     - n/a
+   * - ``manatee_ddc_slow.lib``
+     - timing model from the extracted layout
+     - SS (0.63 V, 100 C), function mode
+   * - ``manatee_ddc_fast.lib``
+     - timing model from the extracted layout
+     - FF, function mode
+   * - ``manatee_ddc.v``
+     - netlist after fill, with the scan chains
+     - n/a
+   * - ``manatee_ddc.spef``
+     - parasitics of the routed database after its last repair
+     - one extraction; the kit has one set of RC rules for all corners
+   * - ``manatee_ddc_func.sdc``
+     - constraints of function mode, written after the clock tree
+     - function mode
+   * - ``manatee_ddc_shift.sdc``
+     - constraints of scan shift, written after the clock tree
+     - shift mode
+
+Each timing model is written in a session that holds only its own corner,
+from the extracted SPEF and without the input driving cell, since with both
+corners loaded the fast model would take the slow clock-to-output and hide
+hold at the chip level. The models cover function mode only; shift mode is
+timed from the netlist, SPEF and ``manatee_ddc_shift.sdc``. They leave out
+exceptions given with ``-through`` or ``-to``, so paths through the
+clock-crossing bounds are modelled tighter than the block times them. The
+macros have typical-only timing views (derated by 10% inside the block), so
+every slack, latency and model arc that passes through a macro is an
+estimate in that respect, as is the macros' share of the power and drop
+figures. The views were written and read back by no chip-level timing run
+here.
 
 ECO revision
 ------------
 
 The recorder's network engine may move on the chip floorplan, so both
-revisions ship. Their RTL is the same. In the ECO revision the 131 stream
-pins stand on the north edge, over the east part of the block, in the order
-that the ECO script writes into the LEF, and their input and output delays
-are 591 ps. Everything else is as in the base revision: outline, macros,
-power grid, clock tree, the other pins and their budgets. The integrator
-picks the revision that matches the chip floorplan, and the two are
-interchangeable otherwise.
+revisions are planned. Their RTL is the same. In the ECO revision the 131
+stream pins stand on the north edge over the east part of the block, and
+their input and output delays are 591 ps (``signoff/manatee_ddc_eco.limits.toml``).
+Everything else is planned as in the base revision: outline, macros, power
+grid, clock tree, the other pins and their budgets.
+
+**The ECO revision is not signed off.** Its relocated stream flops keep clock
+leaves whose buffers stand some 95 um away, since every leaf of the frozen
+tree in the north strip is gated. Their clock slew reaches 98 ps at SS, over
+sign-off's 60 ps at the typical corner, and their clock arrives 26 to 34 ps
+after the mean at SS (run record "ECO revision"). Until it is signed off,
+only the base revision is fit for the chip. ``make eco-handoff`` writes the
+same set of views as the base's from the ECO's final database, for floorplan
+and pin studies only.
+
+Stream pins of the ECO revision, as the ECO script places them (pin centres
+in um from the die's lower left corner; every pin is 0.024 um wide and
+0.084 um deep on M5,
+the size of the base revision's south pins):
+
+.. literalinclude:: eco_stream_pins.txt
+   :language: none

@@ -126,8 +126,12 @@ violations on M7 (``eco6``, ``eco7``), so the committed script keeps
 ``eco3``'s margins (25 ps on the late budgets, 20 ps of hold at the tready
 registers' inputs).
 
-On ``eco6``, ``--only frozen`` passed all 6 items (``clock_tree``: 123
-changes allowed by its except list, ``placement``: 762).
+On ``eco6``, ``signoff run ... --only slack,clocks,electrical,frozen,goals``
+passed frozen (6 of 6 items; ``clock_tree``: 123 changes allowed by its except
+list, ``placement``: 762), electrical (13 of 13) and slack (39 of 39), so the
+margins from ``eco4``'s correlation close the stream ports' timing at
+sign-off; its clock check had not ended when this record was written, and
+its own ECO report read a clock slew of up to 152 ps at SS.
 
 Cause
 -----
