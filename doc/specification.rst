@@ -999,9 +999,10 @@ widths. Each channel also keeps room for the hold cells at the macro inputs.
 The north strip of the east band holds some packetizer registers from the
 start, so the base clock tree already has leaves there, and those leaves keep
 spare load for the 131 relocated stream flops of the ECO revision. The
-signed-off base does not meet this: the placer filled the strip with gated
-packetizer registers, so every leaf there lies behind a clock gate, and no
-script places ungated registers in the strip (section "ECO revision").
+signed-off base does not meet this: no script places packetizer registers
+in the strip, and the placer filled it with the filter engine's registers,
+mostly the resampler's, behind their clock gates, so every leaf there lies
+behind a clock gate (section "ECO revision").
 
 
 Clocking

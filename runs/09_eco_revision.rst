@@ -144,9 +144,12 @@ and smaller) stand some 95 um south of the strip. Each such leaf now drives
 minimum width, the kit's first wide width) its registers arrive 26 to 34 ps
 after the mean at SS, and the clock slew at their pins reaches 98 ps at SS
 (``eco8``); on narrower leaves it passed 150 ps (``eco4``, ``eco6``), against
-sign-off's 60 ps at the typical corner. The specification's floorplan planned ungated leaves with spare load
-in the strip, but the base's placement filled the strip with gated
-packetizer registers, and no script placed ungated ones there.
+sign-off's 60 ps at the typical corner. The specification's floorplan
+planned packetizer registers in the strip, so that the base tree would have
+leaves there with spare load; no script placed them, and the placer filled
+the strip with the filter engine's registers, mostly the resampler's: all
+20 leaf buffers of ``clean8`` that stand in the strip drive clocks behind
+the engine's and the resampler's clock gates.
 
 With no clock buffer added, moved or resized, no leaf choice or wire rule
 tried here brings the slew under 60 ps. Either the base gets ungated leaves
