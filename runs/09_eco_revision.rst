@@ -158,6 +158,33 @@ closure again) or the ECO may add or resize leaf buffers in the strip (a
 change to the ECO's rules). Both need a decision on the requirements, and
 neither was made here.
 
+A trial base with the stream pins at the north end of the east edge
+--------------------------------------------------------------------
+
+To see what a base change would bring, trial ``baseNE`` ran the base flow
+with one change: the stream pins constrained to the top 30 um of the east
+edge, beside the north strip (a scratch copy of ``flow/``, not committed),
+and trial ``ecoNE`` ran the committed ECO script on it.
+
+- ``baseNE``: routed with no router violation; after its ECO stage the
+  flow's setup met with its 30 ps margin and hold was +22.9 ps (SS) and
+  +7.6 ps (FF). The skew script failed: 89.0 ps at SS (limit 80), with the
+  macros' clock pins up to +62.4 ps from the mean; port registers +23.7 ps.
+  It had 7,446 hold cells (``clean8``: 9,128). No sign-off ran on it.
+- ``ecoNE``: the 131 registers moved some 10 to 30 um, onto 14 leaves of 6 to
+  12 registers that the base tree had built in the strip, each driven by a
+  BUFx4. 979 standard cells were touched (0.78%), and the flow's setup was
+  -0.7 ps with the 25 ps port margin. The leaves' load rose from about 6.5
+  to 19 to 33 fF, the clock slew at their registers reached 69 to 116 ps at
+  SS, and the registers arrived 33.3 to 55.2 ps after the mean at SS (18.2
+  to 31.0 ps at FF).
+
+So pins next to the strip shorten the move but do not by themselves keep
+the slew under 60 ps: the base's leaves for the port registers are sized for
+their own load. A base that leaves the ECO room needs both the short move
+and leaf buffers for the port registers sized for the added load (the
+specification's "spare load"), and its skew closed again.
+
 Touched cells and clock tree (``eco8``)
 ---------------------------------------
 
