@@ -181,9 +181,22 @@ and trial ``ecoNE`` ran the committed ECO script on it.
 
 So pins next to the strip shorten the move but do not by themselves keep
 the slew under 60 ps: the base's leaves for the port registers are sized for
-their own load. A base that leaves the ECO room needs both the short move
-and leaf buffers for the port registers sized for the added load (the
-specification's "spare load"), and its skew closed again.
+their own load.
+
+A second trial base (``baseNE`` again, with one more change in a scratch
+copy of ``flow/cts.tcl``) gave the 14 leaf buffers of the stream port's
+registers BUFx12f in place of BUFx4 after the tree's tuning, as spare drive
+for the ECO. Its skew script still read 89.0 ps at SS (macro clock pins up
+to +63.2 ps), port registers +24.5 ps. The committed ECO script on it
+(``ecoNE2``) touched 1,292 standard cells (1.03%); the leaves' clock slew was
+31.5 to 54.9 ps at SS, the stream port registers +18.4 to +25.6 ps from the
+mean at SS and +10.1 to +16.6 ps at FF, and the flow's setup -11.5 ps with
+the 25 ps port margin. No sign-off ran on either.
+
+A base that leaves the ECO room therefore needs the stream pins beside the
+strip and leaf buffers for the port registers sized for the added load (the
+specification's "spare load"), and its skew closed again around the macros'
+leaves; that is a change to the frozen base.
 
 Touched cells and clock tree (``eco8``)
 ---------------------------------------

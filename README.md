@@ -30,7 +30,10 @@ the best trial (`eco8`), and sign-off read 154 ps at TT on a narrower one
 (`eco4`), against its limit of 60 ps; their clock also arrives 26 to 34 ps
 after the mean at SS, against the specification's 25 ps. Meeting either
 needs a change to the base or to the ECO's rule that no clock buffer changes
-([runs/09_eco_revision.rst](runs/09_eco_revision.rst)). Release 1.0 is not
+([runs/09_eco_revision.rst](runs/09_eco_revision.rst)). A trial base with
+the stream pins beside the strip and larger leaf buffers for the port
+registers brought the ECO's clock slew to 55 ps at SS at most (trial
+`ecoNE2`, not signed off; that base's skew was 89 ps). Release 1.0 is not
 made.
 
 Every figure below is from `clean8` (commit `b721132`) unless the row names
