@@ -254,9 +254,9 @@ grid, clock tree, the other pins and their budgets.
 
 **The ECO revision is not signed off.** Its relocated stream flops keep clock
 leaves whose buffers stand some 95 um away, since every leaf of the frozen
-tree in the north strip is gated. Their clock slew reaches 98 ps at SS, over
-sign-off's 60 ps at the typical corner, and their clock arrives 26 to 34 ps
-after the mean at SS (run record "ECO revision"). Until it is signed off,
+tree in the north strip is gated. Sign-off reads their clock slew at
+144.9 ps at the typical corner, against its limit of 60 ps, and their clock
+arrives 26 to 34 ps after the mean at SS (run record "ECO revision"). Until it is signed off,
 only the base revision is fit for the chip. ``make eco-handoff`` writes the
 same set of views as the base's from the ECO's final database, for floorplan
 and pin studies only.

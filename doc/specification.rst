@@ -1252,9 +1252,10 @@ rebuilds it byte for byte at 8 threads.
 The base tree has no ungated leaf in the north strip: every leaf there lies
 behind a clock gate, so the relocated stream flops cannot join one and keep
 the leaves that clocked them beside the east pins, whose wires then run some
-95 um north. Their clock arrives 26 to 34 ps after the mean at SS, and the
-clock slew at their pins reaches 98 ps at SS with the widest wire rule, over
-sign-off's 60 ps at the typical corner (run record "ECO revision"). With the
+95 um north. Their clock arrives 26 to 34 ps after the mean at SS, and
+sign-off reads the clock slew at their pins at 144.9 ps at the typical
+corner with the widest wire rule, against its limit of 60 ps (run record
+"ECO revision"). With the
 clock buffers frozen, the ECO revision does not meet the clock-slew limit or
 the 25 ps port-register window, and is not signed off; the base's plan of
 ungated leaves in the strip with spare load (section "Floorplan") was not

@@ -158,6 +158,58 @@ closure again) or the ECO may add or resize leaf buffers in the strip (a
 change to the ECO's rules). Both need a decision on the requirements, and
 neither was made here.
 
+Whole sign-off of ``eco8``
+--------------------------
+
+``make eco-signoff`` on ``eco8`` (the committed script's result on
+``clean8``), eleven cores, from the working checkout, so that ``lock`` ran:
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 85 s
+   PASS  bench        14 of 14 items passed, 153 s
+   PASS  design       14 of 14 items passed, 170 s
+   PASS  structure    7 of 7 items passed, 171 s
+   PASS  coverage     11 of 11 items passed, 298 s
+   PASS  equiv        6 of 6 items passed, 683 s
+   PASS  mutants      2 of 2 items passed, 794 s
+   PASS  frozen       6 of 6 items passed, 1387 s
+   PASS  gatesim      20 of 20 items passed, 2049 s
+   PASS  lvs          7 of 7 items passed, 2224 s
+   PASS  grid         7 of 7 items passed, 2456 s
+   PASS  crossings    7 of 7 items passed, 2764 s
+   PASS  drc          3 of 3 items passed, 3479 s
+   PASS  rtl          7 of 7 items passed, 3618 s
+   PASS  placement    4 of 4 items passed, 3810 s
+   PASS  power        4 of 4 items passed, 4294 s
+   PASS  electrical   13 of 13 items passed, 5030 s
+   PASS  parasitics   3 of 3 items passed, 5046 s
+   FAIL  slack        37 of 39 items passed, 5059 s
+           fail hold/func/FF: -0.006924 ns (at least 0), u_packetizer.u_stream_port.m_axis_tdata[110]$_DFFE_PP_/QN to u_packetizer.u_stream_port.m_axis_tdata[118]$_DFFE_PP_/SI; 14 of 68244 endpoints miss, by 0.04623 ns in all
+           fail hold/shift/FF: -0.006924 ns (at least 0), u_packetizer.u_stream_port.m_axis_tdata[110]$_DFFE_PP_/QN to u_packetizer.u_stream_port.m_axis_tdata[118]$_DFFE_PP_/SI; 14 of 68244 endpoints miss, by 0.04623 ns in all
+   PASS  corners      11 of 11 items passed, 5060 s
+   PASS  macros       19 of 19 items passed, 5284 s
+   PASS  ir           2 of 2 items passed, 5289 s
+   PASS  exceptions   3 of 3 items passed, 6904 s
+   PASS  constrained  19 of 19 items passed, 6907 s
+   FAIL  clocks       14 of 16 items passed, 6907 s
+           fail slew/func/TT: 144.93 ps (at most 60), u_packetizer.u_stream_port.m_axis_tdata[75]$_DFFE_PP_/CLK; 124 of 33013 pins over
+           fail slew/shift/TT: 144.93 ps (at most 60), u_packetizer.u_stream_port.m_axis_tdata[75]$_DFFE_PP_/CLK; 124 of 33013 pins over
+   PASS  sdc          23 of 23 items passed, 6908 s
+
+The routing check and the goals (the touched-cell goal among them) had not
+ended when this record was committed, some 7,600 s into the run; the verdict
+is a failure on slack and clocks whatever they give.
+
+Sign-off reads the clock slew at the relocated registers at 144.9 ps at TT,
+where the ECO report's own timing read 98 ps at SS: the two extractions of
+the wide leaves differ, and this record does not settle why. The hold misses
+are scan hops between relocated registers on different leaves, which the
+script's hold repair, with its margin just under zero, left at +4.8 ps at
+the fast corner in its own timing. ``make eco-equivalence`` on the same
+netlist proved it equal to the RTL.
+
 A trial base with the stream pins at the north end of the east edge
 --------------------------------------------------------------------
 

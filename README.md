@@ -25,10 +25,12 @@ is the ECO revision's start. RTL freeze: commit `973fab8`.
 **ECO revision (stream pins on the north edge): not signed off.** The ECO
 script runs on the base's routed database, but every clock leaf in the north
 strip is gated, so the relocated stream registers keep leaves whose buffers
-stand some 95 um away. The clock slew at their pins reaches 98 ps at SS on
-the best trial (`eco8`), and sign-off read 154 ps at TT on a narrower one
-(`eco4`), against its limit of 60 ps; their clock also arrives 26 to 34 ps
-after the mean at SS, against the specification's 25 ps. Meeting either
+stand some 95 um away. The whole sign-off of the committed script's result
+(trial `eco8`) failed two checks: clock slew at their pins 144.9 ps at TT
+(limit 60, 124 pins) and hold at FF on 14 scan hops between them (-6.9 ps);
+25 other checks passed, frozen parts, equivalence and electrical among
+them, and routing and goals had not ended at this commit. Their clock also arrives 26 to 34 ps after the mean at SS, against
+the specification's 25 ps. Meeting either
 needs a change to the base or to the ECO's rule that no clock buffer changes
 ([runs/09_eco_revision.rst](runs/09_eco_revision.rst)). A trial base with
 the stream pins beside the strip and larger leaf buffers for the port
@@ -60,11 +62,12 @@ another run.
 | Scan | 16 chains, shift simulation | 16 chains shift through on the final netlist | `clean8`, `b721132` | met |
 | Four-state check | no unknown control output after reset | pass | `clean8`, `b721132` | met |
 | Whole sign-off, base | SIGNOFF PASS | SIGNOFF PASS (`lock` not applicable in the clone; CI compares it) | `clean8`, `b721132` | signed off |
-| ECO: touched cells | at most 3% of 124,704 | 1,486 (1.19%): 419 added, 415 moved, 568 resized, 84 removed | trial `eco8`, script of `5bd3994` | met in the script's count; no whole sign-off |
-| ECO: stream delays | 591 ps each way | setup -2.5 ps at SS on one tready path (sign-off `--only slack` on trial `eco4`); the layout's own timing -9.9 ps with 25 ps of margin on `eco8` | `eco4`, `eco8` | not met at sign-off yet |
-| ECO: clock slew at the relocated registers | 60 ps at TT (sign-off) | 154.1 ps at TT (sign-off on `eco4`); 98 ps at SS (ECO report on `eco8`) | `eco4`, `eco8` | **missed** |
+| ECO: touched cells | at most 3% of 124,704 | 1,486 (1.19%): 419 added, 415 moved, 568 resized, 84 removed | trial `eco8`, script of `5bd3994` | met in the script's count; sign-off's goal check had not ended |
+| ECO: setup and hold with 591 ps stream delays | met | `eco8` (whole sign-off): setup met, hold -6.9 ps at FF on 14 scan hops between relocated registers; `eco6` (`--only slack`): passed | `eco8`, `eco6` | **missed** on `eco8` |
+| ECO: clock slew at the relocated registers | 60 ps at TT (sign-off) | 144.9 ps at TT, 124 pins (whole sign-off of `eco8`); the ECO report's own reading 98 ps at SS | `eco8`, script of `5bd3994` | **missed** |
 | ECO: port registers against the mean | within 25 ps | +25.8 to +33.9 ps (SS), +14.4 to +24.9 ps (FF) | `eco8` | **missed** at SS, in `signoff/pending` |
-| ECO: frozen parts | outline, logic, clock tree, placement with named exceptions | `--only frozen` passed (6 of 6) | trial `eco6` | met on that trial |
+| ECO: frozen parts | outline, logic, clock tree, placement with named exceptions | frozen passed (6 of 6) in the whole sign-off | `eco8` | met |
+| ECO: equivalence with the frozen RTL | proved | `make eco-equivalence`: equivalent; sign-off's equiv and rtl passed | `eco8` | met |
 
 The macros have typical-only timing and power views (derated by 10% in
 timing), so every slack, power and drop figure above is an estimate in that
