@@ -216,3 +216,4 @@ Records
    07_hold_cells
    08_clean_rebuild
    09_eco_revision
+   10_clock_slew
