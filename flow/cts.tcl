@@ -20,7 +20,7 @@ read_db $env(STAGE_INPUT)
 set block [ord::get_db_block]
 set stage_dir $env(STAGE_DIR)
 
-read_sdc $env(FUNC_SDC)
+read_sdc $env(REPAIR_SDC)
 
 set barred {}
 foreach cell [get_lib_cells $repair_dont_use] {
@@ -205,11 +205,8 @@ dict for {inst_name entries} $pins_by_inst {
     # The clock port's own net is never one: a buffer hung there with its
     # long wire loaded the port's driver and made the whole tree 200 ps
     # later, while the macro seemed to meet the mean taken before.
-    set master BUFx8_ASAP7_75t_L
     set candidates {}
     if {$nearest ne "NULL"} {
-        set master [[driver_of $nearest] getMaster]
-        set master [$master getName]
         set net $nearest
         while {[llength $candidates] < 6} {
             set driver [driver_of $net]
@@ -233,7 +230,15 @@ dict for {inst_name entries} $pins_by_inst {
         $pin_iterm connect [lindex $candidates 0]
         lappend load_pins $inst_name/[[$pin_iterm getMTerm] getName]
     }
-    # The buffer stands in the pin channel, just outside the halo
+    # Each macro gets two buffers: a leaf buffer in the pin channel, just
+    # outside the halo, and a drive buffer of the largest tree size beside
+    # the driver of the net above (see tune_drive), which drives the long
+    # wire between them as a trunk. A leaf buffer alone, hung from the net
+    # above, loaded that net with the wire: where the nearest ungated leaf
+    # was far, as for the history banks among the engine's gated registers,
+    # it left the macro up to 60 ps after the mean and every register below
+    # those nets later too. A drive buffer alone put the wire on the leaf,
+    # and the macro clock pins saw up to 170 ps of slew.
     set box [[$iterm getInst] getBBox]
     set outside [expr {($macro_halo + 0.5) * $micron}]
     if {$x - [$box xMin] < [$box xMax] - $x} {
@@ -241,12 +246,19 @@ dict for {inst_name entries} $pins_by_inst {
     } else {
         set x [expr {[$box xMax] + $outside}]
     }
-    insert_buffer -buffer_cell $master -net [[lindex $candidates 0] getName] -load_pins [get_pins $load_pins] \
+    insert_buffer -buffer_cell $macro_leaf_cell -net [[lindex $candidates 0] getName] -load_pins [get_pins $load_pins] \
         -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
         -buffer_name clkbuf_macro -net_name clknet_macro
-    lappend macro_leaves [list [lindex $load_pins 0] [driver_of [$iterm getNet]] $candidates $root]
-    puts [format "CTS %s: own leaf %s, nearest register leaf %.1f um away" $inst_name $master \
-        [expr {$nearest_distance / double($micron)}]]
+    set leaf_buffer [driver_of [$iterm getNet]]
+    lassign [lrange [driver_location [lindex $candidates 0]] end-1 end] drive_x drive_y
+    insert_buffer -buffer_cell $macro_drive_cell -net [[lindex $candidates 0] getName] \
+        -load_pins [get_pins [$leaf_buffer getName]/A] \
+        -location [list [expr {double($drive_x) / $micron}] [expr {double($drive_y) / $micron}]] \
+        -buffer_name clkbuf_macro_drive -net_name clknet_macro_drive
+    set drive_buffer [driver_of [input_net $leaf_buffer]]
+    lappend macro_leaves [list [lindex $load_pins 0] $drive_buffer $candidates $root]
+    puts [format "CTS %s: leaf %s and drive %s, nearest register leaf %.1f um away" $inst_name $macro_leaf_cell \
+        $macro_drive_cell [expr {$nearest_distance / double($micron)}]]
 }
 
 # MACRO LEAF TIMING
@@ -299,11 +311,24 @@ proc register_mean {pins corner} {
 # probe pin's arrival closest to the target against the mean, never more
 # than 15 ps before it, so that routed wires leave no macro more than the
 # plan's 20 ps early; returns the level, the offset and the mean.
-proc tune_drive {buffer probe candidates mean_pins target} {
+proc move_beside_driver {buffer net} {
+    lassign [lrange [driver_location $net] end-1 end] x y
+    $buffer setLocation $x $y
+}
+
+# A macro's drive buffer stands beside the driver of each candidate net, so
+# that the net above gains one pin and no wire.
+# Where sizes are given, smallest first, each is tried on each candidate
+# net too. A net whose every size brings the probe more than floor ps before
+# the mean ends the search, since the nets above it come earlier still.
+proc tune_drive {buffer probe candidates mean_pins target {beside 0} {sizes {}} {floor -15.0}} {
     foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal]} {
             set input $iterm
         }
+    }
+    if {$sizes eq {}} {
+        set sizes [list [[$buffer getMaster] getName]]
     }
     set best {}
     set best_offset inf
@@ -313,27 +338,44 @@ proc tune_drive {buffer probe candidates mean_pins target} {
     foreach net $candidates {
         $input disconnect
         $input connect $net
-        estimate_parasitics -placement
-        set mean [register_mean $mean_pins slow]
-        set offset [expr {[arrival $probe slow] - $mean}]
-        if {$offset >= -15.0 && abs($offset - $target) < abs($best_offset - $target)} {
-            set best [list $net $level $mean]
-            set best_offset $offset
+        if {$beside} {
+            move_beside_driver $buffer $net
         }
-        if {$offset > $latest_offset} {
-            set latest [list $net $level $mean]
-            set latest_offset $offset
+        set too_early 1
+        foreach size $sizes {
+            $buffer swapMaster [[ord::get_db] findMaster $size]
+            estimate_parasitics -placement
+            set mean [register_mean $mean_pins slow]
+            set offset [expr {[arrival $probe slow] - $mean}]
+            if {$offset >= $floor} {
+                set too_early 0
+            }
+            if {$offset >= $floor && abs($offset - $target) < abs($best_offset - $target)} {
+                set best [list $net $level $mean $size]
+                set best_offset $offset
+            }
+            if {$offset > $latest_offset} {
+                set latest [list $net $level $mean $size]
+                set latest_offset $offset
+            }
         }
         incr level
+        if {$too_early} {
+            break
+        }
     }
-    # Every candidate more than 15 ps early: take the latest of them
+    # Every candidate too early: take the latest of them
     if {$best eq {}} {
         set best $latest
         set best_offset $latest_offset
     }
     $input disconnect
     $input connect [lindex $best 0]
-    return [list [lindex $best 1] $best_offset [lindex $best 2]]
+    if {$beside} {
+        move_beside_driver $buffer [lindex $best 0]
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 3]]
+    return [list [lindex $best 1] $best_offset [lindex $best 2] [lindex $best 3]]
 }
 
 estimate_parasitics -placement
@@ -351,18 +393,18 @@ foreach leaf $macro_leaves {
         dict set means [$root getName] [mean_pins $clock slow]
     }
     set pins [dict get $means [$root getName]]
-    lassign [tune_drive $buffer [get_pins $pin_name] $candidates $pins -10.0] level offset mean
-    puts [format "CTS %s driven %d levels above its register leaf, %+.1f ps against the mean of %.1f ps" \
-        $pin_name [expr {$level + 1}] $offset $mean]
+    lassign [tune_drive $buffer [get_pins $pin_name] $candidates $pins -10.0 1 $tree_buffers] level offset mean size
+    puts [format "CTS %s driven %d levels above its register leaf by a %s, %+.1f ps against the mean of %.1f ps" \
+        $pin_name [expr {$level + 1}] $size $offset $mean]
 }
 
 # PORT REGISTERS
 # The registers right at the sample input and the stream interface must
-# be clocked within 25 ps of the domain's mean. Where the port registers
-# of one leaf are on average more than 5 ps off, they get a leaf buffer of
-# their own at their centre, driven from the leaf's net or one above it,
-# whichever brings them closest to 5 ps before the mean: routed wires made
-# these leaves some 5 ps later against the mean than the estimates.
+# be clocked within 25 ps of the domain's mean. The sample port registers
+# of each leaf get a leaf buffer of their own at their centre, whose drive,
+# from the leaf's net or one above it, and size bring them closest to
+# port_leaf_target: routed wires made these leaves up to 15 ps later
+# against the mean than the estimates (trial base3).
 proc ancestors {net count} {
     set found [list $net]
     while {[llength $found] < $count} {
@@ -383,19 +425,17 @@ proc sta_pin {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-set port_registers [dict create]
-foreach pin [get_fanout -from [get_ports {smp_* m_axis_tready}] -endpoints_only] {
-    dict set port_registers [get_full_name [$pin instance]] [$pin instance]
+proc register_clock_iterm {register} {
+    set clock_pin [lindex [get_pins -of_objects $register -filter "is_register_clock == 1"] 0]
+    return [[ord::get_db_block] findITerm [get_full_name $clock_pin]]
 }
-foreach pin [get_fanin -to [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}] -startpoints_only] {
-    if {![$pin is_top_level_port]} {
-        dict set port_registers [get_full_name [$pin instance]] [$pin instance]
-    }
+
+set sample_registers [dict create]
+foreach pin [get_fanout -from [get_ports smp_*] -endpoints_only] {
+    dict set sample_registers [get_full_name [$pin instance]] [register_clock_iterm [$pin instance]]
 }
 set groups [dict create]
-dict for {name register} $port_registers {
-    set clock_pin [lindex [get_pins -of_objects $register -filter "is_register_clock == 1"] 0]
-    set iterm [$block findITerm [get_full_name $clock_pin]]
+dict for {name iterm} $sample_registers {
     dict lappend groups [[$iterm getNet] getName] $iterm
 }
 
@@ -416,9 +456,6 @@ dict for {leaf_name iterms} $groups {
     }
     set count [llength $iterms]
     set offset [expr {$total / $count - $sample_mean}]
-    if {abs($offset) <= 5.0} {
-        continue
-    }
     set leaf [$block findNet $leaf_name]
     set master [[[driver_of $leaf] getMaster] getName]
     set candidates [ancestors $leaf 6]
@@ -427,12 +464,123 @@ dict for {leaf_name iterms} $groups {
         -location [list [expr {double($sum_x) / $count / $micron}] [expr {double($sum_y) / $count / $micron}]] \
         -buffer_name clkbuf_port -net_name clknet_port
     set buffer [driver_of [[lindex $iterms 0] getNet]]
-    lassign [tune_drive $buffer [lindex $pins 0] $candidates $sample_pins -5.0] level tuned sample_mean
+    lassign [tune_drive $buffer [lindex $pins 0] $candidates $sample_pins $port_leaf_target 0 $tree_buffers \
+        $port_leaf_floor] level tuned sample_mean size
     incr regrouped $count
-    puts [format "CTS %d port registers of %s from %+.1f to %+.1f ps against the mean, driven %d levels above" \
-        $count $leaf_name $offset $tuned $level]
+    puts [format "CTS %d port registers of %s from %+.1f to %+.1f ps against the mean, %s driven %d levels above" \
+        $count $leaf_name $offset $tuned $size $level]
 }
-puts "CTS $regrouped port registers on leaves of their own"
+puts "CTS $regrouped sample port registers on leaves of their own"
+
+# STREAM PORT LEAVES
+# The stream port's registers get leaves of their own in the strip, which
+# the ECO revision keeps when it moves them and their pins to the north
+# edge. The registers are split by place into groups of about
+# port_leaf_registers, each on a buffer of the largest tree size at its
+# centre, so that the wire and the pins that the ECO adds to a leaf still
+# meet the clock slew limit. Each is driven from the net above its old leaf
+# that brings it nearest port_leaf_target, early enough that the lateness
+# that the ECO's longer leaves add keeps both revisions in the port window.
+set stream_registers [dict create]
+foreach pin [get_fanout -from [get_ports m_axis_tready] -endpoints_only] {
+    dict set stream_registers [get_full_name [$pin instance]] [register_clock_iterm [$pin instance]]
+}
+foreach pin [get_fanin -to [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}] -startpoints_only] {
+    if {![$pin is_top_level_port]} {
+        dict set stream_registers [get_full_name [$pin instance]] [register_clock_iterm [$pin instance]]
+    }
+}
+
+# Groups by k-means on the registers' places, seeded in x order
+set stream_iterms [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+}}} [dict values $stream_registers]]
+set group_count [expr {int(ceil(double([llength $stream_iterms]) / $port_leaf_registers))}]
+set centres {}
+for {set index 0} {$index < $group_count} {incr index} {
+    set iterm [lindex $stream_iterms [expr {int(($index + 0.5) * [llength $stream_iterms] / $group_count)}]]
+    lappend centres [lrange [$iterm getAvgXY] 1 2]
+}
+for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $group_count {}]
+    foreach iterm $stream_iterms {
+        lassign [$iterm getAvgXY] valid x y
+        set best 0
+        set best_distance inf
+        for {set index 0} {$index < $group_count} {incr index} {
+            lassign [lindex $centres $index] centre_x centre_y
+            set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        lset members $best [concat [lindex $members $best] [list $iterm]]
+    }
+    set centres {}
+    foreach group $members {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] valid x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [expr {max(1, [llength $group])}]
+        lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+}
+
+# The buffer may also be one or two sizes under port_leaf_cell, which fills
+# in the steps of some 40 ps between one tree level and the next; BUFx8
+# still meets the slew target with the ECO's load (specification,
+# Clocking).
+set stream_leaf_sizes [lrange $tree_buffers [lsearch $tree_buffers $port_leaf_cell]-2 end]
+set stream_leaves 0
+estimate_parasitics -placement
+foreach group $members centre $centres {
+    if {[llength $group] == 0} {
+        continue
+    }
+    set leaf [[lindex $group 0] getNet]
+    set candidates [ancestors $leaf 6]
+    set pins [lmap iterm $group {sta_pin $iterm}]
+    set offset [expr {[arrival [lindex $pins 0] slow] - $sample_mean}]
+    foreach iterm [lrange $group 1 end] {
+        if {[$iterm getNet] ne $leaf} {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+    }
+    insert_buffer -buffer_cell $port_leaf_cell -net [$leaf getName] -load_pins $pins \
+        -location [lmap value $centre {expr {$value / $micron}}] \
+        -buffer_name clkbuf_stream -net_name clknet_stream
+    set buffer [driver_of [[lindex $group 0] getNet]]
+    lassign [tune_drive $buffer [lindex $pins 0] $candidates $sample_pins $port_leaf_target 0 $stream_leaf_sizes \
+        $port_leaf_floor] level tuned sample_mean size
+    incr stream_leaves
+    puts [format "CTS stream leaf of %d registers at %.1f %.1f um from %+.1f to %+.1f ps against the mean, %s driven %d levels above" \
+        [llength $group] {*}[lmap value $centre {expr {$value / $micron}}] $offset $tuned $size $level]
+}
+puts "CTS [dict size $stream_registers] stream port registers on $stream_leaves leaves of their own"
+
+# Leaves of the builder that held only stream port registers are now empty
+set emptied {}
+foreach leaf [dict get $leaves sample_clk] {
+    set net [lindex $leaf 0]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set buffer [driver_of $net]
+        set above [input_net $buffer]
+        lappend emptied $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+dict set leaves sample_clk [lmap leaf [dict get $leaves sample_clk] {
+    if {[lindex $leaf 0] in $emptied} continue
+    set leaf
+}]
 
 # LATE LEAVES
 # The builder leaves some register leaves one buffer deeper than the
@@ -502,7 +650,7 @@ foreach clock [all_clocks] {
     unset_input_delay -clock $clock [all_inputs]
     unset_output_delay -clock $clock [all_outputs]
 }
-read_sdc $env(FUNC_SDC)
+read_sdc $env(REPAIR_SDC)
 estimate_parasitics -placement
 report_clock_skew -scenes slow > [file join $stage_dir cts_skew_before_repair.txt]
 

@@ -32,7 +32,7 @@ set stage_dir $env(STAGE_DIR)
 set input_base [file rootname $env(STAGE_INPUT)]
 
 set ::clock_tree_built 1
-read_sdc $env(FUNC_SDC)
+read_sdc $env(REPAIR_SDC)
 
 set barred {}
 foreach cell [get_lib_cells $repair_dont_use] {
@@ -185,12 +185,30 @@ puts "ECO $added cells added, $changed resized or moved, $removed removed, [dict
 global_route -end_incremental
 
 # DETAILED ROUTE
+# Where the router leaves violations, the nets named in them are routed
+# again from scratch, with another seed for its choices.
 set drc_file [file join $stage_dir eco_drc.rpt]
-file delete $drc_file
-detailed_route -output_drc $drc_file -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top
-set violations 0
-if {[file exists $drc_file]} {
-    set violations [regexp -all -line {^\s*violation type} [read [open $drc_file]]]
+
+proc route_in_detail {seed} {
+    global drc_file signal_layer_bottom signal_layer_top
+    file delete $drc_file
+    detailed_route -output_drc $drc_file -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+        -or_seed $seed
+    if {![file exists $drc_file]} {
+        return 0
+    }
+    return [regexp -all -line {^\s*violation type} [read [open $drc_file]]]
+}
+
+set violations [route_in_detail 0]
+for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
+    foreach name [regexp -all -inline {net:(\S+)} [read [open $drc_file]]] {
+        set net [$block findNet $name]
+        if {![string match net:* $name] && $net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set violations [route_in_detail $retry]
 }
 puts "ECO router DRC violations $violations"
 if {$violations > 0} {

@@ -270,7 +270,21 @@ set_io_pin_constraint -pin_names [port_names {scan_*}] \
 set south_left [expr {$x_south + $macro_halo}]
 set_io_pin_constraint -pin_names [port_names $pins_south] \
     -region [format "bottom:%.2f-%.2f" $south_left $core_right]
-set_io_pin_constraint -pin_names [port_names $pins_east] -region right:*
+
+# Stream pins at the north end of the east edge, in the upper half of the
+# strip's depth, where the ECO revision moves the port to the north edge.
+# From south to north:
+# tready, tvalid, tlast, then the data from bit 0 up, so that each pin's
+# distance from the corner keeps the order that the north edge gives them.
+set stream_pins {m_axis_tready m_axis_tvalid m_axis_tlast}
+for {set bit 0} {$bit < 128} {incr bit} {
+    lappend stream_pins "m_axis_tdata\[$bit\]"
+}
+if {[lsort [port_names $pins_east]] ne [lsort $stream_pins]} {
+    error "floorplan: the east pins are not the 131 stream pins"
+}
+set_io_pin_constraint -pin_names $stream_pins -group -order \
+    -region [format "right:%.2f-%.2f" [expr {$core_top - $north_strip_depth / 2.0}] $core_top]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # TAPS

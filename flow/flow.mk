@@ -2,6 +2,11 @@
 # floorplan -> pdn (scan swap, power grid) -> place (scan stitch)
 PNR_ENV += PLATFORM_DIR='$(KIT_DIR)' SIGNOFF_LIMITS='$(SIGNOFF_LIMITS)'
 
+# The base revision is repaired to the ECO revision's stream port budgets,
+# which are the tighter, so that the ECO finds its setup slack in place
+REPAIR_SDC = constraints/$(TOP)_eco_func.sdc
+PNR_ENV += REPAIR_SDC='$(REPAIR_SDC)'
+
 # FLOW_DIR=DIR runs a copy of these scripts, for trials of other settings
 FLOW_DIR ?= flow
 PNR_DIR ?= $(BUILD)/pnr
@@ -11,7 +16,9 @@ PLACE_RESULT ?= $(PNR_DIR)/3_place.odb
 PLACE_DEF ?= $(PNR_DIR)/3_place.def
 FLOW_SHARED ?= $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/common.tcl
 FLOORPLAN_SCRIPT ?= $(FLOW_DIR)/floorplan.tcl
-PLACE_INPUTS ?= $(FUNC_SDC) $(FLOW_SHARED) $(FLOW_DIR)/scan_stitch.tcl $(SIGNOFF_LIMITS)
+PLACE_INPUTS ?= $(FUNC_SDC) $(REPAIR_SDC) $(FLOW_SHARED) $(FLOW_DIR)/scan_stitch.tcl $(SIGNOFF_LIMITS)
+CTS_INPUTS = $(FUNC_SDC) $(REPAIR_SDC) $(FLOW_SHARED) flow/scan_restitch.tcl
+ROUTE_INPUTS = $(FUNC_SDC) $(REPAIR_SDC) $(FLOW_SHARED)
 PDN_INPUTS = $(FLOW_SHARED) $(FLOW_DIR)/scan_swap.tcl
 SIGNOFF_LIMITS = signoff/$(TOP).limits.toml
 
@@ -27,7 +34,7 @@ ROUTE_RESULT ?= $(PNR_DIR)/5_route.odb
 ECO_RESULT ?= $(PNR_DIR)/5_1_eco.odb
 GDS_RESULT ?= $(PNR_DIR)/6_final.gds
 GDS_SCRIPT ?= $(FLOW_DIR)/gds.tcl
-ECO_INPUTS = $(FUNC_SDC) $(FLOW_SHARED)
+ECO_INPUTS = $(FUNC_SDC) $(REPAIR_SDC) $(FLOW_SHARED)
 $(eval $(call layout_stage,eco,$(ECO_RESULT),$(FLOW_DIR)/eco.tcl,$(ROUTE_RESULT),$(ECO_INPUTS)))
 $(eval $(call layout_stage,gds,$(GDS_RESULT),$(GDS_SCRIPT),$(ECO_RESULT),$(GDS_INPUTS)))
 # The routed database and extraction that the checks and the hand-off read

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set_wire_values
 # Scan enable stays free here, so that repair buffers it and times shift paths
 set ::scan_enable_free 1
-read_sdc $env(FUNC_SDC)
+read_sdc $env(REPAIR_SDC)
 
 set barred {}
 foreach cell [get_lib_cells $repair_dont_use] {
@@ -14,6 +14,94 @@ foreach cell [get_lib_cells $repair_dont_use] {
     }
 }
 set_dont_use $barred
+
+# STREAM PORT CORNER
+# The stream port's registers, the cells on its nets and the logic that
+# only they read are placed in the north-east corner of the strip, beside
+# their pins and where the ECO revision takes the port. The corner region
+# is a square of the area that they need.
+set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set stream_input [get_ports m_axis_tready]
+set port_cells [dict create]
+foreach pin [get_fanin -to $stream_outputs -startpoints_only] {
+    if {![$pin is_top_level_port]} {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        dict set port_cells [$inst getName] $inst
+    }
+}
+foreach pin [get_fanout -from $stream_input -endpoints_only] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict set port_cells [$inst getName] $inst
+}
+foreach port [concat $stream_outputs $stream_input] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isSequential]} {
+            dict set port_cells [$inst getName] $inst
+        }
+    }
+}
+
+proc only_feeds {inst cells} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach load [$net getITerms] {
+            if {$load ne $iterm} {
+                if {![dict exists $cells [[$load getInst] getName]]} {
+                    return 0
+                }
+                incr loads
+            }
+        }
+    }
+    return [expr {$loads > 0}]
+}
+
+set grown 1
+while {$grown} {
+    set grown 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[dict exists $port_cells [$inst getName]] || [$master getType] ne "CORE" || [$master isSequential]} {
+            continue
+        }
+        if {[only_feeds $inst $port_cells]} {
+            dict set port_cells [$inst getName] $inst
+            set grown 1
+        }
+    }
+}
+
+set port_area 0.0
+dict for {name inst} $port_cells {
+    set master [$inst getMaster]
+    set port_area [expr {$port_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core [$block getCoreArea]
+set region_top [$core yMax]
+set region_width [expr {sqrt($port_area / $port_region_fill)}]
+if {$region_width > $north_strip_depth} {
+    error [format "place: the stream port needs a corner of %.1f um, the strip is %.1f um deep" $region_width $north_strip_depth]
+}
+set region_bottom [expr {$region_top - [dbu $region_width]}]
+set region_right [$core xMax]
+set region_left [expr {$region_right - [dbu $region_width]}]
+set region [odb::dbRegion_create $block stream_port_corner]
+odb::dbBox_create $region $region_left $region_bottom $region_right $region_top
+set group [odb::dbGroup_create $region stream_port]
+dict for {name inst} $port_cells {
+    $group addInst $inst
+}
+puts [format "PLACE %d stream port cells, %.1f um2, in a corner region of %.2f um square" [dict size $port_cells] \
+    $port_area $region_width]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
@@ -31,6 +119,16 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+
+# The region has served: later legalizing may move these cells a little
+# like any other, and the ECO revision takes them elsewhere
+dict for {name inst} $port_cells {
+    if {[$block findInst $name] ne "NULL"} {
+        $group removeInst $inst
+    }
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # REPORT
 estimate_parasitics -placement

@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 set stage_dir $env(STAGE_DIR)
 
 set ::clock_tree_built 1
-read_sdc $env(FUNC_SDC)
+read_sdc $env(REPAIR_SDC)
 
 set barred {}
 foreach cell [get_lib_cells $repair_dont_use] {

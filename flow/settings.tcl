@@ -52,6 +52,8 @@ set mesh_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # PLACEMENT
 set place_density 0.70
+# Share of the stream port's corner region that its cells may fill
+set port_region_fill 0.5
 # Cells that synthesis bars stay barred in repair; hold buffers may use the
 # HB delay cells
 set repair_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* ICG* SDF*}
@@ -61,6 +63,18 @@ set repair_dont_use_except HB*
 # buffer: barred there, it changed the placement, and the tree built on that
 # one put the stream port's registers 55 ps after the mean.
 set tree_dont_use HB1xp67_*
+
+# CLOCK TREE
+# Leaf and drive buffers of each macro's clock pins
+set macro_leaf_cell BUFx8_ASAP7_75t_L
+set macro_drive_cell BUFx16f_ASAP7_75t_L
+# Leaves of the stream port's registers: registers on each and buffer. Port
+# leaves aim at port_leaf_target against the sample domain's mean at the
+# slow corner, never earlier than port_leaf_floor, in ps
+set port_leaf_registers 10
+set port_leaf_cell BUFx16f_ASAP7_75t_L
+set port_leaf_target -10.0
+set port_leaf_floor -25.0
 
 # HOLD MARGINS
 # Slack in ps that hold repair keeps at scan inputs (SI) and at every other
