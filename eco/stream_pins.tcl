@@ -31,13 +31,11 @@ foreach corner {slow fast} {
     read_spef -corner $corner [file rootname $env(STAGE_INPUT)].spef
 }
 set ::clock_tree_built 1
-# The stream port's late budgets take 25 ps more here than at sign-off (the
+# The stream port's late budgets take 10 ps more here than at sign-off (the
 # constraints file gives the reason). On the 131 tready paths of trial eco4
 # sign-off's setup slack at the slow corner was at most 3.0 ps under this
-# session's, so 8 ps would serve; with 8 ps and 14 ps of tready hold margin
-# (below) the wide leaves kept two spacing violations on M7 through four new
-# routes (trial eco7), so the settings of the clean route (eco8) stand.
-set ::stream_port_margin 25
+# session's.
+set ::stream_port_margin 10
 read_sdc $env(FUNC_SDC)
 
 set barred {}
@@ -304,12 +302,12 @@ global_route -start_incremental
 # PLACES
 # The port cells are aimed at their pins, in the top rows. Every other cell
 # is aimed at the mean of the moving cells that share a net with it, found
-# by repeated averaging: the registers in the strip's lowest row, nearest
-# their clock leaves, which stay where the base revision put them beside
-# the old place of the port, and their logic across the middle of the
-# strip, so that the cells do not crowd one band of rows. The legalizer then
-# finds free sites around these aims, inside the north strip of the east
-# band, with every other cell locked.
+# by repeated averaging: the registers at the height of their clock leaves'
+# buffers, which the base revision put in the corner of the strip, and
+# their logic across the middle of the strip, so that the cells do not
+# crowd one band of rows. The legalizer then finds free sites around these
+# aims, inside the north strip of the east band, with every other cell
+# locked.
 set anchor [dict create]
 foreach name $pin_order {
     foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
@@ -360,6 +358,16 @@ for {set round 0} {$round < 50} {incr round} {
     }
 }
 
+set leaf_y 0.0
+foreach leaf [dict keys $leaf_arrival] {
+    foreach iterm [[$block findNet $leaf] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_y [expr {$leaf_y + [microns [lindex [$iterm getAvgXY] 2]]}]
+        }
+    }
+}
+set leaf_y [expr {max($strip_bottom, $leaf_y / [dict size $leaf_arrival])}]
+
 set region [odb::dbRegion_create $block eco_north_strip]
 odb::dbBox_create $region [expr {round($band_left * $micron)}] [expr {round($strip_bottom * $micron)}] \
     [$core xMax] [$core yMax]
@@ -377,7 +385,7 @@ dict for {name inst} $moved {
     if {[dict exists $anchor $name]} {
         set y [expr {$core_top - $row_height}]
     } elseif {[dict exists $registers $name]} {
-        set y $strip_bottom
+        set y $leaf_y
     } else {
         set y [expr {$strip_bottom + $north_strip_depth / 2.0}]
     }
@@ -397,16 +405,14 @@ odb::dbRegion_destroy $region
 check_placement
 
 # CLOCK LEAVES
-# Every leaf that the base tree has in the north strip lies behind a clock
-# gate, which the port's registers must not take, so they stay on the
-# leaves that clocked them in the base revision, and no clock buffer
-# changes. Those leaves now reach from beside the old place of the port up
-# to the strip, and each register on such a leaf makes all of its
-# registers later, by about 1 ps at the slow corner in the first trials on
-# run4. So the registers are shared out over these leaves: each goes where
-# the base arrival plus that cost of the registers already there is least.
-# Each leaf keeps one at least, so that no buffer is left without load.
-# They are dealt out in x order, to the leaves in the order of their
+# The base revision gives the stream port's registers leaves of their own in
+# the corner of the strip, with buffers sized for the wire that this move
+# adds, and no clock buffer changes here. The registers are shared out over
+# these leaves: each goes where the base arrival plus the cost of the
+# registers already there is least, since each register on a leaf makes all
+# of its registers later, by about 1 ps at the slow corner in the first
+# trials. Each leaf keeps one at least, so that no buffer is left without
+# load. They are dealt out in x order, to the leaves in the order of their
 # buffers, so that each leaf takes one compact group.
 set register_cost 1.0
 set shares [dict create]
@@ -454,28 +460,6 @@ foreach leaf $leaf_order {
     puts [format "ECO leaf %s: %.1f ps at the slow corner in the base, %d relocated registers" $leaf \
         [dict get $leaf_arrival $leaf] [dict get $shares $leaf]]
 }
-
-# LEAF WIRES
-# Every leaf that the base tree has in the north strip lies behind a clock
-# gate, so each of these leaves now runs from its buffer beside the old
-# place of the port up to the strip, some 95 um. On the default rule that
-# wire made the relocated registers 27 to 43 ps later than the domain's mean
-# at the slow corner and 22 to 38 ps at the fast one (trial eco2 on clean7),
-# and limiting the leaves to M6 and M7 changed nothing (eco4). On the wide
-# rule of the base tree's trunks (five times the minimum width on M5 to M7,
-# flow/cts.tcl) the wire's own delay fell from 24 to 11 ps and the leaf
-# buffer's rose from 36 to 47 ps with the wider wire's capacitance, which
-# left them 28 to 34 ps and 16 to 25 ps late (eco3). Even so the clock slew
-# at their pins reached 98 ps at the slow corner (eco8). With narrower
-# leaves it read 152 ps there (eco6) and sign-off 154 ps at the typical
-# corner (eco4), against sign-off's limit of 60 ps at the typical corner: a
-# leaf buffer of the frozen tree does not drive some 95 um of wire and 20
-# registers within that. The clock buffers stay as they are.
-set leaf_rule clock_trunk
-foreach leaf $leaf_order {
-    assign_ndr -ndr $leaf_rule -net $leaf
-}
-puts "ECO [llength $leaf_order] leaves on the wide rule $leaf_rule"
 
 # No clock buffer or clock net may change from here on
 foreach net [$block getNets] {
@@ -590,37 +574,42 @@ set setup_moves {unbuffer size vt_swap}
 set repair_rounds 6
 
 # The tready paths must fit between 591 ps of input delay and the hold
-# check against leaves that now arrive 20 to 40 ps late. The latest
-# registers bind hold and the earliest setup, so hold is padded at each
-# register's own data input rather than on the shared tready tree, where
-# hold repair puts it. Sign-off's extraction made the long leaves some 9 ps
-# later at the fast corner than this flow's on run4, and the data paths
-# 2 ps faster, and it took the port budgets from another register at the
-# mean, so these inputs keep 20 ps of hold slack here. On the 131 tready
-# paths of trial eco4 sign-off's hold slack at the fast corner was at most
-# 10.6 ps under this session's.
-set tready_hold_margin 20
+# check. The latest registers bind hold and the earliest setup, so hold is
+# padded at each register's own data input rather than on the shared tready
+# tree, where hold repair puts it. On the 131 tready paths of trial eco4
+# sign-off's hold slack at the fast corner was at most 10.6 ps under this
+# session's, so these inputs keep 14 ps. The scan inputs of the relocated
+# registers keep the route stage's 9 ps for data ends: on trial eco8
+# sign-off read -6.9 ps of hold at the fast corner on 14 scan hops between
+# them, which the flow's repair had left at its margin of zero.
+set tready_hold_margin 14
+set scan_hold_margin 9
 set tready_hold_cell HB1xp67_ASAP7_75t_L
-set tready_inputs {}
+set padded_inputs {}
 dict for {name inst} $registers {
-    lappend tready_inputs "$name/D"
+    lappend padded_inputs "$name/D" $tready_hold_margin
+    if {[$inst findITerm SI] ne "NULL"} {
+        lappend padded_inputs "$name/SI" $scan_hold_margin
+    }
 }
 
-proc pad_tready_inputs {} {
-    global tready_inputs tready_hold_margin tready_hold_cell
+proc pad_port_inputs {} {
+    global padded_inputs tready_hold_cell
     set added 0
-    foreach name $tready_inputs {
-        for {set count 0} {$count < 3 && [get_property [get_pins $name] slack_min] < $tready_hold_margin} {incr count} {
+    unset_case_analysis [get_ports scan_en]
+    foreach {name margin} $padded_inputs {
+        for {set count 0} {$count < 3 && [get_property [get_pins $name] slack_min] < $margin} {incr count} {
             insert_buffer -buffer_cell $tready_hold_cell -load_pins [get_pins $name] \
                 -buffer_name hold_tready -net_name hold_tready_net
             incr added
         }
     }
-    puts "ECO $added hold cells at the tready registers' data inputs"
+    set_case_analysis 0 [get_ports scan_en]
+    puts "ECO $added hold cells at the relocated registers' data and scan inputs"
 }
 
 proc misses {} {
-    global tready_inputs tready_hold_margin
+    global padded_inputs
     set count 0
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
@@ -628,12 +617,12 @@ proc misses {} {
             incr count
         }
     }
-    foreach name $tready_inputs {
-        if {[get_property [get_pins $name] slack_min] < $tready_hold_margin - 3} {
+    unset_case_analysis [get_ports scan_en]
+    foreach {name margin} $padded_inputs {
+        if {[get_property [get_pins $name] slack_min] < $margin - 3} {
             incr count
         }
     }
-    unset_case_analysis [get_ports scan_en]
     incr count [sta::max_slew_violation_count]
     incr count [sta::max_capacitance_violation_count]
     set_case_analysis 0 [get_ports scan_en]
@@ -649,7 +638,7 @@ while {[misses] > 0 && $round < $repair_rounds} {
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]
-    pad_tready_inputs
+    pad_port_inputs
     repair_timing -setup -setup_margin $setup_margin -sequence [join $setup_moves ,] -skip_pin_swap -skip_last_gasp \
         -skip_buffering -skip_gate_cloning -max_passes 3
     unset_case_analysis [get_ports scan_en]

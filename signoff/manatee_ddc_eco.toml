@@ -28,20 +28,20 @@ sdc = ["constraints/manatee_ddc_shift.sdc"]
 
 # FROZEN PARTS
 # Against the base revision's signed-off routed database. The stream port's
-# registers, their logic and their port cells move to the north strip, and
-# the registers stay on their clock leaves, which then reach them there.
+# registers, their logic and their port cells move along the north strip,
+# and the registers stay on the stream port's own leaves there.
 [frozen]
 start = "$base/pnr/5_1_eco.def"
 keep = ["ports", "outline", "logic", "clock_tree", "placement"]
 
 # TOUCHED CELLS
-# At most 3% of the base revision's 124,704 standard cells (fill and taps
-# aside, as the ECO stage counts them on the clean rebuild clean8), all
-# classes together
+# At most 3% of the base revision's 123,929 standard cells (fill and taps
+# aside, as the ECO stage counts them; trial base4, which the clean build
+# repeats), all classes together
 [[goal]]
 figure = "touched_cells"
 value = "cells_added + cells_moved + cells_resized + cells_removed"
-max = 3741
+max = 3717
 
 # MACRO MODELS
 # The kit's fakeram models OR their writes and its register-file model has
