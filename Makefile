@@ -248,8 +248,11 @@ $(HANDOFF_VIEWS): THREADS = $(HANDOFF_THREADS)
 $(FINAL_DATABASE) $(FINAL_NETLIST): $(GDS_RESULT)
 $(FINAL_SPEF): $(SIGNED_ROUTE)
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
+# Both revisions' views: the base's here, the ECO's in eco/eco.mk
+.PHONY: handoff base-handoff
+handoff: base-handoff eco-handoff
+
+base-handoff: $(HANDOFF_VIEWS)
 	@ls -l $^
 
 $(HANDOFF_DIR)/$(TOP).gds: $(GDS_RESULT)
