@@ -164,10 +164,12 @@ early: $(PLACE_DEF)
 
 # The whole sign-off of both revisions. The base revision is built first,
 # then the ECO revision from the base's routed database (eco/eco.mk); the two
-# sign-offs then run side by side, SIGNOFF_THREADS cores each, and each is
-# followed by the project's own checks of what it does not measure, on the
-# same layout. Their output goes to a log each, printed when both are done.
-# Every part runs even when another failed, and any failing fails.
+# sign-offs then run one after the other, SIGNOFF_THREADS cores each, and
+# each is followed by the project's own checks of what it does not measure,
+# on the same layout. Side by side they took 42.4 GB of the machine's 47 GB,
+# and the kernel stopped one when other work joined them (release1). Their
+# output goes to a log each, printed when both are done. Every part runs
+# even when another failed, and any failing fails.
 SIGNOFF_PARTS = signoff-base eco-signoff
 
 signoff:
@@ -175,9 +177,9 @@ signoff:
 	@$(MAKE) --no-print-directory eco-revision
 	@mkdir -p $(BUILD)/signoff
 	@for part in $(SIGNOFF_PARTS); do \
-		{ $(MAKE) --no-print-directory $$part > $(BUILD)/signoff/$$part.log 2>&1; \
-			echo $$? > $(BUILD)/signoff/$$part.status; } & \
-	done; wait
+		$(MAKE) --no-print-directory $$part > $(BUILD)/signoff/$$part.log 2>&1; \
+		echo $$? > $(BUILD)/signoff/$$part.status; \
+	done
 	@status=0; for part in $(SIGNOFF_PARTS); do \
 		echo "=== $$part"; cat $(BUILD)/signoff/$$part.log; \
 		if [ "$$(cat $(BUILD)/signoff/$$part.status)" = 0 ]; then echo "=== $$part passed"; \
@@ -223,6 +225,16 @@ hold-cells: $(GDS_RESULT)
 
 floorplan-check: $(PLACE_DEF)
 	$(FLOORPLAN_CHECK)
+
+# BASE PIN TABLE
+# doc/base_stream_pins.txt is generated: the stream pins of the base's routed
+# DEF, in the order that both revisions keep
+STREAM_PINS = m_axis_tready m_axis_tvalid m_axis_tlast $(foreach bit,$(shell seq 0 127),'m_axis_tdata[$(bit)]')
+.PHONY: base-pin-table
+
+base-pin-table: $(SIGNED_ROUTE)
+	python3 scripts/pin_table.py $(SIGNED_ROUTE:.odb=.def) --pins $(STREAM_PINS) --source "make base-pin-table" \
+		> doc/base_stream_pins.txt
 
 # README PICTURE
 # doc/images/layout.png is generated: the routed picture of the run named by
