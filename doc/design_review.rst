@@ -6,7 +6,8 @@ working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each finding below has the case that fails, the fix
 now in the specification, and what exercises it. A second round on the revised
-plan added five cases, at the end of the table. "Exercised by" names a bench run
+plan added five cases, and the ECO revision's layout one more (3-1), at the
+end of the table. "Exercised by" names a bench run
 (``test=NAME``), a section of the model report (``make model``), or a flow
 run. It says what exercises the case, not that it has passed.
 
@@ -116,12 +117,10 @@ run. It says what exercises the case, not that it has passed.
      - Port flops within 25 ps of the domain's mean at every corner. Spare
        leaf load in the north strip, which has leaves from the start.
      - early sign-off on the placed design (clocks check), then the ECO
-       revision's sign-off. Base ``clean8``: port flops +20.5 ps at SS
-       (project script), sign-off's clocks check passed. ECO trials: every
-       leaf in the north strip of ``clean8`` is gated, so the relocated
-       flops keep leaves 95 um away and arrive 26 to 34 ps after the mean at
-       SS (``eco8``); sign-off's clocks check failed on their clock slew
-       (``eco4``). Open (run record "ECO revision").
+       revision's sign-off. On ``clean8`` the ECO failed (case 3-1). Run
+       ``release1``: port flops within +21.4 ps of the mean at SS in the
+       base and +22.9 ps in the ECO revision (project script); sign-off's
+       clocks check passed on the base, and on the ECO trial ``ecoB2b``.
    * - DR-12
      - 50 ps of skew plus macros 40 ps early is 90 ps, over the limit, and
        the offset halves at the fast corner, so hold at macro inputs still
@@ -234,3 +233,22 @@ run. It says what exercises the case, not that it has passed.
        delays) and failed setup by 2.5 ps on one tready path and the clock
        slew; ``--only frozen`` passed on ``eco6`` with its except list. No
        whole sign-off has passed (run record "ECO revision").
+   * - 3-1
+     - With the stream port placed beside its pins at the east edge, the
+       placer filled the north strip with the engine's gated registers, so
+       every clock leaf there lay behind a clock gate. The relocated stream
+       flops kept leaves 95 um away: sign-off read 144.9 ps of clock slew at
+       TT against 60 ps on ``eco8``, and the flops arrived 26 to 34 ps after
+       the mean at SS.
+     - critical
+     - Stream pins at the north end of the east edge. The stream port's
+       flops and the logic that only they read placed in a corner region of
+       the strip, on 14 ungated leaves of their own sized for the ECO's load
+       (specification, Floorplan and Clocking). The base repaired to the
+       ECO's 591 ps stream budgets. Leaves on the default wire rule, since
+       sign-off's extraction ignores a wider one.
+     - ``eco8`` failed. On ``ecoB2b`` sign-off's clocks and slack checks
+       passed (clock slew 31.1 ps at TT). In ``release1`` the ECO revision's
+       whole sign-off stopped for want of memory before its clocks check, so
+       the case stays open until it passes (run records "Base with room for
+       the ECO", "ECO revision on the new base" and "Release run").

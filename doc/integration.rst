@@ -6,8 +6,10 @@ chip places four times, once per IF feed. The copies have nothing in common but
 supplies. Each takes its front-end DDC's samples on the west edge, sends its
 packets to the recorder's network engine on the east edge (or the north edge in
 the ECO revision), and is programmed by the host fabric on the south edge.
-``make`` builds the hand-off views for each revision: GDS, LEF, Liberty,
-netlist, SPEF and SDC.
+Two revisions are planned, the base and the ECO revision with the stream
+pins on the north edge. The ECO revision is not yet signed off (section
+"ECO revision"). ``make handoff`` builds the views of both: GDS, LEF,
+Liberty, netlist, SPEF and SDC.
 
 
 Clocks
@@ -34,29 +36,44 @@ between them. Every crossing inside is synchronized. The stream and sample
 ports are in the ``sample_clk`` domain, the AHB-Lite ports in the ``hclk``
 domain. The block's own trees start at its clock pins, and the Liberty view
 gives the timing at every port. The mean clock arrival at the registers,
-from the clock pin, in the signed-off base revision (``clean8``, sign-off's
-figures):
+from the clock pin, as sign-off measured it in run ``release1``. The ECO
+revision's sign-off stopped before its FF corner; its tree is the base's,
+frozen, and it read the same means at SS and TT.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Revision
+     - Clock
      - SS
      - TT
      - FF
-   * - ``sample_clk``
-     - 339.5 ps
-     - 258.3 ps
-     - 212.4 ps
-   * - ``hclk``
-     - 223.6 ps
-     - 169.0 ps
-     - 138.3 ps
+   * - base
+     - ``sample_clk``
+     - 339.4 ps
+     - 258.4 ps
+     - 213.2 ps
+   * - base
+     - ``hclk``
+     - 220.7 ps
+     - 169.9 ps
+     - 141.3 ps
+   * - ECO
+     - ``sample_clk``
+     - 339.4 ps
+     - 258.4 ps
+     - not reached
+   * - ECO
+     - ``hclk``
+     - 220.7 ps
+     - 169.9 ps
+     - not reached
 
-In the base revision the port flops arrive within 25 ps of their domain's
-mean (+20.5 ps at SS at most). In the ECO revision the stream port's flops
-arrive 26 to 34 ps after it at SS (trial ``eco8``), and that revision is not
-signed off (section "ECO revision").
+The port flops arrive within 25 ps of their domain's mean in both
+revisions. The stream port's flops are the latest of them: 17.8 to 21.4 ps
+after the mean at SS in the base and 21.0 to 22.9 ps in the ECO revision,
+15.0 to 18.5 ps at FF in both (the project's skew script). The
+sample port's flops arrive 4.7 to 11.7 ps before it at SS.
 
 
 Resets
@@ -137,9 +154,9 @@ Pins
      - ``hclk``, ``hresetn`` and the AHB-Lite ports
    * - east
      - ``m_axis_tdata[127:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
-       ``m_axis_tready`` (base revision)
+       ``m_axis_tready`` at the north end of the edge (base revision)
    * - north
-     - the same 131 stream ports over the east part of the edge, in the ECO
+     - the same 131 stream ports near the north-east corner, in the ECO
        revision only
 
 The outline is 2:1 with the long edges north and south: the die is
@@ -147,6 +164,14 @@ The outline is 2:1 with the long edges north and south: the die is
 synthesized netlist of the frozen RTL (standard cells and macros over the
 core at 53%). The LEF gives the final size and pin places. Signal pins are on M4 to M7 and signals inside use
 M1 to M7.
+
+Stream pins of the base revision (pin centres in um from the die's lower
+left corner; every pin is 0.024 um wide along the edge and 0.084 um deep on M4). They run
+from south to north in the order that the ECO revision keeps from west to
+east, so the pin nearest the north-east corner is the same in both:
+
+.. literalinclude:: base_stream_pins.txt
+   :language: none
 
 
 Power
@@ -192,9 +217,11 @@ analysis.
 Hand-off views
 --------------
 
-``make handoff`` writes the base revision's views from its final database
-into ``build/handoff/``, and ``make eco-handoff`` the ECO revision's into
-``build/eco/handoff/``. Each folder holds the same set:
+``make handoff`` writes both revisions' views from their final databases,
+the base's into ``build/handoff/`` (``make base-handoff`` alone) and the ECO
+revision's into ``build/eco/handoff/`` (``make eco-handoff`` alone). Each
+folder holds the same set, in function mode with the revision's own stream
+budgets:
 
 .. list-table::
    :header-rows: 1
@@ -246,20 +273,43 @@ ECO revision
 ------------
 
 The recorder's network engine may move on the chip floorplan, so both
-revisions are planned. Their RTL is the same. In the ECO revision the 131
-stream pins stand on the north edge over the east part of the block, and
-their input and output delays are 591 ps (``signoff/manatee_ddc_eco.limits.toml``).
-Everything else is planned as in the base revision: outline, macros, power
-grid, clock tree, the other pins and their budgets.
+revisions are delivered. Their RTL is the same. In the ECO revision the 131
+stream pins stand on the north edge near the north-east corner, and their
+input and output delays are 591 ps (``signoff/manatee_ddc_eco.limits.toml``).
+Everything else is as in the base revision: outline, macros, power grid,
+clock tree, the other pins and their budgets. The ECO touched 901 of the
+base's 123,929 standard cells (0.73%); the netlist is proved equivalent to
+the RTL. **The ECO revision is not signed off yet.** In run ``release1`` its
+sign-off passed the frozen parts, equivalence, placement, gate-level
+simulation and mutants before the kernel stopped it for want of memory, and
+a second run had not ended when these notes were written. Until it passes,
+only the base revision is fit for the chip, and the ECO revision's views
+serve floorplan and pin studies.
 
-**The ECO revision is not signed off.** Its relocated stream flops keep clock
-leaves whose buffers stand some 95 um away, since every leaf of the frozen
-tree in the north strip is gated. Sign-off reads their clock slew at
-144.9 ps at the typical corner, against its limit of 60 ps, and their clock
-arrives 26 to 34 ps after the mean at SS (run record "ECO revision"). Until it is signed off,
-only the base revision is fit for the chip. ``make eco-handoff`` writes the
-same set of views as the base's from the ECO's final database, for floorplan
-and pin studies only.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - ECO revision
+   * - views
+     - ``build/handoff/``
+     - ``build/eco/handoff/``
+   * - corners of the timing views
+     - SS and FF
+     - SS and FF
+   * - modes
+     - function (Liberty, SDC), shift (SDC)
+     - function (Liberty, SDC), shift (SDC)
+   * - stream pins
+     - east edge, north end (table above)
+     - north edge (table below)
+   * - stream budgets
+     - 455 ps in and out
+     - 591 ps in and out
+   * - stream port flops against the mean, SS
+     - +17.8 to +21.4 ps
+     - +21.0 to +22.9 ps
 
 Stream pins of the ECO revision, as the ECO script places them (pin centres
 in um from the die's lower left corner; every pin is 0.024 um wide and

@@ -947,6 +947,14 @@ East and west pins are on the horizontal layers M4 and M6, north and south
 pins on M5 and M7. The sample pins sit mid-west, so the broadcast to both lanes
 runs along the middle band.
 
+In the base revision the stream pins stand at the north end of the east
+edge, in the upper half of the north strip's depth, one every other M4
+track. From south to north they run ``m_axis_tready``, ``m_axis_tvalid``,
+``m_axis_tlast``, then ``m_axis_tdata[0]`` to ``m_axis_tdata[127]``. The ECO
+revision puts them on the north edge from west to east in the same order, so
+the pin nearest the north-east corner is the same on both edges and the
+stream port's registers keep their order against it.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -996,13 +1004,15 @@ pair brings about 280 and starts at 10 um, as does the channel beside each
 predict bank. The congestion map of the first placement then sets the final
 widths. Each channel also keeps room for the hold cells at the macro inputs.
 
-The north strip of the east band holds some packetizer registers from the
-start, so the base clock tree already has leaves there, and those leaves keep
-spare load for the 131 relocated stream flops of the ECO revision. The
-signed-off base does not meet this: no script places packetizer registers
-in the strip, and the placer filled it with the filter engine's registers,
-mostly the resampler's, behind their clock gates, so every leaf there lies
-behind a clock gate (section "ECO revision").
+The stream port's 131 registers, the cells on its nets and the logic that
+only they read (about 650 cells, 93 um2 after synthesis) are placed in the
+north-east corner of the strip, inside a square region that the placement
+script sizes from their area at half fill (13.7 um on a side). So the base
+clock tree has leaves of the stream port there, and the ECO revision moves
+these cells only along the strip (section "Clocking"). The first signed-off
+base (``clean8``) had no such region, and the placer filled the strip with
+the filter engine's gated registers, so the ECO found no ungated leaf there
+(run record "ECO revision").
 
 
 Clocking
@@ -1036,6 +1046,70 @@ of the domain's mean at every corner, inside sign-off's window for port
 registers. Macros may be clocked at most 20 ps early, inside the skew limit.
 Trunks run on M5 to M7 with double width and spacing. ``hclk`` has its own
 tree in the south.
+
+Each macro's clock pins hang on two buffers of their own: a BUFx8 leaf
+buffer in the macro's pin channel and a drive buffer beside the driver of
+the tree net that feeds it, so the long wire between them is a trunk of its
+own and loads no net of the register tree. The tree script picks that net,
+among the six above the nearest ungated register leaf, and the drive
+buffer's size among the tree's four, so that the macro comes nearest 10 ps
+before the mean at SS and never more than 15 ps before it. The sizes fill
+in the steps of some 40 ps between one tree level and the next. With one buffer in the pin channel, hung straight
+from that net, a macro far from every ungated leaf loaded the register
+tree with its wire, and the history banks, which stand among the engine's
+gated registers, came out up to 62 ps after the mean (trial ``baseNE``).
+
+The stream port's registers have leaves of their own in the north-east
+corner of the strip, which the ECO revision keeps. The tree script splits
+the 131 registers by place into 14 groups of about ten and gives each group
+a BUFx16f at its centre, driven from the net above its former leaf that
+brings it nearest 10 ps before the mean at SS, and never more than 25 ps
+before it. The sample port's registers get leaves of their own in the same
+way, with the buffer's size chosen as well. Routing makes these leaves up to
+15 ps later against the mean than the tree script's estimate. The ECO then moves the
+registers along the strip and deals them out over the same 14 leaves, so the
+leaves must take the added wire and an uneven share of registers. The
+sizing follows from the ECO on the new base (trial ``ecoB4`` on ``base4``,
+which the release run repeats; run record "ECO revision on the new base"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - registers on a leaf
+     - 3 to 16
+     - 8 to 11
+   * - load of a leaf (wire and pins, SS)
+     - 1.8 to 10.2 fF
+     - 5.1 to 7.1 fF
+   * - largest added load on one leaf
+     -
+     - 5.3 fF (3 to 11 registers)
+   * - clock slew at the registers, flow, larger of SS and FF
+     - 13.7 to 19.7 ps
+     - 15.6 to 17.4 ps
+   * - clock slew at the registers, flow, TT
+     -
+     - 12.5 ps at most
+
+Sign-off limits clock-pin slew to 60 ps at TT. On default-width leaves the
+flow's extraction reads slew at SS higher than sign-off reads it at TT (at
+most 0.96 times, run record "Clock slew at the relocated stream port
+registers"), so the flow's own target is 60 ps at SS. The tree script may take a
+BUFx8, BUFx12 or BUFx16f for a stream leaf to tune its arrival; in the
+built base all 14 are BUFx16f. Even a BUFx8 gives 26 ps of output slew at
+SS into 11.5 fF and 42 ps into 23 fF (the kit's tables), so a leaf keeps
+room for twice this ECO's largest load. The leaves keep the default wire rule:
+sign-off's extraction takes no account of a wider rule, and on the leaves
+of ``eco8`` it only added coupling.
+
+The stream port's registers arrive 17.8 to 21.4 ps after the mean at SS in
+the base and 21.0 to 22.9 ps after it in the ECO revision (15.0 to 18.5 ps
+at FF in both), inside the 25 ps window in both. The tree script aims them
+10 ps before the mean, and routing made the whole group some 15 ps later
+than its estimate.
 
 Clock gates are ICG cells behind a wrapper, with their test enable on
 ``scan_en``: per lane, per engine job class, for the resampler and the
@@ -1242,24 +1316,31 @@ limits and adds its own targets: the ``m_axis_*`` input and output delays of
 for the frozen parts. Its report gives the touched-instance count and a
 clock-tree comparison with the base.
 
-The ECO starts from the base as built from a clean checkout and signed off
-whole: ``clean8``, the clean rebuild of commit ``b721132`` (the flow of
-``c68d1ac``), which passed the whole sign-off and the project's checks (run
-record "Clean rebuild of the base"). Its routed database
-(``build/pnr/5_1_eco.odb`` with its SPEF) is the ECO's start, and make
-rebuilds it byte for byte at 8 threads.
+The ECO starts from the base as built from a clean checkout, with the
+stream pins at the north end of the east edge and the stream port's
+registers, logic and leaves in the corner of the strip (sections
+"Floorplan" and "Clocking"). Its routed database (``build/pnr/5_1_eco.odb``
+with its SPEF) is the ECO's start, and make rebuilds it byte for byte at 8
+threads. The base flow repairs the stream port's paths to the ECO's 591 ps
+budgets as well as to its own 455 ps, so the ECO finds the setup slack in
+place and its repair touches few cells.
 
-The base tree has no ungated leaf in the north strip: every leaf there lies
-behind a clock gate, so the relocated stream flops cannot join one and keep
-the leaves that clocked them beside the east pins, whose wires then run some
-95 um north. Their clock arrives 26 to 34 ps after the mean at SS, and
-sign-off reads the clock slew at their pins at 144.9 ps at the typical
-corner with the widest wire rule, against its limit of 60 ps (run record
-"ECO revision"). With the
-clock buffers frozen, the ECO revision does not meet the clock-slew limit or
-the 25 ps port-register window, and is not signed off; the base's plan of
-ungated leaves in the strip with spare load (section "Floorplan") was not
-carried into the base's placement.
+The ECO moves the pins, takes the base's hold cells out of the moved logic,
+aims the port cells at their new pins and legalizes them inside the strip
+with every other cell locked, deals the registers out over the 14 stream
+leaves, routes the changed nets again and repairs in rounds on each new
+extraction. The relocated registers' data inputs keep 14 ps of hold slack
+and their scan inputs 9 ps, the margins that sign-off's fast corner asked
+for on trials ``eco4`` and ``eco8``.
+
+The first ECO on ``clean8`` (commit ``b721132``) found every leaf in the
+strip behind a clock gate, and its relocated registers kept leaves some
+95 um away: sign-off read 144.9 ps of clock slew at TT against the 60 ps
+limit (run record "ECO revision"). The base's floorplan, placement and
+clock tree scripts changed for that, and the ECO rules stayed. On the new
+base the ECO touches 901 cells (0.73%) and sign-off's clocks and slack
+checks passed on a trial of it; its whole sign-off has not passed yet (run
+record "Release run").
 
 
 Cases settled after the second review

@@ -33,7 +33,7 @@ Fixes in the RTL
 Result
 ------
 
-``lead1`` synthesized commit ``01e0943`` (104,569 cells, 33,013 registers,
+``place-2`` synthesized commit ``01e0943`` (104,569 cells, 33,013 registers,
 synthesis estimate -72 ps) and placed it on the floorplan recomputed from that
 netlist: core 351.00 x 175.50 um, 52.9% at the floorplan and 58.8% after
 placement and repair.
@@ -51,7 +51,7 @@ placement and repair.
      - -31,900
      - 123,975
      - 59%
-   * - ``lead1``
+   * - ``place-2``
      - -0.2
      - -0.2
      - 124,303 (taps aside; SLVT 25.2%)

@@ -55,7 +55,7 @@ Fixes that followed
 -------------------
 
 - Each chain is re-ordered by clock leaf after the tree and before hold
-  repair (``b89d5ab``, ``d88cfd3``). On the placed database of ``lead1`` the
+  repair (``b89d5ab``, ``d88cfd3``). On the placed database of ``place-2`` the
   tree stage then added 2,773 hold cells instead of 16,828, with setup
   unchanged (+26.5 ps against +24.4 ps at the slow corner).
 - The clock-tree script picks the latest candidate for a macro when every
