@@ -226,6 +226,28 @@ foreach name $base_hold {
 }
 puts "ECO [llength $base_hold] hold cells of the base taken out of the stream port's logic"
 
+# PORT BUFFER
+# In the base the hold cells after the tready pin stood between the port and
+# its logic, so its ECO stage gave the port no buffer of its own (release1:
+# sign-off's electrical check found the pin meeting logic). The port gets a
+# buffer in front of all of its loads again, which repair may not take out.
+set tready_bterm [$block findBTerm m_axis_tready]
+set port_logic 0
+foreach iterm [[$tready_bterm getNet] getITerms] {
+    set cell [lindex [get_lib_cells -quiet [[[$iterm getInst] getMaster] getName]] 0]
+    if {$cell eq "" || ![$cell is_buffer]} {
+        set port_logic 1
+    }
+}
+if {$port_logic} {
+    set port_buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports m_axis_tready]] \
+        -buffer_name port_buffer_eco -net_name port_net_eco]
+    set port_buffer [$block findInst [get_name $port_buffer]]
+    dict set moved [$port_buffer getName] $port_buffer
+    set_dont_touch [get_cells [$port_buffer getName]]
+    puts "ECO buffer [$port_buffer getName] after input port m_axis_tready"
+}
+
 # STREAM PINS
 # West to east: tready, tvalid, tlast, then the data from bit 0 up. The pins
 # take the layer and size of the base revision's south pins, on every other
@@ -740,7 +762,9 @@ puts $except "reason = \"the stream port's registers, their port cells and the l
 puts $except "except = \["
 puts $except "    # Relocated with the stream port"
 foreach name [lsort [dict keys $moved]] {
-    puts $except "    \"[string map {\\ {}} $name]\","
+    if {[dict exists $before $name]} {
+        puts $except "    \"[string map {\\ {}} $name]\","
+    }
 }
 puts $except "    # Hold cells of the base, taken out of the stream port's logic"
 foreach name [lsort $base_hold] {
