@@ -282,7 +282,9 @@ base's 123,929 standard cells (0.73%); the netlist is proved equivalent to
 the RTL. **The ECO revision is not signed off yet.** In run ``release1`` its
 sign-off passed the frozen parts, equivalence, placement, gate-level
 simulation and mutants before the kernel stopped it for want of memory, and
-a second run had not ended when these notes were written. Until it passes,
+a second run passed slack, rtl and lvs but failed the electrical check:
+``m_axis_tready`` drove logic with no port buffer. The ECO script now
+restores that buffer (run record "Release run"). Until it passes,
 only the base revision is fit for the chip, and the ECO revision's views
 serve floorplan and pin studies.
 

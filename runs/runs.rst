@@ -40,7 +40,7 @@ follows the table. Macro timing rests on the macros' typical-only views
      - n/a
      - 123,975
      - n/a
-   * - ``lead1``
+   * - ``place-2``
      - ``01e0943``
      - placement
      - -0.2
@@ -191,6 +191,38 @@ follows the table. Macro timing rests on the macros' typical-only views
      - 0
      - ``eco8``: 1,486 touched
      - n/a
+   * - ``base2`` to ``base4``
+     - working trees of ``5ff80f9`` (record "Base with room for the ECO")
+     - GDS
+     - 0.0 (met, flow's extraction)
+     - 0
+     - ``base4``: +24.0 slow, +8.0 fast
+     - 0 (within the tracks)
+     - 0
+     - ``base4``: 123,929 placed
+     - n/a
+   * - ``ecoB2``, ``ecoB2b``, ``ecoB4``
+     - ECO revision on ``base2`` and ``base4`` (record "ECO revision on the
+       new base")
+     - ECO stage; ``ecoB2b``: sign-off ``--only clocks,slack`` passed
+     - ``ecoB4``: 0.0 with 10 ps of port margin; ``ecoB2b``: sign-off +13.3
+     - 0
+     - ``ecoB4``: +24.4 slow, +8.0 fast; ``ecoB2b``: sign-off +7.4
+     - 0 (within the tracks)
+     - 0
+     - ``ecoB4``: 901 touched
+     - n/a
+   * - ``release1``
+     - ``24b3963``, fresh clone, 8 threads
+     - both revisions to GDS; base sign-off: SIGNOFF PASS, project checks pass; ECO
+       sign-off stopped for want of memory, second run failed electrical
+     - 0.0 (met, flow's extraction); sign-off +3.2
+     - 0
+     - +24.0 slow, +8.0 fast; sign-off +4.6 (FF)
+     - 0 (within the tracks)
+     - 0
+     - 123,929 placed (104,410 synthesized); ECO 901 touched
+     - n/a
    * - ``lanes1``
      - RTL of ``973fab8`` with ``LANES`` = 1
      - synthesis
@@ -217,3 +249,6 @@ Records
    08_clean_rebuild
    09_eco_revision
    10_clock_slew
+   11_base_for_eco
+   12_eco_new_base
+   13_release

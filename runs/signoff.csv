@@ -1,15 +1,15 @@
 name,figure,value
 manatee_ddc,bench_output_msps,64.006
-manatee_ddc,cell_area_um2,21828.9
+manatee_ddc,cell_area_um2,21812.3
 manatee_ddc,core_area_um2,61222
 manatee_ddc,die_area_um2,63508.1
 manatee_ddc,excepted_endpoints,772
 manatee_ddc,exceptions,13
-manatee_ddc,hold_slack_ns,0.00498
+manatee_ddc,hold_slack_ns,0.004609
 manatee_ddc,max_delays_ns,0.909
 manatee_ddc,period_ns,0.909
-manatee_ddc,power_mw,209.756
-manatee_ddc,setup_slack_ns,0.026031
+manatee_ddc,power_mw,210.123
+manatee_ddc,setup_slack_ns,0.003235
 manatee_ddc,synth_cells,104410
 manatee_ddc,timed_endpoints,136883
-manatee_ddc,wire_length_um,1.0394e+06
+manatee_ddc,wire_length_um,1.07163e+06
