@@ -260,12 +260,16 @@ $(HANDOFF_VIEWS): THREADS = $(HANDOFF_THREADS)
 $(FINAL_DATABASE) $(FINAL_NETLIST): $(GDS_RESULT)
 $(FINAL_SPEF): $(SIGNED_ROUTE)
 
-# Both revisions' views: the base's here, the ECO's in eco/eco.mk
+# Both revisions' views: the base's here, the ECO's in eco/eco.mk. Each
+# revision's slow and fast timing views are then compared
+# (scripts/view_check.py): the fast view's clock-to-output delays must be
+# the fast corner's, not the slow one's.
 .PHONY: handoff base-handoff
 handoff: base-handoff eco-handoff
 
 base-handoff: $(HANDOFF_VIEWS)
 	@ls -l $^
+	python3 scripts/view_check.py $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
 
 $(HANDOFF_DIR)/$(TOP).gds: $(GDS_RESULT)
 $(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
