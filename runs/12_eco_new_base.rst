@@ -93,10 +93,53 @@ with its 10 ps margin, and 3 rounds left nothing to repair:
 
 On ``base4`` the stream port's registers were already 17.8 to 21.4 ps after
 the mean at SS in the base, so the ECO revision keeps them inside the 25 ps
-window by 2.1 ps only. The tree script's estimate had put the same leaves
-from 7.9 ps before to 18.4 ps after the mean, and routing moved the whole
-group late by some 15 ps; on ``base2`` it had moved them early. We did not
-find why.
+window by 2.1 ps only. The tree script's log had put the same leaves from
+7.9 ps before to 18.4 ps after the mean. Most of the difference comes from
+the tree script itself, and only about 5 ps from routing.
+
+- The script tunes the 14 stream leaves one after another, and on ``base4``
+  all of them hang on one trunk net (``clknet_4_5__f_sample_clk``). Each leaf
+  added later loads that net and makes the earlier ones later, about 2 ps a
+  leaf, so the figure logged for a leaf is stale by the end of the step. At
+  the end of the tree stage the same placement estimate puts the 131
+  registers at +13.3 to +16.0 ps.
+- Routing then moved them +4.5 to +5.4 ps more against the mean. The
+  placement estimate does not see the trunks' wide rule: extraction gives
+  the trunk nets 1.6 times the estimated wire capacitance and 0.4 times the
+  resistance, so the cells that drive trunks get slower and the trunk wires
+  faster. The stream path has 154 ps of its delay in trunk drivers, the
+  average register 82 ps, so the stream registers moved +21.3 ps and the
+  mean +16.1 ps.
+- On ``base2`` the leaves hang on three shorter trunks behind long
+  default-rule nets, whose extracted capacitance is close to the estimate;
+  there the stream path moved +5.2 ps and the mean +15.8 ps, so the group
+  ended 10.7 ps earlier, spread over every kind of segment.
+
+.. list-table:: Slow corner, against the mean of every ``sample_clk`` register clock pin (macros and clock gates left out)
+   :header-rows: 1
+
+   * - Trial
+     - tree script's log
+     - end of tree stage (estimate)
+     - routed (extracted)
+   * - ``base4``
+     - -7.9 to +18.4 ps
+     - +13.3 to +16.0 ps
+     - +17.8 to +21.4 ps
+   * - ``base2``
+     - -4.7 to +10.9 ps
+     - -2.5 to +9.4 ps
+     - -13.2 to -0.7 ps
+
+These figures come from a walk of the tree from the clock port with the
+slow corner's libraries, once with the placement estimate on ``4_cts.odb``
+and once with ``5_route.spef``, in scratch scripts that are not kept here.
+The leaf buffers and leaf nets changed by under 1 ps each. Not checked: the
+fast corner, a rerun of the tree stage, and a detour on the trunk nets
+(judged from capacitance and resistance only). A fix would tune the stream
+leaves again after the last one is placed, and aim them with the trunk
+rule's extracted capacitance in mind; neither is in the flow, because the
+release run was already built from this tree.
 
 Not checked on these trials: the whole sign-off, equivalence and the frozen
 parts, which the release run covers.
