@@ -1065,8 +1065,12 @@ the 131 registers by place into 14 groups of about ten and gives each group
 a BUFx16f at its centre, driven from the net above its former leaf that
 brings it nearest 10 ps before the mean at SS, and never more than 25 ps
 before it. The sample port's registers get leaves of their own in the same
-way, with the buffer's size chosen as well. Routing makes these leaves up to
-15 ps later against the mean than the tree script's estimate. The ECO then moves the
+way, with the buffer's size chosen as well. The routed leaves come out up to
+15 ps later against the mean than the tree script's figures, for two
+reasons. Every leaf tuned later loads the trunk net that the earlier ones
+hang on (about 2 ps a leaf), and the placement estimate does not see the
+trunks' wide rule, whose extracted capacitance is 1.6 times the estimate
+(run record "ECO revision on the new base"). The ECO then moves the
 registers along the strip and deals them out over the same 14 leaves, so the
 leaves must take the added wire and an uneven share of registers. The
 sizing follows from the ECO on the new base (trial ``ecoB4`` on ``base4``,
