@@ -118,9 +118,9 @@ run. It says what exercises the case, not that it has passed.
        leaf load in the north strip, which has leaves from the start.
      - early sign-off on the placed design (clocks check), then the ECO
        revision's sign-off. On ``clean8`` the ECO failed (case 3-1). Run
-       ``release1``: port flops within +21.4 ps of the mean at SS in the
+       ``release2``: port flops within +21.4 ps of the mean at SS in the
        base and +22.9 ps in the ECO revision (project script); sign-off's
-       clocks check passed on the base, and on the ECO trial ``ecoB2b``.
+       clocks check passed on both revisions (port skew 23.0 and 24.1 ps).
    * - DR-12
      - 50 ps of skew plus macros 40 ps early is 90 ps, over the limit, and
        the offset halves at the fast corner, so hold at macro inputs still
@@ -231,8 +231,10 @@ run. It says what exercises the case, not that it has passed.
        signoff/manatee_ddc_eco.toml --only slack,clocks`` on trial ``eco4``
        timed the stream ports against 591 ps (its SDC's input and output
        delays) and failed setup by 2.5 ps on one tready path and the clock
-       slew; ``--only frozen`` passed on ``eco6`` with its except list. No
-       whole sign-off has passed (run record "ECO revision").
+       slew; ``--only frozen`` passed on ``eco6`` with its except list (run
+       record "ECO revision"). Run ``release2``: SIGNOFF PASS
+       ``manatee_ddc_eco``, 889 touched cells against a goal of 3,717 (run
+       record "Release run").
    * - 3-1
      - With the stream port placed beside its pins at the east edge, the
        placer filled the north strip with the engine's gated registers, so
@@ -248,7 +250,7 @@ run. It says what exercises the case, not that it has passed.
        ECO's 591 ps stream budgets. Leaves on the default wire rule, since
        sign-off's extraction ignores a wider one.
      - ``eco8`` failed. On ``ecoB2b`` sign-off's clocks and slack checks
-       passed (clock slew 31.1 ps at TT). In ``release1`` the ECO revision's
-       whole sign-off stopped for want of memory before its clocks check, so
-       the case stays open until it passes (run records "Base with room for
-       the ECO", "ECO revision on the new base" and "Release run").
+       passed (clock slew 31.1 ps at TT). Closed by run ``release2``: the ECO
+       revision's whole sign-off passed, clock slew 27.5 ps at TT over every
+       clock pin (run records "Base with room for the ECO", "ECO revision on
+       the new base" and "Release run").

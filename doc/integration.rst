@@ -6,10 +6,10 @@ chip places four times, once per IF feed. The copies have nothing in common but
 supplies. Each takes its front-end DDC's samples on the west edge, sends its
 packets to the recorder's network engine on the east edge (or the north edge in
 the ECO revision), and is programmed by the host fabric on the south edge.
-Two revisions are planned, the base and the ECO revision with the stream
-pins on the north edge. The ECO revision is not yet signed off (section
-"ECO revision"). ``make handoff`` builds the views of both: GDS, LEF,
-Liberty, netlist, SPEF and SDC.
+Two revisions are delivered in release 1.0 (commit ``6f505c9``), the base
+and the ECO revision with the stream pins on the north edge. Both are
+signed off (run ``release2``). ``make handoff`` builds the views of both:
+GDS, LEF, Liberty, netlist, SPEF and SDC.
 
 
 Clocks
@@ -36,9 +36,8 @@ between them. Every crossing inside is synchronized. The stream and sample
 ports are in the ``sample_clk`` domain, the AHB-Lite ports in the ``hclk``
 domain. The block's own trees start at its clock pins, and the Liberty view
 gives the timing at every port. The mean clock arrival at the registers,
-from the clock pin, as sign-off measured it in run ``release1``. The ECO
-revision's sign-off stopped before its FF corner; its tree is the base's,
-frozen, and it read the same means at SS and TT.
+from the clock pin, as sign-off measured it in run ``release2``. The ECO
+revision's tree is the base's, frozen, and sign-off read the same means.
 
 .. list-table::
    :header-rows: 1
@@ -62,12 +61,12 @@ frozen, and it read the same means at SS and TT.
      - ``sample_clk``
      - 339.4 ps
      - 258.4 ps
-     - not reached
+     - 213.2 ps
    * - ECO
      - ``hclk``
      - 220.7 ps
      - 169.9 ps
-     - not reached
+     - 141.3 ps
 
 The port flops arrive within 25 ps of their domain's mean in both
 revisions. The stream port's flops are the latest of them: 17.8 to 21.4 ps
@@ -266,8 +265,10 @@ clock-crossing bounds are modelled tighter than the block times them. The
 macros have typical-only timing views (derated by 10% inside the block), so
 every slack, latency and model arc that passes through a macro is an
 estimate in that respect, as is the macros' share of the power and drop
-figures. The views were written and read back by no chip-level timing run
-here.
+figures. ``make handoff`` compares each revision's slow and fast Liberty
+views (``scripts/view_check.py``): in ``release2`` the largest fast/slow
+ratio of the 720 clock-to-output arcs was 0.629 in both revisions. The
+views were not read back into a chip-level timing run here.
 
 ECO revision
 ------------
@@ -277,16 +278,12 @@ revisions are delivered. Their RTL is the same. In the ECO revision the 131
 stream pins stand on the north edge near the north-east corner, and their
 input and output delays are 591 ps (``signoff/manatee_ddc_eco.limits.toml``).
 Everything else is as in the base revision: outline, macros, power grid,
-clock tree, the other pins and their budgets. The ECO touched 901 of the
-base's 123,929 standard cells (0.73%); the netlist is proved equivalent to
-the RTL. **The ECO revision is not signed off yet.** In run ``release1`` its
-sign-off passed the frozen parts, equivalence, placement, gate-level
-simulation and mutants before the kernel stopped it for want of memory, and
-a second run passed slack, rtl and lvs but failed the electrical check:
-``m_axis_tready`` drove logic with no port buffer. The ECO script now
-restores that buffer (run record "Release run"). Until it passes,
-only the base revision is fit for the chip, and the ECO revision's views
-serve floorplan and pin studies.
+clock tree, the other pins and their budgets. The ECO touched 889 of the
+base's 123,929 standard cells by sign-off's count (855, 0.69%, by the ECO
+script's); the netlist is proved equivalent to the RTL. Sign-off passed it
+whole in run ``release2`` (SIGNOFF PASS ``manatee_ddc_eco``, run record
+"Release run"). Its worst hold slack at FF is +3.6 ps against the base's
++4.6 ps, on a scan hop between two relocated stream registers.
 
 .. list-table::
    :header-rows: 1

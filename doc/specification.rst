@@ -1073,8 +1073,9 @@ trunks' wide rule, whose extracted capacitance is 1.6 times the estimate
 (run record "ECO revision on the new base"). The ECO then moves the
 registers along the strip and deals them out over the same 14 leaves, so the
 leaves must take the added wire and an uneven share of registers. The
-sizing follows from the ECO on the new base (trial ``ecoB4`` on ``base4``,
-which the release run repeats; run record "ECO revision on the new base"):
+sizing follows from the ECO on the new base, as the release run
+``release2`` built it (its ``make eco-report``; the TT figure is from trial
+``ecoB4``, run record "ECO revision on the new base"):
 
 .. list-table::
    :header-rows: 1
@@ -1087,13 +1088,13 @@ which the release run repeats; run record "ECO revision on the new base"):
      - 8 to 11
    * - load of a leaf (wire and pins, SS)
      - 1.8 to 10.2 fF
-     - 5.1 to 7.1 fF
+     - 5.2 to 7.3 fF
    * - largest added load on one leaf
      -
-     - 5.3 fF (3 to 11 registers)
+     - 5.5 fF (3 to 11 registers)
    * - clock slew at the registers, flow, larger of SS and FF
      - 13.7 to 19.7 ps
-     - 15.6 to 17.4 ps
+     - 15.6 to 17.5 ps
    * - clock slew at the registers, flow, TT
      -
      - 12.5 ps at most
@@ -1112,8 +1113,8 @@ of ``eco8`` it only added coupling.
 The stream port's registers arrive 17.8 to 21.4 ps after the mean at SS in
 the base and 21.0 to 22.9 ps after it in the ECO revision (15.0 to 18.5 ps
 at FF in both), inside the 25 ps window in both. The tree script aims them
-10 ps before the mean, and routing made the whole group some 15 ps later
-than its estimate.
+10 ps before the mean, and the group came out some 15 ps later than its
+figures, for the two reasons given above.
 
 Clock gates are ICG cells behind a wrapper, with their test enable on
 ``scan_en``: per lane, per engine job class, for the resampler and the
@@ -1342,9 +1343,9 @@ strip behind a clock gate, and its relocated registers kept leaves some
 95 um away: sign-off read 144.9 ps of clock slew at TT against the 60 ps
 limit (run record "ECO revision"). The base's floorplan, placement and
 clock tree scripts changed for that, and the ECO rules stayed. On the new
-base the ECO touches 901 cells (0.73%) and sign-off's clocks and slack
-checks passed on a trial of it; its whole sign-off has not passed yet (run
-record "Release run").
+base the ECO touches 855 cells (0.69%; sign-off counts 889) and its whole
+sign-off passed in the release run ``release2`` (run record "Release
+run").
 
 
 Cases settled after the second review

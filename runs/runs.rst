@@ -223,6 +223,17 @@ follows the table. Macro timing rests on the macros' typical-only views
      - 0
      - 123,929 placed (104,410 synthesized); ECO 901 touched
      - n/a
+   * - ``release2``
+     - ``6f505c9``, fresh clone, 8 threads (release 1.0)
+     - both revisions to GDS and hand-off views; SIGNOFF PASS ``manatee_ddc``
+       and ``manatee_ddc_eco``, project checks pass on both
+     - 0.0 (met, flow's extraction); sign-off +3.2 base, +9.4 ECO
+     - 0
+     - sign-off +4.6 base, +3.6 ECO (FF)
+     - 0 (within the tracks)
+     - 0
+     - 123,929 placed (104,410 synthesized); ECO 889 touched (sign-off)
+     - n/a
    * - ``lanes1``
      - RTL of ``973fab8`` with ``LANES`` = 1
      - synthesis
