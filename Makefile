@@ -231,6 +231,18 @@ utilization: $(FLOORPLAN_RESULT)
 hold-cells: $(GDS_RESULT)
 	$(PNR_ENV) DATABASE=$(FINAL_DATABASE) $(PNR) scripts/hold_cells.tcl
 
+# Standard-cell power of the routed database at SS, by unit, cell group and
+# register group, with the workload's activity from sign-off's run
+.PHONY: power-table
+ACTIVITY ?= $(BUILD)/signoff/all/activity/activity.tcl
+REPORT ?= $(BUILD)/signoff/all/report.json
+
+power-table: $(SIGNED_ROUTE)
+	@mkdir -p $(CHECKS_DIR)
+	$(PNR_ENV) DATABASE=$(SIGNED_ROUTE) SPEF=$(SIGNED_ROUTE:.odb=.spef) FUNC_SDC=$(FUNC_SDC) ACTIVITY=$(ACTIVITY) \
+		REPORT=$(REPORT) OUT=$(CHECKS_DIR)/power_table.txt $(PNR) scripts/power_table.tcl
+	@cat $(CHECKS_DIR)/power_table.txt
+
 floorplan-check: $(PLACE_DEF)
 	$(FLOORPLAN_CHECK)
 
