@@ -108,8 +108,13 @@ foreach pin [get_fanout -from $stream_inputs -endpoints_only] {
 }
 puts "ECO [dict size $registers] stream port registers"
 
-# The leaves that clock them, with the mean arrival at the registers on
-# each at the slow corner, on the base revision's extraction
+# The leaves that clock them. The clock reaches a leaf's registers when it
+# reaches the leaf buffer's input, which the leaf's place on the trunk net
+# sets, plus the buffer and wire delay, which grows with each register on
+# the leaf. Both are measured on the base revision's extraction at each
+# corner, against the mean arrival of the sample clock's registers there,
+# and the delay is fitted over the leaves as a fixed part and a part for
+# each register.
 proc clock_iterm {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -120,30 +125,84 @@ proc clock_iterm {inst} {
     error "eco: [$inst getName] has no clock input"
 }
 
-proc slow_arrival {iterm} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc arrival {iterm corner} {
+    set pin [sta_pin $iterm]
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         error "eco: no arrival at [get_full_name $pin]"
     }
     return [expr {($early + $late) / 2.0}]
 }
 
-set leaf_arrival [dict create]
+set leaf_input [dict create]
 dict for {name inst} $registers {
     set leaf [[clock_iterm $inst] getNet]
-    if {[dict exists $leaf_arrival [$leaf getName]]} {
-        continue
-    }
-    set sum 0.0
-    set count 0
     foreach iterm [$leaf getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-            set sum [expr {$sum + [slow_arrival $iterm]}]
-            incr count
+        if {[$iterm isOutputSignal]} {
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    dict set leaf_input [$leaf getName] $input
+                }
+            }
         }
     }
-    dict set leaf_arrival [$leaf getName] [expr {$sum / $count}]
+}
+
+set corners {slow fast}
+set leaf_offset [dict create]
+set leaf_delay [dict create]
+foreach corner $corners {
+    set mean [mean_clock_arrival sample_clk $corner]
+    set points {}
+    dict for {leaf input} $leaf_input {
+        set input_arrival [arrival $input $corner]
+        dict set leaf_offset $leaf $corner [expr {$input_arrival - $mean}]
+        set sum 0.0
+        set count 0
+        foreach iterm [[$block findNet $leaf] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+                set sum [expr {$sum + [arrival $iterm $corner]}]
+                incr count
+            }
+        }
+        lappend points $count [expr {$sum / $count - $input_arrival}]
+    }
+    set n [expr {[llength $points] / 2}]
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_xx 0.0
+    set sum_xy 0.0
+    foreach {x y} $points {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set sum_xx [expr {$sum_xx + $x * $x}]
+        set sum_xy [expr {$sum_xy + $x * $y}]
+    }
+    set spread [expr {$n * $sum_xx - $sum_x * $sum_x}]
+    set per_register [expr {$spread > 0 ? ($n * $sum_xy - $sum_x * $sum_y) / $spread : 0.0}]
+    # A leaf must never look free of cost per register, or one leaf takes them all
+    set per_register [expr {max($per_register, 0.1)}]
+    set fixed [expr {($sum_y - $per_register * $sum_x) / $n}]
+    dict set leaf_delay $corner [list $fixed $per_register]
+    puts [format "ECO %s corner: stream leaf inputs %+.1f to %+.1f ps against the mean, leaf delay %.1f ps plus %.2f ps a register" \
+        $corner [tcl::mathfunc::min {*}[lmap leaf [dict keys $leaf_offset] {dict get $leaf_offset $leaf $corner}]] \
+        [tcl::mathfunc::max {*}[lmap leaf [dict keys $leaf_offset] {dict get $leaf_offset $leaf $corner}]] $fixed $per_register]
+}
+
+# The latest of the corners, against the mean, of a leaf's registers when
+# it clocks count of them
+proc leaf_lateness {leaf count} {
+    global corners leaf_offset leaf_delay
+    set lateness -inf
+    foreach corner $corners {
+        lassign [dict get $leaf_delay $corner] fixed per_register
+        set lateness [expr {max($lateness, [dict get $leaf_offset $leaf $corner] + $fixed + $per_register * $count)}]
+    }
+    return $lateness
 }
 
 # LOGIC OF THE PORT REGISTERS
@@ -381,14 +440,14 @@ for {set round 0} {$round < 50} {incr round} {
 }
 
 set leaf_y 0.0
-foreach leaf [dict keys $leaf_arrival] {
+foreach leaf [dict keys $leaf_input] {
     foreach iterm [[$block findNet $leaf] getITerms] {
         if {[$iterm isOutputSignal]} {
             set leaf_y [expr {$leaf_y + [microns [lindex [$iterm getAvgXY] 2]]}]
         }
     }
 }
-set leaf_y [expr {max($strip_bottom, $leaf_y / [dict size $leaf_arrival])}]
+set leaf_y [expr {max($strip_bottom, $leaf_y / [dict size $leaf_input])}]
 
 set region [odb::dbRegion_create $block eco_north_strip]
 odb::dbBox_create $region [expr {round($band_left * $micron)}] [expr {round($strip_bottom * $micron)}] \
@@ -430,24 +489,24 @@ check_placement
 # The base revision gives the stream port's registers leaves of their own in
 # the corner of the strip, with buffers sized for the wire that this move
 # adds, and no clock buffer changes here. The registers are shared out over
-# these leaves: each goes where the base arrival plus the cost of the
-# registers already there is least, since each register on a leaf makes all
-# of its registers later, by about 1 ps at the slow corner in the first
-# trials. Each leaf keeps one at least, so that no buffer is left without
-# load. They are dealt out in x order, to the leaves in the order of their
-# buffers, so that each leaf takes one compact group.
-set register_cost 1.0
+# these leaves once every register is placed: each goes to the leaf whose
+# registers would then be least late at the later corner, by the fit above.
+# The base's own arrival at a leaf's registers cannot serve, because it
+# counts the base's share of registers on that leaf again. Each leaf keeps
+# one at least, so that no buffer is left without load. They are dealt out
+# in x order, to the leaves in the order of their buffers, so that each
+# leaf takes one compact group.
 set shares [dict create]
-foreach leaf [dict keys $leaf_arrival] {
+foreach leaf [dict keys $leaf_input] {
     dict set shares $leaf 1
 }
 for {set count [dict size $shares]} {$count < [dict size $registers]} {incr count} {
     set best {}
     foreach leaf [dict keys $shares] {
-        set cost [expr {[dict get $leaf_arrival $leaf] + $register_cost * [dict get $shares $leaf]}]
-        if {$best eq {} || $cost < $best_cost} {
+        set lateness [leaf_lateness $leaf [expr {[dict get $shares $leaf] + 1}]]
+        if {$best eq {} || $lateness < $best_lateness} {
             set best $leaf
-            set best_cost $cost
+            set best_lateness $lateness
         }
     }
     dict incr shares $best
@@ -479,8 +538,8 @@ foreach leaf $leaf_order {
         }
         incr index
     }
-    puts [format "ECO leaf %s: %.1f ps at the slow corner in the base, %d relocated registers" $leaf \
-        [dict get $leaf_arrival $leaf] [dict get $shares $leaf]]
+    puts [format "ECO leaf %s: %d relocated registers, %+.1f ps against the mean by the fit" $leaf \
+        [dict get $shares $leaf] [leaf_lateness $leaf [dict get $shares $leaf]]]
 }
 
 # No clock buffer or clock net may change from here on
@@ -600,18 +659,22 @@ set repair_rounds 6
 # padded at each register's own data input rather than on the shared tready
 # tree, where hold repair puts it. On the 131 tready paths of trial eco4
 # sign-off's hold slack at the fast corner was at most 10.6 ps under this
-# session's, so these inputs keep 14 ps. The scan inputs of the relocated
-# registers keep the route stage's 9 ps for data ends: on trial eco8
-# sign-off read -6.9 ps of hold at the fast corner on 14 scan hops between
-# them, which the flow's repair had left at its margin of zero.
+# session's, so these inputs keep 14 ps, and a round may end up to 3 ps
+# short of that. The scan inputs of the relocated registers must reach
+# their margin in full. On the release run release2 sign-off's hold slack
+# at the fast corner was up to 7.5 ps under this session's on those 131
+# scan inputs (m_axis_tdata[71]: 10.1 ps here, 3.6 ps at sign-off, on a
+# direct wire from m_axis_tdata[115] on a leaf that is earlier), so they
+# keep 13 ps, for 5 ps at sign-off.
 set tready_hold_margin 14
-set scan_hold_margin 9
+set tready_hold_shortfall 3
+set scan_hold_margin 13
 set tready_hold_cell HB1xp67_ASAP7_75t_L
 set padded_inputs {}
 dict for {name inst} $registers {
-    lappend padded_inputs "$name/D" $tready_hold_margin
+    lappend padded_inputs "$name/D" $tready_hold_margin $tready_hold_shortfall
     if {[$inst findITerm SI] ne "NULL"} {
-        lappend padded_inputs "$name/SI" $scan_hold_margin
+        lappend padded_inputs "$name/SI" $scan_hold_margin 0
     }
 }
 
@@ -619,7 +682,7 @@ proc pad_port_inputs {} {
     global padded_inputs tready_hold_cell
     set added 0
     unset_case_analysis [get_ports scan_en]
-    foreach {name margin} $padded_inputs {
+    foreach {name margin shortfall} $padded_inputs {
         for {set count 0} {$count < 3 && [get_property [get_pins $name] slack_min] < $margin} {incr count} {
             insert_buffer -buffer_cell $tready_hold_cell -load_pins [get_pins $name] \
                 -buffer_name hold_tready -net_name hold_tready_net
@@ -640,8 +703,8 @@ proc misses {} {
         }
     }
     unset_case_analysis [get_ports scan_en]
-    foreach {name margin} $padded_inputs {
-        if {[get_property [get_pins $name] slack_min] < $margin - 3} {
+    foreach {name margin shortfall} $padded_inputs {
+        if {[get_property [get_pins $name] slack_min] < $margin - $shortfall} {
             incr count
         }
     }
@@ -700,12 +763,17 @@ set_case_analysis 0 [get_ports scan_en]
 puts "ECO [misses] kinds of timing, slew or capacitance miss left after $round rounds"
 
 # TOUCHED CELLS
-# Standard cells against the base revision, taps aside; fill comes later
+# Standard cells against the base revision, taps aside; fill comes later.
+# A cell that was both resized and moved counts in both classes, as
+# sign-off's frozen check counts it, so that touched is the sum that the
+# goal takes. Distinct counts each cell once.
 proc standard_cell {master} {
     return [expr {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"}]
 }
 
 set counts [dict create added 0 moved 0 resized 0 removed 0]
+set distinct 0
+set resized_and_moved {}
 set base_cells 0
 dict for {name state} $before {
     if {![standard_cell [[ord::get_db] findMaster [lindex $state 1]]]} {
@@ -715,15 +783,28 @@ dict for {name state} $before {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         dict incr counts removed
-    } elseif {[[$inst getMaster] getName] ne [lindex $state 1]} {
+        incr distinct
+        continue
+    }
+    set resized [expr {[[$inst getMaster] getName] ne [lindex $state 1]}]
+    set shifted [expr {[$inst getLocation] ne [lindex $state 0]}]
+    if {$resized} {
         dict incr counts resized
-    } elseif {[$inst getLocation] ne [lindex $state 0]} {
+    }
+    if {$shifted} {
         dict incr counts moved
+    }
+    if {$resized && $shifted} {
+        lappend resized_and_moved $name
+    }
+    if {$resized || $shifted} {
+        incr distinct
     }
 }
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]] && [standard_cell [$inst getMaster]]} {
         dict incr counts added
+        incr distinct
     }
 }
 set touched [tcl::mathop::+ {*}[dict values $counts]]
@@ -735,10 +816,15 @@ dict for {class count} $counts {
     puts $report [format "%-8s %7d" $class $count]
 }
 puts $report [format "%-8s %7d" touched $touched]
+puts $report [format "%-8s %7d" distinct $distinct]
 puts $report [format "%-8s %7d" base $base_cells]
 puts $report [format "%-8s %7.2f" percent $share]
+puts $report "Resized and moved, counted in both classes:"
+foreach name [lsort $resized_and_moved] {
+    puts $report "    [string map {\\ {}} $name]"
+}
 close $report
-puts [format "ECO touched %d of %d standard cells (%.2f%%): %s" $touched $base_cells $share $counts]
+puts [format "ECO touched %d of %d standard cells (%.2f%%), %d distinct: %s" $touched $base_cells $share $distinct $counts]
 report_design_area
 
 # FROZEN PLACEMENT
