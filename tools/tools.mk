@@ -28,7 +28,7 @@ EQUIV = python3 $(EQUIV_SCRIPT)
 # VERSIONS
 # Part of every stage's content stamp, so a new tool reruns the stage
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -1; laypnr --version 2>/dev/null | head -1; \
-	eqcheck --version 2>/dev/null | head -1; poppy --version 2>/dev/null | head -1)
+	eqcheck --version 2>/dev/null | head -1; poppy --version 2>/dev/null | head -1; sha256sum tools/pnr_hooks.tcl)
 
 # SYNTHESIS ENVIRONMENT
 # tools/synth.tcl reads its inputs from these
@@ -42,5 +42,9 @@ EQUIV_ENV = TOP='$(TOP)' RTL_FILES='$(RTL_FILES)' STD_LIBS='$(STD_LIBS)' MACRO_L
 
 # PLACE AND ROUTE ENVIRONMENT
 # Flow scripts read the kit's views from these
+# Flow scripts call the tool's own options only through the procedures of
+# PNR_HOOKS
+PNR_HOOKS = tools/pnr_hooks.tcl
 PNR_ENV = TOP='$(TOP)' STD_LIBS='$(STD_LIBS)' DRIVER_LIB='$(DRIVER_LIB)' MACRO_LIBS='$(MACRO_LIBS)' \
-	TECH_LEF='$(TECH_LEF)' STD_LEFS='$(STD_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' THREADS='$(THREADS)'
+	TECH_LEF='$(TECH_LEF)' STD_LEFS='$(STD_LEFS)' MACRO_LEFS='$(MACRO_LEFS)' THREADS='$(THREADS)' \
+	PNR_HOOKS='$(PNR_HOOKS)'
