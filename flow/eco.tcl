@@ -3,7 +3,8 @@
 # route stage's database, so that placement, tree and routing stay as they
 # are:
 # - every input port whose net reaches a logic input gets a buffer between
-#   the port and all of its loads, so that the port meets one buffer;
+#   the port and all of its loads, and every output port driven by logic
+#   gets one before it, so that each port meets one buffer;
 # - slew, capacitance and fanout are repaired with scan_en free, because in
 #   function mode its case analysis hides the scan enable nets from repair,
 #   while their slew is still judged.
@@ -11,6 +12,7 @@
 # and only the nets of cells that were added, resized or moved are routed
 # again.
 source [file join [file dirname [info script]] settings.tcl]
+source $env(PNR_HOOKS)
 
 # CORNERS
 if {[info exists env(FAST_STD_LIBS)]} {
@@ -82,16 +84,26 @@ proc is_buffer_master {master} {
 global_route -start_incremental
 
 # PORT BUFFERS
+# An output port driven by logic gets its buffer here too, since hold repair
+# no longer leaves one there by chance (scan_out[10]). Ports driven by tie
+# cells stay as they are.
 set port_buffer_cell BUFx2_ASAP7_75t_L
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    set direction [$bterm getIoType]
+    if {$net eq "NULL" || $direction ni {INPUT OUTPUT} || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
     }
+    # An input port must meet buffers alone, an output port a buffer as driver
     set logic 0
     foreach iterm [$net getITerms] {
-        if {![is_buffer_master [[$iterm getInst] getMaster]]} {
+        set master [[$iterm getInst] getMaster]
+        if {[string match TIE* [$master getName]]} {
+            set logic 0
+            break
+        }
+        if {($direction eq "INPUT" || [$iterm isOutputSignal]) && ![is_buffer_master $master]} {
             set logic 1
         }
     }
@@ -99,36 +111,83 @@ foreach bterm [$block getBTerms] {
         continue
     }
     set port [get_ports [$bterm getName]]
-    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] \
-        -buffer_name port_buffer -net_name port_net]
+    if {$direction eq "INPUT"} {
+        set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port] \
+            -buffer_name port_buffer -net_name port_net]
+        puts "ECO buffer [get_name $buffer] after input port [$bterm getName]"
+    } else {
+        set buffer [insert_buffer -buffer_cell $port_buffer_cell -load_pins $port \
+            -buffer_name port_buffer -net_name port_net]
+        puts "ECO buffer [get_name $buffer] before output port [$bterm getName]"
+    }
     incr port_buffers
-    puts "ECO buffer [get_name $buffer] after input port [$bterm getName]"
 }
-puts "ECO $port_buffers input ports buffered"
+puts "ECO $port_buffers ports buffered"
 
 # REPAIR ON EXTRACTED WIRES
-# Scan inputs and the other ends take hold repair in two passes, each with
-# its own margin; the second pass leaves the scan inputs out of the hold
-# check. Setup is repaired in functional mode to a margin of its own: on a
-# setup path the flow's timer takes the capture clock late, as the launch,
-# where sign-off takes it early, so on port paths, whose reference register
-# shares only the clock root with the capture register, sign-off read up to
-# 23.5 ps less slack than the flow. Hold is repaired again after that, and
-# slew and capacitance last, with scan_en free so that its nets are repaired
-# too.
-set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SI"]
-proc repair_hold {scan_margin data_margin} {
-    global scan_inputs
+# Each class of end keeps its own hold margin. A class is repaired with the
+# other classes out of the hold check, for that pass only, and paths from the
+# input ports get a last pass of their own. Setup is repaired in functional
+# mode to a margin of its own: on a setup path the flow's timer takes the
+# capture clock late, as the launch, where sign-off takes it early, so on
+# port paths, whose reference register shares only the clock root with the
+# capture register, sign-off read up to 23.5 ps less slack than the flow.
+# Hold is repaired again after that, and slew and capacitance last, with
+# scan_en free so that its nets are repaired too.
+proc hold_classes {} {
+    global hold_margin_eco_data hold_margin_eco_scan hold_margin_eco_stream hold_margin_eco_macro
+    set scan_inputs {}
+    set stream_inputs {}
+    set data_inputs [all_outputs]
+    # The macros count among the registers
+    set registers [get_cells -filter "ref_name !~ fake*" [all_registers -cells]]
+    foreach pin [get_pins -of_objects $registers -filter "direction == input && is_clock == false"] {
+        if {[string match u_packetizer.u_stream_port.* [get_full_name $pin]]} {
+            lappend stream_inputs $pin
+        } elseif {[get_property $pin name] eq "SI"} {
+            lappend scan_inputs $pin
+        } else {
+            lappend data_inputs $pin
+        }
+    }
+    set macro_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] \
+        -filter "direction == input && is_clock == false"]
+    return [list $hold_margin_eco_scan $scan_inputs $hold_margin_eco_stream $stream_inputs \
+        $hold_margin_eco_data $data_inputs $hold_margin_eco_macro $macro_inputs]
+}
+
+proc repair_hold {} {
+    global hold_margin_eco_port
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $scan_margin
-    set_false_path -hold -to $scan_inputs
-    repair_timing -hold -hold_margin $data_margin
-    unset_path_exceptions -hold -to $scan_inputs
+    set classes [hold_classes]
+    set count [expr {[llength $classes] / 2}]
+    for {set index 0} {$index < $count} {incr index} {
+        set margin [lindex $classes [expr {2 * $index}]]
+        set excluded {}
+        for {set other 0} {$other < $count} {incr other} {
+            if {$other != $index} {
+                lappend excluded [lindex $classes [expr {2 * $other + 1}]]
+            }
+        }
+        foreach pins $excluded {
+            set_false_path -hold -to $pins
+        }
+        puts "ECO hold margin $margin ps, [llength [lindex $classes [expr {2 * $index + 1}]]] ends"
+        repair_hold_misses $margin
+        foreach pins $excluded {
+            unset_path_exceptions -hold -to $pins
+        }
+    }
+    set registers [all_registers -cells]
+    set_false_path -hold -from $registers
+    puts "ECO hold margin $hold_margin_eco_port ps, paths from input ports"
+    repair_hold_misses $hold_margin_eco_port
+    unset_path_exceptions -hold -from $registers
     set_case_analysis 0 [get_ports scan_en]
 }
-repair_hold $hold_margin_eco_scan $hold_margin_eco_data
+repair_hold
 repair_timing -setup -setup_margin $setup_margin_eco
-repair_hold $hold_margin_eco_scan $hold_margin_eco_data
+repair_hold
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $env(PNR_HOOKS)
 
 # CORNERS
 if {[info exists env(FAST_STD_LIBS)]} {
@@ -77,17 +78,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
-# Scan inputs take a smaller margin than the other ends. The second pass
-# leaves them out of the hold check for its own duration only. Paths from
-# input ports are left to the ECO stage, which first puts a buffer after each
-# port: repaired here, m_axis_tready got 200 ps of delay cells at the slow
-# corner that it no longer needed, and missed setup at sign-off.
-set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == SI"]
+# Only ends that miss are repaired here, and the margins are kept on the
+# extraction in the ECO stage: a cell put in on global routes stays even
+# where the extraction finds it is not needed. Paths from input ports are left
+# to the ECO stage, which first puts a buffer after each port: repaired here,
+# m_axis_tready got 200 ps of delay cells at the slow corner that it no
+# longer needed, and missed setup at sign-off.
 set_false_path -hold -from [all_inputs]
-repair_timing -hold -hold_margin $hold_margin_route_scan
-set_false_path -hold -to $scan_inputs
-repair_timing -hold -hold_margin $hold_margin_route_data
-unset_path_exceptions -hold -to $scan_inputs
+repair_hold_misses $hold_margin_route
 unset_path_exceptions -hold -from [all_inputs]
 set_case_analysis 0 [get_ports scan_en]
 # Hold cells can take setup slack; that is won back in functional mode

@@ -77,19 +77,22 @@ set port_leaf_target -10.0
 set port_leaf_floor -25.0
 
 # HOLD MARGINS
-# Slack in ps that hold repair keeps at scan inputs (SI) and at every other
-# end, after the tree, on global routes and on the extracted routed block.
-# Sign-off's fast corner reads up to 1.8 ps under the flow's extraction at
-# 99% of the scan inputs within 30 ps of a miss, and up to 8.4 ps under it at
-# data and macro pins. Global routes lose nothing on the median against the
-# extraction, and the routed block's repair takes the tail. The tree stage
-# keeps none: its placement estimate misses macro pins by up to 80 ps, and a
-# cell added there is never taken out.
+# Slack in ps that hold repair keeps at the fast corner on the extracted
+# routed block, by class of end. Where the flow read under 20 ps, sign-off's
+# fast corner read up to 7.7 ps less at scan inputs, 7.1 ps at the stream
+# port's registers, 7.9 ps at other register inputs, 10.2 ps on paths from
+# input ports and 10.9 ps at macro pins. Each margin is that figure plus
+# 5 ps, rounded up, and one more at register inputs and macro pins, where
+# ends up to 30 ps read 8.6 and 11.3 ps less. The tree and global routes keep
+# none: an end that only misses the margin there is left to the extraction,
+# because a cell added early is never taken out.
 set hold_margin_cts 0
-set hold_margin_route_scan 2
-set hold_margin_route_data 9
-set hold_margin_eco_scan 2
-set hold_margin_eco_data 9
+set hold_margin_route 0
+set hold_margin_eco_scan 13
+set hold_margin_eco_stream 13
+set hold_margin_eco_data 14
+set hold_margin_eco_port 16
+set hold_margin_eco_macro 17
 
 # Setup margin in ps of the repair on the extracted routed block; the route
 # stage keeps 5 on global routes
