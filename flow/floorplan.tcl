@@ -22,7 +22,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 
 foreach library [$db getLibs] {
     set found [$library findSite $site_name]
@@ -32,10 +31,9 @@ foreach library [$db getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-# An even row count gives the rails whole periods of two rows
-set rows [expr {2 * round(sqrt($core_area / $core_aspect) / $row_height / 2.0)}]
+set rows $core_rows
+set sites $core_sites
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_height * $core_aspect / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 puts [format "OUTLINE cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows, %d sites), utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height $rows $sites \

@@ -1,6 +1,12 @@
 # FLOORPLAN
+# Starting utilization and width over height of the core
 set core_utilization 0.53
 set core_aspect 2.0
+# The outline was frozen at RTL freeze (commit 973fab8): 648 rows and
+# 6,480 sites, the core that these two gave that netlist, with an even row
+# count so that the rails have whole periods of two rows. Later RTL keeps it.
+set core_rows 648
+set core_sites 6480
 set core_margin 2.16
 set site_name asap7sc7p5t
 set macro_halo 2.0
