@@ -137,8 +137,13 @@ NCO and predict segments
 Every subband has an NCO that advances at every rotation, enabled or not. Its
 state is a 48-bit phase ``P``, a 64-bit frequency ``F`` (48 integer and 16
 fraction bits of phase step) and a signed 32-bit rate ``A`` (in 2^-16 phase
-LSB per sample per sample). The state lives in a 16-entry register ring per
-lane and is cleared only by the sample reset.
+LSB per sample per sample). The state is cleared only by the sample reset.
+Each lane keeps it in four interleaved rings of four entries, where ring
+``j`` holds the subbands of slots ``j``, ``j + 4``, ``j + 8`` and ``j + 12``.
+A ring shifts only at the end of one of its own slots, behind a clock gate of
+its own, so its registers are clocked in a quarter of the slots. A one-hot
+register names the ring of the current slot and picks its head for the
+mixing phase and the update.
 
 Each subband also holds the prefetched next segment (a valid bit ``NV`` and an
 entry with start index ``S`` of 48 bits, frequency ``G`` of 48 bits and rate
