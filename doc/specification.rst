@@ -633,6 +633,9 @@ engine holds work: its reset or the sweep, a CIC value arriving or queued, a
 job pending or in flight, a result not yet written to the history banks, or a
 sample in the output queue. With none of these the enable is low, and it rises
 in the cycle in which a lane sends a CIC value.
+Behind that gate, the pending and in-flight flags of each subband have a
+clock gate of their own, which opens only in a cycle that can change them (an
+arrival or a planned job of that subband).
 
 Memory maps
 ~~~~~~~~~~~

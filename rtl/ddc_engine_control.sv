@@ -585,39 +585,76 @@ module ddc_engine_control #(
   // STATE UPDATE
   // Planning clears the pending job and records the write it will make,
   // and the write's arrival at the banks clears its in-flight mark.
-  logic [4:0] arrival_subband;
-  logic [3:0] arrival_ring;
+  logic [4:0]       arrival_subband;
+  logic [3:0]       arrival_ring;
+  logic [RINGS-1:0] pending_next [32];
+  logic [RINGS-1:0] inflight_next [32];
 
   assign arrival_subband = arrival_tag[7:3];
   assign arrival_ring    = arrival_tag[14:11];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    pending_next = pending;
+    inflight_next = inflight;
     if (rst) begin
       for (int k = 0; k < 32; k++) begin
-        pending[k]  <= '0;
-        inflight[k] <= '0;
+        pending_next[k]  = '0;
+        inflight_next[k] = '0;
       end
     end else begin
       if (arrival_valid) begin
-        inflight[arrival_subband][arrival_ring] <= 1'b0;
+        inflight_next[arrival_subband][arrival_ring] = 1'b0;
       end
       // Cleared two cycles after issue; the subband cannot issue in between.
       if (prep_valid && !prep_comb && !prep_second) begin
-        pending[prep_subband][prep_ring] <= 1'b0;
+        pending_next[prep_subband][prep_ring] = 1'b0;
       end
       if (plan_first) begin
-        pending[prep_subband] <= '0;
+        pending_next[prep_subband] = '0;
       end
       if (plan_writes) begin
-        inflight[prep_subband][plan_target] <= 1'b1;
+        inflight_next[prep_subband][plan_target] = 1'b1;
         if (target_trigger) begin
-          pending[prep_subband][plan_target] <= 1'b1;
+          pending_next[prep_subband][plan_target] = 1'b1;
         end
       end
       if (prep_valid && sampler_again) begin
-        pending[prep_subband][RING_SAMPLER] <= 1'b1;
+        pending_next[prep_subband][RING_SAMPLER] = 1'b1;
       end
     end
+  end
+
+  // JOB FLAGS
+  // Each subband's flags have a clock gate of their own behind the engine's
+  // gate. It opens for the terms above that can load them, and in reset and
+  // the sweep.
+  logic prep_load;
+
+  assign prep_load = (prep_valid && !prep_comb && !prep_second) || plan_first || plan_writes
+                   || (prep_valid && sampler_again);
+
+  for (genvar k = 0; k < 32; k++) begin : g_flags
+    logic             flag_load;
+    logic             flag_clk;
+    logic [RINGS-1:0] pending_value;
+    logic [RINGS-1:0] inflight_value;
+
+    assign flag_load = (arrival_valid && arrival_subband == 5'(k)) || (prep_load && prep_subband == 5'(k));
+
+    ddc_clock_gate u_flag_gate (
+      .clk         (clk),
+      .enable      (flag_load || rst || sweep_active),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      pending_value  <= pending_next[k];
+      inflight_value <= inflight_next[k];
+    end
+
+    assign pending[k] = pending_value;
+    assign inflight[k] = inflight_value;
   end
 
   // SUBBAND ROWS
