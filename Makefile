@@ -17,7 +17,7 @@ SYNTH_NETLIST ?= $(SYNTH_RESULT)
 
 include tools/tools.mk
 
-.PHONY: hold-cells readme-picture all model synth floorplan place cts route gds bench bench-fourstate unit-tests early checks skew scan-shift fourstate slvt utilization equivalence equivalence-synth floorplan-check signoff signoff-base ci clean FORCE
+.PHONY: hold-cells readme-picture all model synth floorplan place cts route gds bench bench-fourstate nco-bench unit-tests early checks skew scan-shift fourstate slvt utilization equivalence equivalence-synth floorplan-check signoff signoff-base ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -154,6 +154,18 @@ bench-fourstate:
 		if [ $$? -eq 0 ] && tail -5 $(BUILD)/bench_fourstate/$$run.log | grep -q '^BENCH PASS'; then echo "$$run: BENCH PASS"; \
 		else echo "$$run: BENCH FAIL, see $(BUILD)/bench_fourstate/$$run.log"; status=1; fi; \
 	done; exit $$status
+
+# The NCO alone against a model of its subbands, in the four-state
+# simulator. NCO_SOURCE may name another copy of the NCO to try.
+NCO_SOURCE ?= rtl/ddc_nco.sv
+NCO_BENCH_FILES = rtl/ddc_clock_gate.sv tb/fourstate/ICGx1_ASAP7_75t_L.sv $(NCO_SOURCE) tests/nco/ddc_nco_bench.sv
+
+nco-bench:
+	@mkdir -p $(BUILD)/nco_bench
+	@printf '%s\n' $(NCO_BENCH_FILES) > $(BUILD)/nco_bench/files.f
+	@$(SIM) -f $(BUILD)/nco_bench/files.f --top ddc_nco_bench --seed 1 > $(BUILD)/nco_bench/run.log 2>&1; \
+	if [ $$? -eq 0 ] && tail -3 $(BUILD)/nco_bench/run.log | grep -q '^NCO BENCH PASS'; then tail -2 $(BUILD)/nco_bench/run.log; \
+	else tail -30 $(BUILD)/nco_bench/run.log; echo "NCO BENCH FAIL, see $(BUILD)/nco_bench/run.log"; exit 1; fi
 
 # Self-tests of the model and of the project's own checks
 unit-tests:
@@ -323,7 +335,7 @@ $(HANDOFF_DIR)/$(TOP)_shift.sdc: $(FINAL_DATABASE) $(FINAL_SPEF) $(SHIFT_SDC) fl
 # side by side once placement is done. Every step runs even after another
 # failed; its log is printed whole, and the last line counts the steps.
 CI_DIR = $(BUILD)/ci
-CI_STEPS = unit-tests bench bench-fourstate place equivalence early floorplan-check
+CI_STEPS = unit-tests nco-bench bench bench-fourstate place equivalence early floorplan-check
 CI_AFTER_PLACE = equivalence early floorplan-check
 CI_JOBS ?= 4
 
