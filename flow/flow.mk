@@ -29,16 +29,22 @@ $(eval $(call layout_stage,place,$(PLACE_RESULT),$(FLOW_DIR)/place.tcl,$(PDN_RES
 # The GDS stage also runs the merge and the picture scripts
 GDS_INPUTS = $(FLOW_SHARED) flow/gds_merge.py flow/picture.tcl
 
-# route -> eco (port buffers, electrical repair on the routed database) -> gds
+# route -> eco (port buffers, electrical repair on the routed database)
+# -> power (threshold swaps on slack to spare) -> gds
 ROUTE_RESULT ?= $(PNR_DIR)/5_route.odb
 ECO_RESULT ?= $(PNR_DIR)/5_1_eco.odb
+POWER_RESULT ?= $(PNR_DIR)/5_3_power.odb
 GDS_RESULT ?= $(PNR_DIR)/6_final.gds
 GDS_SCRIPT ?= $(FLOW_DIR)/gds.tcl
 ECO_INPUTS = $(FUNC_SDC) $(REPAIR_SDC) $(FLOW_SHARED)
+POWER_INPUTS = $(FUNC_SDC) $(REPAIR_SDC) $(FLOW_SHARED)
+# The routed database that power recovery starts from, the last stage before it
+POWER_START ?= $(ECO_RESULT)
 $(eval $(call layout_stage,eco,$(ECO_RESULT),$(FLOW_DIR)/eco.tcl,$(ROUTE_RESULT),$(ECO_INPUTS)))
-$(eval $(call layout_stage,gds,$(GDS_RESULT),$(GDS_SCRIPT),$(ECO_RESULT),$(GDS_INPUTS)))
+$(eval $(call layout_stage,power,$(POWER_RESULT),$(FLOW_DIR)/power_recover.tcl,$(POWER_START),$(POWER_INPUTS)))
+$(eval $(call layout_stage,gds,$(GDS_RESULT),$(GDS_SCRIPT),$(POWER_RESULT),$(GDS_INPUTS)))
 # The routed database and extraction that the checks and the hand-off read
-SIGNED_ROUTE = $(ECO_RESULT)
+SIGNED_ROUTE = $(POWER_RESULT)
 
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(PLACE_DEF) --floorplan-def $(FLOORPLAN_RESULT:.odb=.def) \

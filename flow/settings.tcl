@@ -103,3 +103,16 @@ set hold_margin_eco_macro 17
 # Setup margin in ps of the repair on the extracted routed block; the route
 # stage keeps 5 on global routes
 set setup_margin_eco 30
+
+# POWER RECOVERY
+# Setup slack in ps that the power recovery stage leaves on every path it
+# slows. Sign-off read up to 23.5 ps less slack than the flow on port paths,
+# and release 1.1 aims at 5 ps in sign-off, so the stage keeps the ECO
+# repair's margin. Ends already under it keep the slack they had.
+set power_setup_margin $setup_margin_eco
+# Threshold swaps run in rounds; each round takes the cells with at least
+# the margin and its guard, in ps, of slack through them
+set power_swap_guards {60 20 5 0}
+# Logic levels before an end within which changed cells are reverted first
+# when a miss has none on its own path
+set power_fanin_levels 8
