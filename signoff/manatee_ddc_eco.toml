@@ -31,7 +31,7 @@ sdc = ["constraints/manatee_ddc_shift.sdc"]
 # registers, their logic and their port cells move along the north strip,
 # and the registers stay on the stream port's own leaves there.
 [frozen]
-start = "$base/pnr/5_1_eco.def"
+start = "$base/pnr/5_3_power.def"
 keep = ["ports", "outline", "logic", "clock_tree", "placement"]
 
 # TOUCHED CELLS
