@@ -7,7 +7,9 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each finding below has the case that fails, the fix
 now in the specification, and what exercises it. A second round on the revised
 plan added five cases, and the ECO revision's layout one more (3-1), at the
-end of the table. "Exercised by" names a bench run
+end of the table. Round 4 reviewed the clock gates that release 1.1 added
+after RTL freeze for power, in two passes: the first plan (4-1 to 4-4) was
+rejected and replaced by the second (4-5 to 4-7). "Exercised by" names a bench run
 (``test=NAME``), a section of the model report (``make model``), or a flow
 run. It says what exercises the case, not that it has passed.
 
@@ -254,3 +256,63 @@ run. It says what exercises the case, not that it has passed.
        revision's whole sign-off passed, clock slew 27.5 ps at TT over every
        clock pin (run records "Base with room for the ECO", "ECO revision on
        the new base" and "Release run").
+   * - 4-1
+     - The first plan kept the NCO state in 16 fixed entries under a rotating
+       pointer, read through a 16-input selector. A synthesis probe put the
+       selector and pointer at 180 to 260 um2 a lane, 0.6 to 0.85 points of
+       utilization on top of release 1.0's 53.60%, over the 54% that the
+       frozen outline allows.
+     - major
+     - Four interleaved rings of four entries, each behind its own gate,
+       whose heads stay flops and are picked by a one-hot register (second
+       plan).
+     - ``make utilization`` on the layout of the second plan (53.99%)
+   * - 4-2
+     - With the 16-input selector, theta reached the sine and cosine stage
+       114 ps later than from a flop, against 78.9 ps of slack at SS.
+     - major
+     - As 4-1: theta passes one AND-OR level from the head flops.
+     - the flow's and sign-off's setup at SS on the release run
+   * - 4-3
+     - ``b_start``, ``stages`` and the prefetcher's segment registers load at
+       every cycle. They only looked constant because the workload sets every
+       start and rate to 0, so no exact load condition exists to gate on, and
+       a narrower one breaks function: with START 1000 for subband 3 and 5000
+       for subband 4, an unloaded ``b_start`` starts subband 4 early.
+     - major
+     - These registers stay ungated. Only the job flags are gated.
+     - ``test=reconfig`` and ``test=mixed``
+   * - 4-4
+     - The claim that the pointer NCO equals the ring at its ports for any
+       input is false: after a clear of 1 cycle the ring still shifts old
+       entries in. The two agree after clears of 16 cycles or more, which the
+       top always gives (the sweep follows every reset).
+     - minor
+     - The specification states the precondition.
+     - ``make nco-bench`` (clears of 16 to 40 cycles)
+   * - 4-5
+     - In the second plan the look-ahead hold count reads the next ring's
+       head, which is stored inverted, where the ring's entry 1 was stored
+       upright. Copied as worded, a count of 0 reads as 3, and no segment
+       ever applies in back-to-back rotations.
+     - critical
+     - The look-ahead inverts the next ring's head, as the current head is.
+     - ``make nco-bench`` (9,741 segments applied against the model) and
+       ``test=predict``
+   * - 4-6
+     - The second plan claimed equality at the module's ports for clears of
+       4 cycles or more. The 16-entry ring needs 16.
+     - minor
+     - Worded as 16 cycles. The top's clears last 256 cycles or more.
+     - ``make nco-bench``
+   * - 4-7
+     - In the ECO revision the stream registers sat 21.0 to 22.9 ps after
+       the domain's mean, against 25 ps. The NCO rings are 14.5% of the
+       sample domain's sinks, so moving their leaves by 40 ps moves the mean
+       by 5.8 ps and can break the window.
+     - major
+     - The stream leaves are tuned against the mean of the tree as built,
+       after the rings' gates are in it, and the release aims at 5 ps inside
+       the window at both corners.
+     - ``make skew`` and sign-off's port check on both revisions of the
+       release run

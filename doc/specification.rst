@@ -1055,13 +1055,26 @@ registers. Macros may be clocked at most 20 ps early, inside the skew limit.
 Trunks run on M5 to M7 with double width and spacing. ``hclk`` has its own
 tree in the south.
 
+The tree's leaves aim at 55 ps of clock slew at the registers at SS, against
+sign-off's limit of 60 ps at TT, where the same tree reads some 20% less.
+The tree builder's default aim of 32 ps gave 2,220 leaf buffers for 32,251
+sinks, many of them BUFx16f, and the tree took 9.1 mW of the 46 mW of
+standard-cell power. At 55 ps the leaves drive more registers each on
+smaller buffers. On release 1.0's placement (trial ``ctsC``, run record
+"Clock tree slew") this took the tree to 7.7 mW and the standard cells
+1.1 mW lower, since the registers took 0.3 mW more on the slower edge, and
+the routed block read 44.8 ps of slew at TT and 74.8 ps of skew at SS.
+
 Each macro's clock pins hang on two buffers of their own: a BUFx8 leaf
 buffer in the macro's pin channel and a drive buffer beside the driver of
 the tree net that feeds it, so the long wire between them is a trunk of its
 own and loads no net of the register tree. The tree script picks that net,
 among the six above the nearest ungated register leaf, and the drive
 buffer's size among the tree's four, so that the macro comes nearest 10 ps
-before the mean at SS and never more than 15 ps before it. The sizes fill
+after the mean at SS on the tree's estimate and never before it. With the
+leaves at 55 ps of slew the routed mean comes some 18 ps later than the
+estimate, and the macros up to 39 ps earlier than theirs (trial ``int2``,
+which aimed them 10 ps before the mean and read 81.7 ps of skew at SS). The sizes fill
 in the steps of some 40 ps between one tree level and the next. With one buffer in the pin channel, hung straight
 from that net, a macro far from every ungated leaf loaded the register
 tree with its wire, and the history banks, which stand among the engine's
@@ -1218,6 +1231,89 @@ angles and connect to them. Sign-off's ir check measures the drop at the
 workload's power on the routed grid.
 
 
+
+Standard-cell power
+-------------------
+
+Sign-off judges power at SS on the workload run's activity. Release 1.0 read
+210.1 mW, of which 164.8 mW is the macros' stated figure, so 45.3 mW is in
+standard cells. The power table (``make power-table``, run record "Power
+table") splits it by group on the flow's extraction (46.0 mW there, 1.6%
+over sign-off's, all of it from the extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Share
+   * - registers behind a clock gate
+     - 16.5
+     - 36%
+   * - other logic
+     - 14.6
+     - 32%
+   * - clock tree buffers
+     - 9.1
+     - 20%
+   * - registers clocked every cycle
+     - 4.8
+     - 10%
+   * - hold cells
+     - 0.7
+     - 2%
+   * - clock gates
+     - 0.3
+     - 1%
+
+An SDFHx1 costs about 1.7 uW when it is clocked every cycle, most of it in
+its clock pin whether its value changes or not, and the clock tree's
+switching power follows the clock pins that it drives. Power that serves no
+function therefore sits where registers are clocked far more often than
+they change:
+
+- The lanes' NCO rings, 2 x 2,336 flops and 6.7 mW, are clocked in 87% of
+  cycles because the whole ring shifts one entry at every slot.
+- The engine's job flags ``pending`` and ``inflight`` (576 flops, 0.54 mW)
+  sit behind the engine's gate, open 81% of cycles, and change in 0.3%.
+- The tree's leaves aim at a 32 ps slew at SS, which the kit's 60 ps limit
+  at TT does not ask for, and take 2,220 leaf buffers for 32,251 sinks.
+- SLVT cells give 1.2 mW of the 2.8 mW of leakage from 17% of the cells.
+- The hold cells (0.7 mW) include data ends padded to the macro pins'
+  correlation margin.
+
+We plan the recovery from these, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Derivation
+     - Saving (mW)
+   * - NCO as four interleaved rings of four entries, each behind its own
+       gate (Clocking)
+     - 6.7 mW of ring flops clocked a quarter as often, less about 0.3 mW
+       for the head selector
+     - 4.7
+   * - a gate for each subband's job flags
+     - 0.54 mW of flags, less 32 gates
+     - 0.45
+   * - tree leaves at a 55 ps slew at SS
+     - trial ``ctsC`` on release 1.0's placement: tree 9.1 to 7.7 mW,
+       registers 0.3 mW more for the slower edge
+     - 1.1
+   * - SLVT cells to LVT and smaller cells where slack allows, after routing
+     - at most the 1.2 mW of SLVT leakage and part of the other logic
+     - 0.5
+   * - hold margins by end class (Timing budgets)
+     - fewer hold cells at register data inputs
+     - 0.1
+
+Together they take the standard cells to about 38.5 mW, under the 40.8 mW
+(10% below release 1.0) that release 1.1 aims at. The first two steps change
+the RTL after freeze. A reviewer worked cases through both before they were
+written, and design review round 4 keeps the findings.
+
 Timing budgets
 --------------
 
@@ -1332,9 +1428,9 @@ clock-tree comparison with the base.
 The ECO starts from the base as built from a clean checkout, with the
 stream pins at the north end of the east edge and the stream port's
 registers, logic and leaves in the corner of the strip (sections
-"Floorplan" and "Clocking"). Its routed database (``build/pnr/5_1_eco.odb``
-with its SPEF) is the ECO's start, and make rebuilds it byte for byte at 8
-threads. The base flow repairs the stream port's paths to the ECO's 591 ps
+"Floorplan" and "Clocking"). Its routed database after power recovery
+(``build/pnr/5_3_power.odb`` with its SPEF) is the ECO's start, and make
+rebuilds it byte for byte at 8 threads. The base flow repairs the stream port's paths to the ECO's 591 ps
 budgets as well as to its own 455 ps, so the ECO finds the setup slack in
 place and its repair touches few cells.
 

@@ -64,7 +64,7 @@ puts "CTS [llength $macro_clock_pins] macro clock pins taken off their nets"
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L \
-    -max_skew 50 -apply_ndr none
+    -max_skew 50 -apply_ndr none -max_slew $tree_leaf_slew
 
 # LEAVES
 # A leaf is a net of the tree that reaches register clock pins. Only nets
@@ -264,9 +264,8 @@ dict for {inst_name entries} $pins_by_inst {
 # MACRO LEAF TIMING
 # The wire to a macro's pin channel makes its leaf late. Each leaf buffer
 # is driven from the net above the nearest register leaf whose arrival at
-# the macro comes closest to 10 ps before the registers' mean at the slow
-# corner. Routed wires made the macros some 10 ps later again than these
-# estimates.
+# the macro comes closest to macro_leaf_target against the registers' mean
+# at the slow corner, never earlier than macro_leaf_floor.
 proc arrival {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
     if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -393,7 +392,8 @@ foreach leaf $macro_leaves {
         dict set means [$root getName] [mean_pins $clock slow]
     }
     set pins [dict get $means [$root getName]]
-    lassign [tune_drive $buffer [get_pins $pin_name] $candidates $pins -10.0 1 $tree_buffers] level offset mean size
+    lassign [tune_drive $buffer [get_pins $pin_name] $candidates $pins $macro_leaf_target 1 $tree_buffers \
+        $macro_leaf_floor] level offset mean size
     puts [format "CTS %s driven %d levels above its register leaf by a %s, %+.1f ps against the mean of %.1f ps" \
         $pin_name [expr {$level + 1}] $size $offset $mean]
 }

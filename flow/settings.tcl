@@ -71,9 +71,19 @@ set repair_dont_use_except HB*
 set tree_dont_use HB1xp67_*
 
 # CLOCK TREE
+# Slew in ps that the register tree's leaves aim at, at SS. Sign-off's limit
+# is 60 ps at TT, where the routed tree reads about 20% less than this.
+set tree_leaf_slew 55
 # Leaf and drive buffers of each macro's clock pins
 set macro_leaf_cell BUFx8_ASAP7_75t_L
 set macro_drive_cell BUFx16f_ASAP7_75t_L
+# Arrival in ps that each macro's leaf aims at against the registers' mean
+# at SS, and the earliest it may take, on the tree's estimate. With leaves
+# at 55 ps of slew the routed mean came 18 ps later than the estimate and the
+# macros up to 39 ps earlier than theirs (trial int2), so they aim after the
+# mean.
+set macro_leaf_target 10.0
+set macro_leaf_floor 0.0
 # Leaves of the stream port's registers: registers on each and buffer. Port
 # leaves aim at port_leaf_target against the sample domain's mean at the
 # slow corner, never earlier than port_leaf_floor, in ps

@@ -35,13 +35,14 @@ start = "$base/pnr/5_3_power.def"
 keep = ["ports", "outline", "logic", "clock_tree", "placement"]
 
 # TOUCHED CELLS
-# At most 3% of the base revision's 123,929 standard cells (fill and taps
-# aside, as the ECO stage counts them; trial base4, which the clean build
-# repeats), all classes together
+# At most 3% of the base revision's standard cells (fill and taps aside, as
+# the ECO stage counts them), all classes together. 3,650 is 3% of 121,667,
+# fewer than any base of release 1.1's netlist has had (122,946 in trial
+# int2; release 1.0's had 123,929), so the goal is at least as strict.
 [[goal]]
 figure = "touched_cells"
 value = "cells_added + cells_moved + cells_resized + cells_removed"
-max = 3717
+max = 3650
 
 # MACRO MODELS
 # The kit's fakeram models OR their writes and its register-file model has
