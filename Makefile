@@ -178,28 +178,21 @@ early: $(PLACE_DEF)
 # then the ECO revision from the base's routed database (eco/eco.mk); the two
 # sign-offs then run one after the other, SIGNOFF_THREADS cores each, and
 # each is followed by the project's own checks of what it does not measure,
-# on the same layout. SIGNOFF_SIDE_BY_SIDE=1 runs the two at once, which
-# took 2 h 15 min on 7 cores each against 3 h one after the other on 14, but
-# 42.4 GB of the machine's 47 GB: the kernel stopped one when other work
-# joined them (release1), so nothing else may run beside them. Their output
-# goes to a log each, printed when both are done. Every part runs even when
-# another failed, and any failing fails.
+# on the same layout. Side by side they do not fit in the machine's 47 GB:
+# the kernel stopped one with other work beside them (release1), and again
+# with nothing else running (rel11, whose ECO sign-off's main process held
+# 13.7 GB). Their output goes to a log each, printed when both are done.
+# Every part runs even when another failed, and any failing fails.
 SIGNOFF_PARTS = signoff-base eco-signoff
-SIGNOFF_SIDE_BY_SIDE ?= 0
 
 signoff:
 	@$(MAKE) --no-print-directory $(SIGNOFF_DEPS)
 	@$(MAKE) --no-print-directory eco-revision
 	@mkdir -p $(BUILD)/signoff
 	@for part in $(SIGNOFF_PARTS); do \
-		if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-			{ $(MAKE) --no-print-directory $$part > $(BUILD)/signoff/$$part.log 2>&1; \
-				echo $$? > $(BUILD)/signoff/$$part.status; } & \
-		else \
-			$(MAKE) --no-print-directory $$part > $(BUILD)/signoff/$$part.log 2>&1; \
-			echo $$? > $(BUILD)/signoff/$$part.status; \
-		fi; \
-	done; wait
+		$(MAKE) --no-print-directory $$part > $(BUILD)/signoff/$$part.log 2>&1; \
+		echo $$? > $(BUILD)/signoff/$$part.status; \
+	done
 	@status=0; for part in $(SIGNOFF_PARTS); do \
 		echo "=== $$part"; cat $(BUILD)/signoff/$$part.log; \
 		if [ "$$(cat $(BUILD)/signoff/$$part.status)" = 0 ]; then echo "=== $$part passed"; \
