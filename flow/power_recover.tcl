@@ -371,10 +371,14 @@ proc change_in_rounds {moves step} {
 }
 
 # Slew and capacitance limits broken at a changed cell or its net send the
-# net's changed cells back
+# net's changed cells back. They are read with scan_en free, because its
+# case analysis hides the scan enable nets, whose slew sign-off judges (run
+# rel11: 8 SE pins at 343 ps against 320 after swaps on their buffers).
 proc mend_electrical {step} {
     global changed
+    unset_case_analysis [get_ports scan_en]
     with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+    set_case_analysis 0 [get_ports scan_en]
     set violators [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $report]
     if {[llength $violators] / 2 != [regexp -all {\(VIOLATED\)} $report]} {
         error "power_recover: unread lines in the slew and capacitance report"
