@@ -234,6 +234,66 @@ follows the table. Macro timing rests on the macros' typical-only views
      - 0
      - 123,929 placed (104,410 synthesized); ECO 889 touched (sign-off)
      - n/a
+   * - ``hold3``
+     - ``f2043ca`` flow on ``release2``'s tree
+     - route and ECO stages; sign-off slack and electrical checks pass
+     - 0.0 (met); sign-off +29.3
+     - 0
+     - sign-off +6.4 (FF)
+     - 0
+     - 0
+     - 4,526 hold cells (6,571)
+     - n/a
+   * - ``run_f``
+     - ``72cb8ab`` power stage on ``release2``'s base
+     - power recovery; sign-off slack check passes
+     - +0.4 (flow); sign-off +3.3
+     - 0
+     - sign-off +4.6 (FF)
+     - n/a
+     - n/a
+     - 8,305 cells to LVT, SLVT 10.06%
+     - n/a
+   * - ``eco11``
+     - ``7b874ff`` ECO on ``release2``'s base
+     - ECO revision; sign-off slack, clocks, frozen pass
+     - sign-off +8.7
+     - 0
+     - sign-off +6.6 (FF)
+     - 0
+     - 0
+     - 900 touched by both counts
+     - n/a
+   * - ``ctsD``, ``ctsC``
+     - tree slew 50 and 55 ps on ``release2``'s placement
+     - route and ECO stages
+     - 0.0 (met, flow)
+     - 0
+     - +6.1, +6.2 (FF, flow)
+     - 0
+     - 0
+     - skew 61.8, 74.8 ps at SS
+     - n/a
+   * - ``rtl``, ``rtl2``
+     - first and second form of the clock-gate change, ``release2``'s flow
+     - GDS (base); sign-off power only
+     - 0.0 (met, flow)
+     - 0
+     - +3.1, +8.1 (FF, flow)
+     - 0
+     - 0
+     - 109,057 and 106,530 synthesized; 37.9 and 39.8 mW in standard cells
+     - 18,124.5 (``rtl2``)
+   * - ``int2``
+     - ``5d39e96`` with the clock gates and tree slew 55 ps
+     - both revisions to GDS
+     - 0.0 (met, flow)
+     - 0
+     - +13.0 (FF, flow)
+     - 0
+     - 0
+     - 122,946 placed; ECO 724 touched; skew 81.7 ps at SS (fails 80)
+     - 18,124.5
    * - ``lanes1``
      - RTL of ``973fab8`` with ``LANES`` = 1
      - synthesis
@@ -263,3 +323,9 @@ Records
    11_base_for_eco
    12_eco_new_base
    13_release
+   14_power_table
+   15_hold_cells
+   16_power_recovery
+   17_eco_margins
+   18_clock_gating
+   19_tree_slew

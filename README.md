@@ -135,13 +135,15 @@ content.
 | `make synth` | synthesis at 909 ps, cell count by unit in `build/synth/cell_count.txt` |
 | `make floorplan`, `make place` | floorplan, power grid, scan swap and stitching, placement |
 | `make cts`, `make route` | clock trees, routing |
-| `make eco`, `make gds` | the ECO stage on the routed database (port buffers, electrical repair), fill, final DEF and GDS |
+| `make eco`, `make power`, `make gds` | the ECO stage on the routed database (port buffers, hold and electrical repair), the power recovery stage (SLVT cells to LVT where setup allows), fill, final DEF and GDS |
 | `make signoff` | builds both revisions and runs both sign-offs one after the other, each with the project's own checks (`make signoff-base` for the base alone; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | both revisions' GDS, abstract LEF, slow and fast Liberty, netlist, SPEF and the SDC of each mode, then compares each revision's slow and fast Liberty (`make base-handoff`, `make eco-handoff` for one) |
 | `make eco-revision`, `make eco-report`, `make eco-equivalence`, `make eco-signoff` | the ECO revision on the base's routed database, its touched-cell and clock-tree report, its equivalence proof, its own sign-off and checks |
 | `make base-pin-table`, `make eco-pin-table` | the stream pin tables of each revision in `doc/` |
 | `make bench` | the testbench's ten runs through `signoff --only lock,design,bench` |
 | `make hold-cells` | hold cells of the final database, by the kind of pin each drives |
+| `make power-table` | standard-cell power of the signed routed database by unit, group and kind, with a sign-off run's activity (`ACTIVITY`, `REPORT`) |
+| `make nco-bench` | the NCO alone against a model of its 16 subbands (in CI) |
 | `make checks` | the project's own checks: skew, scan shift, four-state, SLVT share, utilization |
 
 The test command, which CI runs, is:
