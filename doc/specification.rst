@@ -1311,8 +1311,10 @@ We plan the recovery from these, in this order:
 
 Together they take the standard cells to about 38.5 mW, under the 40.8 mW
 (10% below release 1.0) that release 1.1 aims at. The first two steps change
-the RTL after freeze. A reviewer worked cases through both before they were
-written, and design review round 4 keeps the findings.
+the RTL after freeze. A review separate from the RTL work took the
+specification and each planned change and worked cases through them (enable
+timing, gate placement against skew, reset and mode changes) before the RTL
+was written; design review round 4 keeps the findings.
 
 Timing budgets
 --------------

@@ -243,8 +243,9 @@ The setup slack at FF fell from +74.4 to +71.8 ps and at TT from +63.5 to
 What was not checked
 --------------------
 
-- The stage has not run through ``make`` in a build folder. The trials ran
-  the script with the same environment that ``make -n power`` prints.
+- The trials above ran the script by hand, with the same environment that
+  ``make -n power`` prints; the release runs (section "Scan enable under
+  case analysis") ran it through ``make``.
 - Only sign-off's slack check ran. No whole sign-off ran, nor its
   electrical, layout, DRC or LVS checks. The swap changes only implant
   layers in the GDS.
@@ -253,5 +254,24 @@ What was not checked
 - The ECO revision was not built on this database, and its stream port
   paths, at 591 ps budgets, were not checked in sign-off.
 - Power was measured at SS only, with the flow's extraction.
-- Downsizing is kept in the script but off. Its trials gave a clean route,
+- Downsizing was taken out of the script. Its trials gave a clean route,
   but the rest of their timing was not checked in sign-off.
+
+Scan enable under case analysis
+-------------------------------
+
+The first release candidate of release 1.1 (run ``rel11``, run record
+"Release 1.1") ran the stage through ``make``. Its base then failed one item
+of sign-off's electrical check: 8 scan-enable pins of the lane 0 slot
+registers (``g_lane[0].u_lane.b_slot[*]``) saw 342.6 ps of slew at SS
+against the 320 ps limit, in both modes. The stage had swapped buffers on
+that scan-enable net, and its own slew and capacitance check
+(``report_check_types``) ran with ``scan_en`` held at 0 by the repair
+constraints' case analysis, which leaves the nets behind the constant
+untimed, so it did not see the slow edge. Sign-off judges the electrical
+limits with ``scan_en`` free. The check now releases ``scan_en`` while it
+reads the report and sets it again afterwards. On the same commit's flow
+at 8 threads (trial ``trA``, the layout of the release run) the check sent
+one changed cell back, the stage kept 7,213 swaps, and sign-off's
+electrical check alone (``--only electrical``, its own output folder)
+passed 13 of 13 items.
