@@ -99,14 +99,17 @@ set port_leaf_floor -25.0
 # port's registers, 7.9 ps at other register inputs, 10.2 ps on paths from
 # input ports and 10.9 ps at macro pins. Each margin is that figure plus
 # 5 ps, rounded up, and one more at register inputs and macro pins, where
-# ends up to 30 ps read 8.6 and 11.3 ps less. The tree and global routes keep
+# ends up to 30 ps read 8.6 and 11.3 ps less. Run rel12 then read one register
+# data input 10.1 ps below the flow's 14.4 ps (+4.3 ps at FF, a capture branch
+# whose gated clock buffers sign-off read 10 ps slower), so register data
+# inputs keep 10.1 plus 5, rounded up. The tree and global routes keep
 # none: an end that only misses the margin there is left to the extraction,
 # because a cell added early is never taken out.
 set hold_margin_cts 0
 set hold_margin_route 0
 set hold_margin_eco_scan 13
 set hold_margin_eco_stream 13
-set hold_margin_eco_data 14
+set hold_margin_eco_data 16
 set hold_margin_eco_port 16
 set hold_margin_eco_macro 17
 
