@@ -882,7 +882,12 @@ update, written with fixed part-selects), whose netlist has 104,569 cells with
 (17,882 + 14,665) / 0.53 = 61,410 um2, laid out on the row and site grid as
 349.92 x 174.96 um (61,222 um2, 53.2%) inside a die of 354.24 x 179.28 um
 (63,508 um2). The cells then fill 38% of the area outside the macros. Later
-RTL changes need a reason from a report, a review or a failing test.
+RTL changes need a reason from a report, a review or a failing test. Release
+1.1 changed the RTL twice after freeze, for the power table's reasons
+(section "Standard-cell power"): the NCO rings at commit ``7b861b7`` and the
+job flags' gates at ``24b69fa``. Its synthesis gives 106,530 cells, whose
+18,124.5 um2 fill the frozen core to 53.99% with taps and macros, 0.01 point
+inside 53% +- 1.
 
 The planned size is therefore about 105,000 synthesized cells, against a first
 estimate of about 55,000. The synthesis of ``run4`` (RTL of ``973fab8``) gives
@@ -1237,8 +1242,8 @@ Standard-cell power
 
 Sign-off judges power at SS on the workload run's activity. Release 1.0 read
 210.1 mW, of which 164.8 mW is the macros' stated figure, so 45.3 mW is in
-standard cells. The power table (``make power-table``, run record "Power
-table") splits it by group on the flow's extraction (46.0 mW there, 1.6%
+standard cells. The power table (``make power-table``, run record "Standard-cell
+power by unit and group") splits it by group on the flow's extraction (46.0 mW there, 1.6%
 over sign-off's, all of it from the extraction):
 
 .. list-table::
@@ -1315,6 +1320,42 @@ the RTL after freeze. A review separate from the RTL work took the
 specification and each planned change and worked cases through them (enable
 timing, gate placement against skew, reset and mode changes) before the RTL
 was written; design review round 4 keeps the findings.
+
+What each step gave, from its trial (each on release 1.0's flow, so the
+steps overlap a little) and from the release run ``rel13`` of release 1.1
+(run records "Clock gating of the NCO rings and the job flags", "Clock tree
+slew", "Power recovery after routing", "Hold cells: repair on the
+extraction, margins by class of end" and "Release 1.1"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Planned (mW)
+     - Measured (mW)
+   * - NCO rings and job flags' gates
+     - 5.15
+     - 5.54 (trial ``rtl2``, sign-off's power check: 45.31 to 39.77)
+   * - tree leaves at 55 ps
+     - 1.1
+     - 1.12 (trial ``ctsC``, routed, flow's extraction)
+   * - SLVT to LVT after routing
+     - 0.5
+     - 0.73 (trial ``run_f``, flow's extraction)
+   * - hold margins by end class
+     - 0.1
+     - 0.14 (hold cells 0.75 to 0.61 mW, 6,571 to 5,173 cells)
+   * - all, release 1.1
+     - 6.8, to about 38.5
+     - 7.91, to 37.40 in the base and 37.40 in the ECO revision
+       (sign-off, ``rel13``)
+
+By group on the flow's extraction (``make power-table``; 46.0 mW for
+release 1.0, 38.1 mW for release 1.1): registers behind a clock gate 16.5
+to 11.2 mW, clock tree buffers 9.1 to 6.8 mW, hold cells 0.75 to 0.61 mW,
+while other logic (14.6 to 14.3 mW), registers clocked every cycle (4.8 to
+4.9 mW) and clock gates (0.3 mW) stayed. Sign-off's leakage of the whole
+block fell from 5.5 to 5.1 mW.
 
 Timing budgets
 --------------
@@ -1441,8 +1482,9 @@ aims the port cells at their new pins and legalizes them inside the strip
 with every other cell locked, deals the registers out over the 14 stream
 leaves, routes the changed nets again and repairs in rounds on each new
 extraction. The relocated registers' data inputs keep 14 ps of hold slack
-and their scan inputs 9 ps, the margins that sign-off's fast corner asked
-for on trials ``eco4`` and ``eco8``.
+and their scan inputs 13 ps, the margins that sign-off's fast corner asked
+for on trials ``eco4``, ``eco8`` and ``eco11`` (run record "ECO margins for
+release 1.1").
 
 The first ECO on ``clean8`` (commit ``b721132``) found every leaf in the
 strip behind a clock gate, and its relocated registers kept leaves some

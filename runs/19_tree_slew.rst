@@ -122,7 +122,7 @@ The registers take a little more power on the slower edge, 0.3 mW, and the
 tree gives back 1.4 mW. We took 55 ps for release 1.1: it saves the most,
 it leaves 15 ps under the slew limit, and it brings the stream registers
 earlier against the mean, which the ECO revision's window needs (run record
-"ECO revision margins"). Its skew is the closest to the 80 ps limit, so the
+"ECO margins for release 1.1"). Its skew is the closest to the 80 ps limit, so the
 release run's ``make skew`` is the figure to watch.
 
 Not run: sign-off on any of these trials, and the ECO revision on

@@ -294,6 +294,63 @@ follows the table. Macro timing rests on the macros' typical-only views
      - 0
      - 122,946 placed; ECO 724 touched; skew 81.7 ps at SS (fails 80)
      - 18,124.5
+   * - ``rel11``
+     - ``4becb61``, fresh clone, 8 threads
+     - both revisions to GDS; base sign-off fails electrical (8 scan-enable
+       pins at 342.6 ps of slew); the ECO sign-off's result was lost
+     - 0.0 (met, flow)
+     - 0
+     - +13.0 (FF, flow)
+     - 0
+     - 0
+     - 123,449 placed (106,530 synthesized); 4,574 hold cells; ECO 711
+       touched
+     - 18,124.5
+   * - ``trA``
+     - ``6affc65``, empty folder, 8 threads
+     - both revisions to GDS (layouts equal ``rel12``'s); sign-off
+       electrical check passes
+     - 0.0 (met, flow)
+     - 0
+     - +13.0 (FF, flow)
+     - 0
+     - 0
+     - 123,449 placed; 4,574 hold cells; ECO 710 touched
+     - 18,124.5
+   * - ``rel12``
+     - ``3897571``, fresh clone, 8 threads
+     - both revisions to GDS; SIGNOFF PASS ``manatee_ddc`` and
+       ``manatee_ddc_eco``, project checks pass on both
+     - 0.0 (met, flow); sign-off +34.7 base, +28.7 ECO
+     - 0
+     - sign-off +4.3 base, +4.3 ECO (FF)
+     - 0
+     - 0
+     - 123,449 placed; 4,574 hold cells; ECO 710 touched (both counts);
+       37.38 mW in standard cells
+     - 18,124.5
+   * - ``trB``
+     - ``a5756e2``, empty folder, 8 threads
+     - both revisions to GDS (layouts equal ``rel13``'s); sign-off slack
+       check passes on the base
+     - 0.0 (met, flow); sign-off +34.6
+     - 0
+     - sign-off +6.9 (FF)
+     - 0
+     - 0
+     - 124,048 placed; 5,173 hold cells; ECO 708 touched
+     - 18,124.5
+   * - ``rel13``
+     - ``ba7444b``, fresh clone, 8 threads (release 1.1)
+     - both revisions to GDS and hand-off views; SIGNOFF PASS ``manatee_ddc`` and ``manatee_ddc_eco``, project checks pass on both
+     - 0.0 (met, flow); sign-off +34.6 base, +30.4 ECO
+     - 0
+     - sign-off +6.9 base, +6.9 ECO (FF)
+     - 0
+     - 0
+     - 124,048 placed (106,530 synthesized); 5,173 hold cells; ECO
+       708 touched (both counts); 37.40 mW in standard cells
+     - 18,124.5
    * - ``lanes1``
      - RTL of ``973fab8`` with ``LANES`` = 1
      - synthesis
@@ -329,3 +386,4 @@ Records
    17_eco_margins
    18_clock_gating
    19_tree_slew
+   20_release_1_1
