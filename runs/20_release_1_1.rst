@@ -357,7 +357,7 @@ What was not run
 - ``make eco-report``, ``make eco-equivalence`` and the power table ran on
   ``trB``'s databases, which equal ``rel13``'s by their DEFs' sha256, not on
   ``rel13``'s own files.
-- CI (``.ci/run``) was not run again on ``ba7444b``; its last run here was
-  on an earlier tree of this release (run table, ``ci11``), and the commits
-  since changed the power stage, the hold margins and documents, none of
-  which CI's steps read.
+- CI (``.ci/run``) ran on ``964e414`` (the release commit with the tools'
+  step table added) in a fresh clone with an empty ``HOME`` (run ``ci13``),
+  beside nothing else: ``8 passed, 0 failed``. The record commits after it
+  changed documents only.
