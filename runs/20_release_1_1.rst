@@ -350,8 +350,8 @@ passed on both revisions:
    view check: 720 clock-to-output arcs compared; largest fast/slow 0.632 on scan_out[7] (cell_fall)
    view check: PASS
 
-What was not run
-~~~~~~~~~~~~~~~~
+CI, and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The hand-off views were not read back into a chip-level timing run.
 - ``make eco-report``, ``make eco-equivalence`` and the power table ran on
