@@ -148,11 +148,13 @@ Reset of the stream
 ~~~~~~~~~~~~~~~~~~~
 
 ``sample_rst_n`` is the stream's ARESETn, common to the block and the sink as
-AXI4-Stream expects. ``tvalid`` is low from the third ``sample_clk`` edge after
-``sample_rst_n`` falls (its synchronizer and registered fan-out) until the
-reset ends, and a sink in the same reset ignores the beats in between. A packet cut by the reset is never finished, and the sink
-drops its open frame. After the reset the first header of every subband carries
-RESTART and sequence 0.
+AXI4-Stream expects. ``tvalid`` goes low at the first rising ``sample_clk``
+edge at which ``sample_rst_n`` is low and stays low until the reset ends. When
+``sample_rst_n`` falls too close before that edge to reach the valid flop in
+time, ``tvalid`` goes low one edge later. A beat can still be taken at the
+first edge, and a sink in the same reset ignores it. A packet cut by the reset
+is never finished, and the sink drops its open frame. After the reset the
+first header of every subband carries RESTART and sequence 0.
 
 
 AHB-Lite slave

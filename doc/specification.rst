@@ -774,7 +774,9 @@ the port. The raw ``m_axis_tready`` drives only their load enable
 (``load = tready or not tvalid``), through a buffered fan-out of 131. Behind
 them sits a 2-entry skid buffer, and the ready toward the packetizer is
 registered. This register slice loses or repeats no beat under any pattern of
-``tready``.
+``tready``. The valid flop is cleared by the sample reset synchronizer's
+output as well as by the registered reset, so that ``tvalid`` drops with the
+first edge of a sample reset.
 
 
 Resets and the initialization sweep

@@ -2,6 +2,7 @@
 module ddc_packetizer (
   input  logic              clk,
   input  logic              rst,
+  input  logic              stream_rst_n,
   input  logic              scan_en,
   input  logic              sweep_active,
   input  logic [7:0]        sweep_addr,
@@ -672,6 +673,7 @@ module ddc_packetizer (
   ddc_stream_port u_stream_port (
     .clk           (clk),
     .rst           (rst),
+    .stream_rst_n  (stream_rst_n),
     .scan_en       (scan_en),
     .sweep_active  (sweep_active),
     .in_valid      (arrive_valid),

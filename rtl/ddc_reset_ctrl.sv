@@ -4,6 +4,7 @@ module ddc_reset_ctrl (
   input  logic       sample_rst_n,
   input  logic       hresetn,
   output logic       rst,
+  output logic       stream_rst_n,
   output logic       sweep_active,
   output logic [7:0] sweep_addr,
   output logic       sweep_done,
@@ -28,6 +29,9 @@ module ddc_reset_ctrl (
 
   // Asserts with hresetn, before any sample clock edge
   assign hrst_sample = !fabric_reset_n;
+
+  // Stream valid clear, ahead of the fan-out flop
+  assign stream_rst_n = sample_reset_n;
 
   // RESET FAN-OUT
   always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 module ddc_stream_port (
   input  logic         clk,
   input  logic         rst,
+  input  logic         stream_rst_n,        // sample reset synchronizer output
   input  logic         scan_en,
   input  logic         sweep_active,
   input  logic         in_valid,
@@ -85,12 +86,18 @@ module ddc_stream_port (
   end
 
   // PORT FLOPS
+  // The valid flop also clears on stream_rst_n, which falls with
+  // sample_rst_n and not in step with clk. A fall just before an edge can
+  // leave tvalid high, or metastable, for one more cycle. The skid buffer
+  // state that it feeds meanwhile is cleared by rst_local before the reset ends.
   logic load;
+  logic clear;
 
   assign load = m_axis_tready | ~m_axis_tvalid;
+  assign clear = rst_local | ~stream_rst_n;
 
   always_ff @(posedge clk) begin
-    if (rst_local) begin
+    if (clear) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
     end else if (load) begin

@@ -39,6 +39,7 @@ module manatee_ddc #(
 
   // RESET AND SWEEP
   logic        rst;
+  logic        stream_rst_n;
   logic        sweep_active;
   logic [7:0]  sweep_addr;
   logic        sweep_done;
@@ -117,6 +118,7 @@ module manatee_ddc #(
     .sample_rst_n (sample_rst_n),
     .hresetn      (hresetn),
     .rst          (rst),
+    .stream_rst_n (stream_rst_n),
     .sweep_active (sweep_active),
     .sweep_addr   (sweep_addr),
     .sweep_done   (sweep_done),
@@ -219,6 +221,7 @@ module manatee_ddc #(
   ddc_packetizer u_packetizer (
     .clk             (sample_clk),
     .rst             (rst),
+    .stream_rst_n    (stream_rst_n),
     .scan_en         (scan_en),
     .sweep_active    (sweep_active),
     .sweep_addr      (sweep_addr),

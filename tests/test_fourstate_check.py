@@ -41,10 +41,10 @@ def test_rtl_without_tvalid_reset_fails():
     port = os.path.join(copy, "ddc_stream_port.sv")
     with open(port) as text:
         rtl = text.read()
-    reset = "    if (rst_local) begin\n      m_axis_tvalid <= 1'b0;\n"
+    reset = "    if (clear) begin\n      m_axis_tvalid <= 1'b0;\n"
     assert rtl.count(reset) == 1, "the stream port no longer resets m_axis_tvalid as this case expects"
     with open(port, "w") as text:
-        text.write(rtl.replace(reset, "    if (rst_local) begin\n"))
+        text.write(rtl.replace(reset, "    if (clear) begin\n"))
     result = run("--rtl-dir", copy, "--out", os.path.join(WORK, "rtl_no_tvalid_reset_run"))
     assert result.returncode == 1, result.stdout + result.stderr
     assert "unknown m_axis_tvalid" in result.stdout
