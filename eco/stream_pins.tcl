@@ -828,38 +828,19 @@ puts [format "ECO touched %d of %d standard cells (%.2f%%), %d distinct: %s" $to
 report_design_area
 
 # FROZEN PLACEMENT
-# Sign-off's frozen placement may find these cells changed: those that go
-# north with the stream port, and those that repair moved or took out.
-# Sign-off prints names without the netlist's escapes, and so are they
-# listed. Any other cell that moved fails the check.
-set repaired {}
-dict for {name state} $before {
-    if {[dict exists $moved $name] || $name in $base_hold} {
-        continue
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst getLocation] ne [lindex $state 0]} {
-        lappend repaired $name
-    }
-}
-set except [open [file join $stage_dir frozen_except.toml] w]
-puts $except "\[frozen\]"
-puts $except "reason = \"the stream port's registers, their port cells and the logic that only they read move to the north strip; repair moved or took out the others\""
-puts $except "except = \["
-puts $except "    # Relocated with the stream port"
+# The cells that this stage relocated or took out on purpose. The exceptions
+# to sign-off's frozen check are drawn from them and from the standard cells
+# that repair changed (eco/frozen_except.py).
+set intended [open [file join $stage_dir frozen_intended.txt] w]
+set relocated 0
 foreach name [lsort [dict keys $moved]] {
     if {[dict exists $before $name]} {
-        puts $except "    \"[string map {\\ {}} $name]\","
+        puts $intended "relocated $name"
+        incr relocated
     }
 }
-puts $except "    # Hold cells of the base, taken out of the stream port's logic"
 foreach name [lsort $base_hold] {
-    puts $except "    \"[string map {\\ {}} $name]\","
+    puts $intended "hold $name"
 }
-puts $except "    # Moved or taken out by repair"
-foreach name [lsort $repaired] {
-    puts $except "    \"[string map {\\ {}} $name]\","
-}
-puts $except "\]"
-close $except
-puts "ECO [dict size $moved] relocated and [llength $repaired] repaired cells listed for frozen placement"
+close $intended
+puts "ECO $relocated relocated and [llength $base_hold] hold cells named for frozen placement"
