@@ -348,8 +348,26 @@ module ddc_engine_control #(
     end
   end
 
+  // HEAD SUBBANDS
+  // A comb at a lane queue head waits for its subband's first ring, and the
+  // whole queue waits behind it. The ring jobs of the two head subbands
+  // therefore go before all other ring jobs, so a blocking chain drains in a
+  // bounded time whatever the other subbands hold.
+  logic [1:0][RINGS-1:0] head_eligible;
+  logic [1:0]            head_any;
+  logic                  head_lane;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      head_eligible[lane] = eligible[head_data[lane][80:76]];
+      head_any[lane]      = head_valid[lane] && head_eligible[lane] != '0;
+    end
+    head_lane = !head_any[0];
+  end
+
   // SELECTION
-  // Combs first, then the earliest ring, then the lowest subband.
+  // Combs first, then the ring jobs of the head subbands, then the earliest
+  // ring, then the lowest subband.
   logic             issue_valid;
   logic             issue_comb;
   logic             issue_lane;
@@ -378,6 +396,14 @@ module ddc_engine_control #(
       issue_comb    = 1'b1;
       issue_lane    = comb_ready[1] && (!comb_ready[0] || lane_turn);
       issue_subband = head_data[issue_lane][80:76];
+    end else if (head_any != 2'b00) begin
+      issue_valid   = 1'b1;
+      issue_subband = head_data[head_lane][80:76];
+      for (int r = RINGS - 1; r >= 0; r--) begin
+        if (head_eligible[head_lane][r]) begin
+          issue_ring = 4'(r);
+        end
+      end
     end else if (ring_any != '0) begin
       issue_valid = 1'b1;
       for (int r = RINGS - 1; r >= 0; r--) begin
