@@ -2,6 +2,7 @@ import math
 
 import numpy as np
 
+import engine as schedule
 from chain import Chain
 from dsp import INDEX_RATE, MASK38, comb_shift, mix, prefilter_on
 from tables import COMP_COEFF, comp_class
@@ -239,93 +240,7 @@ def bank_check(h, prefilter):
     return words, load, conflicts, worst_comp
 
 
-# ENGINE QUEUES
-def queue_simulation(r, h, rho, prefilter=None, rotations=3000, latency=6, comb_latency=3,
-                     lane_latency=10):
-    """One job issued a cycle, earlier stages first; every subband at one configuration."""
-    config = Configuration(r, h, rho, prefilter)
-    d = config.d
-    names = ["COMB"] + [f"HB{i + 1}" for i in range(h)] + (["PRE"] if config.prefilter else []) + ["RES", "HB7", "COMP"]
-    queues = {name: [] for name in names[1:]}
-    lanes = [[], []]
-    depth = {name: 0 for name in names[1:]}
-    depth_lane = 0
-    counts = [{name: 0 for name in names} for _ in range(32)]
-    positions = [0] * 32
-    arrivals = {}
-    issued = 0
-    comb_port = set()
-    latencies = []
-    comp_wait = 0
-    overtaken = 0
-    odd_arrival = {}
-    busy_until = -1
-    cycles = rotations * 16
-
-    def arrive(t, k, stage_index, origin):
-        arrivals.setdefault(t, []).append((k, stage_index, origin))
-
-    lane_turn = 0
-    for t in range(cycles + 2000):
-        if t < cycles and t % 16 == 0:
-            n = t // 16
-            for k in range(32):
-                if n % d == k % d and n % r == k % r:
-                    lanes[k // 16].append((t + (k % 16) + lane_latency, k))
-        for k, stage_index, origin in arrivals.pop(t, []):
-            name = names[stage_index]
-            count = counts[k][name]
-            counts[k][name] += 1
-            if name.startswith("HB") or name == "COMP":
-                if count % 2 == 0:
-                    queues[name].append((k, origin, t))
-                elif name == "COMP":
-                    odd_arrival[k] = t
-            elif name == "PRE":
-                queues[name].append((k, origin, t))
-            elif name == "RES":
-                while (positions[k] >> 30) + 2 <= count:
-                    queues[name].append((k, origin, t))
-                    positions[k] += config.step
-        for name in queues:
-            depth[name] = max(depth[name], len(queues[name]))
-        ready = [lane for lane in (0, 1) if lanes[lane] and lanes[lane][0][0] <= t]
-        depth_lane = max(depth_lane, max(sum(1 for e in lane if e[0] <= t) for lane in lanes))
-        if t <= busy_until:
-            continue
-        if ready and t not in comb_port:
-            lane = ready[0] if len(ready) == 1 else lane_turn
-            lane_turn = 1 - lane
-            _, k = lanes[lane].pop(0)
-            comb_port.add(t + comb_latency - 1)
-            issued += 1
-            arrive(t + comb_latency, k, 1, t)
-            continue
-        for stage_index, name in enumerate(names[1:], start=1):
-            if queues[name]:
-                k, origin, ready_time = queues[name].pop(0)
-                issued += 1
-                if name == "COMP":
-                    busy_until = t + 1
-                    issued += 1
-                    latencies.append(t + 1 + latency - origin)
-                    comp_wait = max(comp_wait, t - ready_time)
-                    if odd_arrival.get(k, -1) > ready_time:
-                        overtaken += 1
-                else:
-                    arrive(t + latency, k, stage_index + 1, origin)
-                break
-    return {
-        "config": config,
-        "load": issued / cycles,
-        "lane_depth": depth_lane,
-        "stage_depth": depth,
-        "latency": max(latencies) if latencies else 0,
-        "comp_wait": comp_wait,
-        "overtaken": overtaken,
-    }
-
-
+# ENGINE LOAD
 def mean_load(r, h, rho, prefilter=None):
     """Issue cycles per cycle with all 32 subbands at one configuration (comb 1, compensation 2)."""
     config = Configuration(r, h, rho, prefilter)
@@ -428,23 +343,39 @@ def report():
             add(f" {h}  {'on ' if prefilter else 'off'}  {listing:48s}  {sum(words.values()):3d}    "
                 f"{max(load):2d} max   {conflicts:4d}       {worst_comp}")
     add("")
-    add("ENGINE LOAD AND QUEUES (all 32 subbands at one configuration, input every 16 cycles)")
-    add("Issue cycles: comb 1 (its memory 2), halfband, prefilter, resampler and HB7 1 each, compensation 2.")
-    add("Queue model: one job a cycle, comb first, then HB1..HB6, prefilter, resampler, HB7, compensation;")
-    add("job latency 6 cycles, comb 3, lane output 10 cycles after the slot; depths in jobs.")
-    worst = max(((r, h, rho) for r in (8, 16, 32, 64) for h in range(7) for rho in RATIOS),
-                key=lambda c: mean_load(*c))
-    cases = [(8, 0, 0.931), (8, 0, 1.0), worst]
-    for r, h, rho in dict.fromkeys(cases):
-        result = queue_simulation(r, h, rho)
-        config = result["config"]
-        depths = " ".join(f"{name}:{depth}" for name, depth in result["stage_depth"].items())
-        add(f"  R {r} H {h} rho {rho:5.3f} ({config.output_rate / 1e6:.3f} MS/s, prefilter "
-            f"{'on' if config.prefilter else 'off'}): mean load {100 * mean_load(r, h, rho):.1f}%, "
-            f"simulated {100 * result['load']:.1f}%")
-        add(f"    worst lane queue {result['lane_depth']}, stage queues {depths}, "
-            f"worst CIC-to-output latency {result['latency']} cycles")
-        add(f"    worst compensation wait {result['comp_wait']} cycles; next odd input stored before "
-            f"the waiting job read: {result['overtaken']} times")
+    add("ENGINE SCHEDULE (cycle-level model of the issue rules, one sample every 16 cycles, tready high)")
+    add("Lane queue: entries including the arriving one, 4 available. Head wait: cycles a comb spends at a")
+    add("lane queue head. Load: issue cycles per cycle, counted and from the job rates.")
+    add(" all 32 subbands at                                load    lane queue  head wait")
+    for rcode, h, step in ((0, 0, 0x44BE480B), (0, 0, 0x40000000), (0, 0, 0x66666667)):
+        config = Configuration(8 << rcode, h, 2 ** 30 / step)
+        engine = schedule.run([(rcode, h, step)] * 32, 4000)
+        add(f"  R {8 << rcode} H {h} STEP {step:08X} ({config.output_rate / 1e6:.3f} MS/s)   "
+            f"{100 * engine.issue_cycles / (16 * 4000):5.1f}%      {max(engine.worst_lane)}          "
+            f"{max(engine.worst_wait):3d}")
+    add("")
+    rows = schedule.search()
+    add(f"Mixed rates: {len(rows)} configurations of 4,000 rotations (uniform ones, one or a few subbands")
+    add("at another STEP among 31 at R 8 H 0 STEP 66666667 in every slot and lane, lanes of different")
+    add("classes, and random mixes of R, H and STEP with random enable rotations). Worst by lane queue,")
+    add("then head wait:")
+    add(" configuration                                              load   lane queue  head wait")
+    rows.sort(key=lambda row: (row[1], row[2], row[3]), reverse=True)
+    for name, depth, wait, load, _, _, _ in rows[:8]:
+        add(f"  {name:56s}  {100 * load:5.1f}%      {depth}          {wait:3d}")
+    heaviest = max(rows, key=lambda row: row[3])
+    add(f"Highest load: {heaviest[0]}, {100 * heaviest[3]:.1f}% ({100 * heaviest[4]:.1f}% from the job rates).")
+    add(f"Lane queue overruns: {sum(row[6] for row in rows)}. Bank buffer overflows: {sum(row[5] for row in rows)}.")
+    add("")
+    add("Without the head rule (ring jobs earliest ring first, then lowest subband only), for comparison:")
+    for odd in ({28: 0x44BE480B}, {28: 0x50000000}, {20: 0x44BE480B, 28: 0x44BE480B},
+                {k: 0x44BE480B for k in (4, 12, 20, 28)}):
+        configs = [(0, 0, odd.get(k, 0x66666667)) for k in range(32)]
+        before = schedule.run(configs, 8000, head_first=False)
+        after = schedule.run(configs, 8000)
+        listing = ",".join(str(k) for k in odd)
+        add(f"  subbands {listing} at STEP {odd[max(odd)]:08X}, the rest 66666667: lane queue "
+            f"{max(before.worst_lane)}, first overrun at cycle {before.first_overrun}; "
+            f"with the rule {max(after.worst_lane)}, none")
     add("")
     return "\n".join(lines) + "\n"

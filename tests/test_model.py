@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import dsp  # noqa: E402
 from block import Block  # noqa: E402
 from chain import Chain, Stage  # noqa: E402
+from engine import run as schedule  # noqa: E402
 from scenario import Run  # noqa: E402
 from tables import COMP_COEFF, COS_TABLE, SIN_TABLE  # noqa: E402
 
@@ -207,6 +208,16 @@ def test_first_output_clears_state():
     fresh = Chain(0, 1, 0x50000000)
     again = Chain(0, 1, 0x50000000)
     assert [fresh.push(v, v) for v in range(50)] == [again.push(v, v) for v in range(50)]
+
+
+# ENGINE SCHEDULE
+# Subband 28 at 2 MS/s among 31 subbands with the prefilter on overran lane 1's
+# queue at cycle 32,750 when ring jobs went earliest ring first only.
+def test_head_subbands_drain_first():
+    configs = [(0, 0, 0x44BE480B if k == 28 else 0x66666667) for k in range(32)]
+    engine = schedule(configs, 2100)
+    assert engine.overruns == 0 and max(engine.worst_lane) <= 3
+    assert schedule(configs, 2100, head_first=False).first_overrun == 32750
 
 
 # VECTORS
