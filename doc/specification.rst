@@ -579,11 +579,25 @@ Filter engine
 
 The engine takes decimated integrator values from two lane queues and runs
 comb, halfband, prefilter, resampler, HB7 and compensation jobs for all
-subbands on one datapath. It issues at most one job a cycle. Earlier stages go
-first: comb, then halfbands 1 to 6, prefilter, resampler, HB7 and compensation.
+subbands on one datapath. It issues at most one job a cycle, in this order:
+
+- a comb job at a lane queue head, the two lanes taking turns;
+- a ring job of a subband whose comb stands at a lane queue head, lane 0's
+  head before lane 1's, earliest ring first;
+- any other ring job, earliest ring first (halfbands 1 to 6, prefilter,
+  resampler, HB7, compensation), then lowest subband.
+
 Which lane queue goes first when both hold a comb job is free, because the
 outputs of each subband keep their order either way. The global order of
 packets of different subbands is not specified.
+
+Each ring of a subband holds at most one pending job. A job issues only when
+the next ring of its subband holds no pending job and no write in flight, and
+a comb job only when the subband's first ring is free in the same way. A
+subband issues at most once in three cycles, a compensation job takes a
+second issue cycle, and a job is held while a history bank it may read could
+overfill its write buffer or while its write would land in the same cycle as
+an earlier one.
 
 A comb job reads the subband's entry and writes it back, two port cycles. A
 halfband job reads every nonzero tap in one cycle from the history banks,
@@ -591,38 +605,81 @@ rotates the words into tap order, pre-adds symmetric pairs, multiplies in
 eight 25x18 multipliers, sums and rounds. Results are written to banks that
 the issued job does not read, through a small buffer per bank.
 
+Load and lane queues
+~~~~~~~~~~~~~~~~~~~~
+
 At 2 MS/s on all 32 subbands the engine issues 275 M comb jobs, 256 M
 resampler jobs, 128 M HB7 jobs and 64 M compensation jobs a second. A
 compensation job takes two issue cycles and a comb job two cycles of the comb
 memory, so 71.5% of the issue cycles and 50% of the comb memory's cycles are
-busy. The model's cycle-level simulation of this issue rule (section "engine
-load and queues" of its report, with a job latency of 6 cycles, 3 for the
-comb) gives the worst depths, in jobs, which size the lane queues and the
-stage buffers:
+busy. The heaviest subband is R = 8, H = 0 with the prefilter on just below
+``rho`` = 0.625 (STEP 0x66666667). It needs 3.25 issue cycles per CIC output,
+81.2% of the engine with all 32 subbands at it. No other setting needs more,
+since a larger R or H only lowers the job rates, so no mix loads the engine
+more than that.
+
+A lane queue holds 4 entries. A lane sends at most two CIC outputs a rotation
+whatever the mix, at slots ``s`` and ``s + 8``, so entries arrive 8 or 9
+cycles apart, and 1 cycle apart where ``s`` wraps from 7 to 0. A push finds
+the queue full only if the comb at its head waits. That comb waits for its
+own subband alone: the ring jobs of that subband go before every other ring
+job, so its chain of up to nine rings drains one ring about every three
+cycles (a ring is free three cycles after its job issues). Only combs, the
+second cycle of a compensation job, lane 0's head subband (for lane 1),
+a held bank and a taken write slot come between.
+
+The model's cycle-level scheduler (``make model``, section "engine schedule"
+of its report) follows these rules, the bank buffers and the packetizer's
+acceptance with ``tready`` high as the RTL does. Fed with the CIC outputs of
+an RTL simulation, it issued the same jobs in the same cycles over the whole
+run (about 100,000 jobs in each case compared). With one sample every 16
+cycles and ``tready`` high it gives, over 4,000 rotations:
 
 .. list-table::
    :header-rows: 1
 
-   * - All 32 subbands at
+   * - Subbands
      - Load
      - Lane queue
-     - Stage queues
-     - CIC output to final output
-   * - R = 8, H = 0, ``rho`` 0.931 (2.000 MS/s)
-     - 71.5%
+     - Head wait
+   * - All 32 at R = 8, H = 0, STEP 0x44BE480B (2.000 MS/s)
+     - 71.4%
      - 2
-     - resampler 2, HB7 2, compensation 14
-     - 84 cycles
-   * - R = 8, H = 0, ``rho`` 1.000 (2.148 MS/s)
-     - 75.0%
+     - 10 cycles
+   * - All 32 at R = 8, H = 0, STEP 0x40000000 (2.148 MS/s)
+     - 74.9%
      - 2
-     - resampler 2, HB7 2, compensation 14
-     - 84 cycles
-   * - R = 8, H = 0, ``rho`` 0.624, prefilter (1.341 MS/s)
+     - 10 cycles
+   * - All 32 at R = 8, H = 0, STEP 0x66666667 (1.343 MS/s)
      - 81.2%
      - 2
-     - prefilter 2, resampler 4, HB7 6, compensation 28
-     - 213 cycles
+     - 9 cycles
+   * - 31 at STEP 0x66666667, subband 25 at 0x40000000
+     - 81.0%
+     - 3
+     - 14 cycles
+   * - 31 at STEP 0x66666667, subband 8 or 25 at 0x44BE480B
+     - 80.9%
+     - 3
+     - 14 cycles
+   * - 31 at STEP 0x66666667, subband 1 at 0x66666666
+     - 80.4%
+     - 2
+     - 15 cycles
+
+The lane queue column counts the entries at a push, the arriving one
+included. The search covered 330 configurations: every R, H and STEP class
+with all subbands alike, one subband at each of four other STEP values in
+each of the 32 places among 31 heavy ones, groups of two to eight such
+subbands in either lane, one lane of another class, and 120 random mixes of
+R, H and STEP with random enable times. Every configuration needed at most 3
+of the 4 entries, and no comb waited more than 15 cycles at a head. The
+search covers STEP over the register's
+whole range, so rates up to 2.148 MS/s, and the stream at its highest input
+rate with ``tready`` high. It does not cover a stalled stream, host
+reconfiguration in mid-run or every phase between the subbands' resamplers;
+a comb that waits longer at the head than the search found is not excluded
+by a proof, only by the search.
 
 If a lane push ever finds its queue full, the entry is dropped and the sticky
 ``ENGINE_OVERRUN`` bit of ``INPUT_STATUS`` is set. At the specified rates this

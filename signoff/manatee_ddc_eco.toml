@@ -89,7 +89,7 @@ reason = "a second resampler output from one input needs STEP below 0x40000000, 
 [[coverage.exclude]]
 module = "ddc_engine"
 text = ["end else if ((cic0_valid && lane_full[0]) || (cic1_valid && lane_full[1])) begin"]
-reason = "a lane sends at most two CIC outputs a rotation, and the model's worst lane queue at full load is 2 of the 4 entries, so no legal input overruns it"
+reason = "a lane sends at most two CIC outputs a rotation, the ring jobs of the head subbands issue first, and the model's cycle-level search over uniform and mixed rates (up to 81.2% load) needs at most 3 of the 4 entries, so no legal input overruns it"
 
 [[coverage.exclude]]
 module = "ddc_engine_filter"
