@@ -256,6 +256,7 @@ module ddc_engine_control #(
 
   // ELIGIBILITY
   logic [RINGS-1:0] ring_busy [32];
+  logic [RINGS-1:0] candidate [32];    // eligible but for the ring's banks and slot
   logic [RINGS-1:0] eligible [32];
   logic [RINGS-1:0] ring_open;
   logic [7:0]       hot_now;
@@ -333,9 +334,10 @@ module ddc_engine_control #(
         end else begin
           output_free = !ring_busy[k][next_ring(4'(r), stages[k], prefilter[k])];
         end
-        eligible[k][r] = pending[k][r] && !inflight[k][r] && output_free && ring_open[r]
-                      && !(last_valid && last_subband == 5'(k))
-                      && !(earlier_valid && earlier_subband == 5'(k));
+        candidate[k][r] = pending[k][r] && !inflight[k][r] && output_free
+                       && !(last_valid && last_subband == 5'(k))
+                       && !(earlier_valid && earlier_subband == 5'(k));
+        eligible[k][r]  = candidate[k][r] && ring_open[r];
       end
     end
     for (int lane = 0; lane < 2; lane++) begin
@@ -352,14 +354,16 @@ module ddc_engine_control #(
   // A comb at a lane queue head waits for its subband's first ring, and the
   // whole queue waits behind it. The ring jobs of the two head subbands
   // therefore go before all other ring jobs, so a blocking chain drains in a
-  // bounded time whatever the other subbands hold.
+  // bounded time whatever the other subbands hold. The head's row is picked
+  // from the flag terms and only then masked with the late ring_open, to keep
+  // this path shorter than the arbitration beside it.
   logic [1:0][RINGS-1:0] head_eligible;
   logic [1:0]            head_any;
   logic                  head_lane;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      head_eligible[lane] = eligible[head_data[lane][80:76]];
+      head_eligible[lane] = candidate[head_data[lane][80:76]] & ring_open;
       head_any[lane]      = head_valid[lane] && head_eligible[lane] != '0;
     end
     head_lane = !head_any[0];
