@@ -12,7 +12,7 @@ module ddc_ahb_slave (
   input  logic [3:0]   hprot,         // ignored
   input  logic [31:0]  hwdata,
   input  logic         hready,
-  output logic         hreadyout,  // high while hresetn is low
+  output logic         hreadyout,
   output logic         hresp,
   output logic [31:0]  hrdata,
   input  logic         scan_en,
@@ -22,6 +22,7 @@ module ddc_ahb_slave (
   input  logic         sweep_done,
   input  logic         crossing_clear,
   input  logic         crossing_open,
+  output logic         crossing_close,
   output logic         request_valid,
   output logic         request_write,
   output logic [13:0]  request_addr,  // haddr[15:2]
@@ -49,7 +50,7 @@ module ddc_ahb_slave (
     STATE_WRITE,
     STATE_WAIT,
     STATE_READ_WAIT,
-    STATE_STATUS,
+    STATE_HOLD,
     STATE_DONE,
     STATE_ERROR_FIRST,
     STATE_ERROR_LAST
@@ -66,8 +67,6 @@ module ddc_ahb_slave (
   logic         blocked;
   logic         ready_q;
   logic         open_seen;
-  logic         open_dropped;
-  logic         fabric_reset_last;
   logic         crossing_ready;
   logic         fifo_clear;
   logic [2:0]   request_used;
@@ -83,14 +82,14 @@ module ddc_ahb_slave (
   state_t       state;
   kind_t        kind;
   logic [13:0]  address;
-  logic         status_count;
+  logic         hold_first;
+  logic         hold_ending;
   kind_t        new_kind;
   logic         mapped;
   logic         accept;
-  logic         ending;
   logic         write_push;
   logic         read_push;
-  logic         space;
+  logic         stage_write;
   kind_t        decide_kind;
   state_t       decide_state;
   state_t       next_state;
@@ -149,27 +148,29 @@ module ddc_ahb_slave (
   assign blocked = in_reset || caught_seen;
 
   // CROSSING IDLE
+  // Every fabric reset, however short, sets the close request, and the sample
+  // side holds crossing_open low while it sees the request. The request clears
+  // only once this side has seen the crossing closed after its own reset, so
+  // a later open level was set after the sample side had emptied its FIFO ends.
   ddc_sync #(.WIDTH(1)) u_open_sync (
     .clk (hclk),
     .d   (crossing_open),
     .q   (open_seen)
   );
 
-  // The open flag counts only once it has been seen low after this side's
-  // reset began, so a level left from before a short hresetn pulse is ignored.
-  always_ff @(posedge hclk) begin
-    fabric_reset_last <= fabric_reset;
-    if (fabric_reset && !fabric_reset_last) begin
-      open_dropped <= !open_seen;
-    end else if (!open_seen) begin
-      open_dropped <= 1'b1;
+  always_ff @(posedge hclk or negedge fabric_reset_n) begin
+    if (!fabric_reset_n) begin
+      crossing_close <= 1'b1;
+    end else if (!fabric_reset && !open_seen) begin
+      crossing_close <= 1'b0;
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (fabric_reset) begin
+  // Cleared asynchronously, so that it is low at the first edge after any pulse
+  always_ff @(posedge hclk or negedge fabric_reset_n) begin
+    if (!fabric_reset_n) begin
       crossing_ready <= 1'b0;
-    end else if (open_seen && open_dropped && request_used == 3'd0 && !response_valid) begin
+    end else if (!crossing_close && open_seen && request_used == 3'd0 && !response_valid) begin
       crossing_ready <= 1'b1;
     end
   end
@@ -242,15 +243,15 @@ module ddc_ahb_slave (
   end
 
   // TRANSFER CONTROL
-  // A data phase ends on every edge where hreadyout is high.
-  assign ending = ready_q;
-  assign accept = hsel && hready && htrans[1] && ending;
-  assign write_push = state == STATE_WRITE && kind == KIND_WRITE && !blocked;
+  // A write or staged word is held for three cycles and answered at the end,
+  // when the synchronized catcher shows any sample reset that fell before its
+  // address phase, even after a metastable first stage.
+  assign accept = hsel && hready && htrans[1];
+  assign hold_ending = state == STATE_HOLD && !hold_first;
+  assign write_push = hold_ending && kind == KIND_WRITE && !blocked;
+  assign stage_write = hold_ending && kind == KIND_STAGE && !blocked;
   assign read_push = state == STATE_WAIT && kind == KIND_READ && !blocked && crossing_ready && !request_used[2];
   assign request_push = write_push || read_push;
-
-  // Counts the push of this edge, so a write accepted now has room at the next
-  assign space = !request_used[2] && !(request_used == 3'd3 && write_push);
 
   assign decide_kind = accept ? new_kind : kind;
 
@@ -267,7 +268,7 @@ module ddc_ahb_slave (
       end
       KIND_STATUS: begin
         if (blocked || crossing_ready) begin
-          decide_state = STATE_STATUS;
+          decide_state = STATE_HOLD;
         end
       end
       KIND_STAGE: begin
@@ -280,7 +281,7 @@ module ddc_ahb_slave (
       KIND_WRITE: begin
         if (blocked) begin
           decide_state = STATE_ERROR_FIRST;
-        end else if (crossing_ready && space) begin
+        end else if (crossing_ready && !request_used[2]) begin
           decide_state = STATE_WRITE;
         end
       end
@@ -299,6 +300,9 @@ module ddc_ahb_slave (
       STATE_WAIT: begin
         next_state = decide_state;
       end
+      STATE_WRITE: begin
+        next_state = STATE_HOLD;
+      end
       STATE_READ_WAIT: begin
         if (blocked) begin
           next_state = STATE_ERROR_FIRST;
@@ -308,8 +312,14 @@ module ddc_ahb_slave (
           next_state = STATE_READ_WAIT;
         end
       end
-      STATE_STATUS: begin
-        next_state = status_count ? STATE_STATUS : STATE_DONE;
+      STATE_HOLD: begin
+        if (hold_first) begin
+          next_state = STATE_HOLD;
+        end else if (blocked && kind != KIND_STATUS) begin
+          next_state = STATE_ERROR_FIRST;
+        end else begin
+          next_state = STATE_DONE;
+        end
       end
       STATE_ERROR_FIRST: begin
         next_state = STATE_ERROR_LAST;
@@ -322,49 +332,44 @@ module ddc_ahb_slave (
 
   assign response_pop = state == STATE_READ_WAIT && !blocked && response_valid;
 
-  always_ff @(posedge hclk) begin
-    if (fabric_reset) begin
+  // hresetn clears these directly, so the first edge after it rises finds
+  // them idle. The master drives IDLE throughout the reset, which keeps their
+  // inputs at the reset values when hresetn is released.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       state <= STATE_IDLE;
-      kind <= KIND_ERROR;
-      address <= 14'd0;
-      status_count <= 1'b0;
+      ready_q <= 1'b1;
+      hresp <= 1'b0;
     end else begin
       state <= next_state;
-      if (accept) begin
-        kind <= new_kind;
-        address <= haddr[15:2];
-      end
-      status_count <= next_state == STATE_STATUS && state != STATE_STATUS;
+      ready_q <= next_state == STATE_IDLE || next_state == STATE_DONE || next_state == STATE_ERROR_LAST;
+      hresp <= next_state == STATE_ERROR_FIRST || next_state == STATE_ERROR_LAST;
     end
   end
 
+  always_ff @(posedge hclk) begin
+    if (accept) begin
+      kind <= new_kind;
+      address <= haddr[15:2];
+    end
+    hold_first <= next_state == STATE_HOLD && state != STATE_HOLD;
+  end
+
   // REGISTERED OUTPUTS
-  // The ready flop stays low until the synchronized reset ends, so that a
-  // transfer in the first cycles after hresetn rises waits. AHB-Lite wants
-  // HREADYOUT high during reset itself, which the port gets from hresetn.
-  assign hreadyout = ready_q || !hresetn;
+  assign hreadyout = ready_q;
 
   always_ff @(posedge hclk) begin
-    if (fabric_reset) begin
-      ready_q <= 1'b0;
-      hresp <= 1'b0;
-      hrdata <= 32'd0;
-    end else begin
-      ready_q <= next_state == STATE_IDLE || next_state == STATE_WRITE || next_state == STATE_DONE
-          || next_state == STATE_ERROR_LAST;
-      hresp <= next_state == STATE_ERROR_FIRST || next_state == STATE_ERROR_LAST;
-      if (response_pop) begin
-        hrdata <= response_word;
-      end else if (state == STATE_STATUS && !status_count) begin
-        hrdata <= {31'd0, blocked};
-      end else if (next_state == STATE_DONE && decide_kind == KIND_ID) begin
-        hrdata <= ID_VALUE;
-      end
+    if (response_pop) begin
+      hrdata <= response_word;
+    end else if (hold_ending) begin
+      hrdata <= {31'd0, blocked};
+    end else if (next_state == STATE_DONE && decide_kind == KIND_ID) begin
+      hrdata <= ID_VALUE;
     end
   end
 
   // PREDICT STAGING
-  assign stage_enable = (state == STATE_WRITE && kind == KIND_STAGE) || fabric_reset;
+  assign stage_enable = stage_write || fabric_reset;
 
   ddc_clock_gate u_stage_gate (
     .clk         (hclk),
@@ -378,7 +383,7 @@ module ddc_ahb_slave (
       stage[0] <= 32'd0;
       stage[1] <= 32'd0;
       stage[2] <= 32'd0;
-    end else if (state == STATE_WRITE && kind == KIND_STAGE) begin
+    end else if (stage_write) begin
       stage[address[1:0]] <= hwdata;
     end
   end

@@ -17,6 +17,7 @@ module ddc_host_regs (
   input  logic                response_full,
   output logic                crossing_clear,
   output logic                crossing_open,
+  input  logic                crossing_close,
   // SUBBAND CONFIGURATION
   output logic [31:0]         enable,
   output logic [31:0][1:0]    rcode,
@@ -76,6 +77,7 @@ module ddc_host_regs (
   logic               reset;
   logic               host_reset;
   logic               clear;
+  logic               close_seen;
   logic               fetch_clk;
   logic               fetch_enable;
   logic               fetch_valid;
@@ -134,9 +136,17 @@ module ddc_host_regs (
   // CROSSING IDLE
   // After a fabric reset the sample side opens only once it sees the request
   // pointer back at zero, since a stale pointer would read old entries.
-  // The fabric side sends nothing until it sees the crossing open.
+  // The fabric side sends nothing until it sees the crossing open, and keeps
+  // its close request until it has seen the crossing closed, however short
+  // the reset was.
+  ddc_sync #(.WIDTH(1)) u_close_sync (
+    .clk (clk),
+    .d   (crossing_close),
+    .q   (close_seen)
+  );
+
   always_ff @(posedge clk) begin
-    if (host_reset) begin
+    if (host_reset || close_seen) begin
       crossing_open <= 1'b0;
     end else if (!clear && sweep_done && !request_valid && !busy_pipeline) begin
       crossing_open <= 1'b1;

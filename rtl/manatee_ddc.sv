@@ -110,6 +110,7 @@ module manatee_ddc #(
   logic         response_full;
   logic         crossing_clear;
   logic         crossing_open;
+  logic         crossing_close;
 
   assign scan_out = '0;
 
@@ -268,6 +269,7 @@ module manatee_ddc #(
     .response_full   (response_full),
     .crossing_clear  (crossing_clear),
     .crossing_open   (crossing_open),
+    .crossing_close  (crossing_close),
     .enable          (enable),
     .rcode           (rcode),
     .h               (halfbands),
@@ -323,6 +325,7 @@ module manatee_ddc #(
     .sweep_done     (sweep_done),
     .crossing_clear (crossing_clear),
     .crossing_open  (crossing_open),
+    .crossing_close (crossing_close),
     .request_valid  (request_valid),
     .request_write  (request_write),
     .request_addr   (request_addr),
