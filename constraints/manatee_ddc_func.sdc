@@ -94,6 +94,10 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks sample_clk]
 # ASYNCHRONOUS RESETS
 # Both resets assert asynchronously and are released through synchronizers
 # in their own domain, so they get the same bound and no hold check.
+# hresetn also clears the AHB slave's state, ready and response flops
+# directly. Their removal check is not needed either, because the master
+# drives IDLE throughout the reset, so at the edge that releases it their
+# data inputs already equal their reset values.
 set reset_inputs [get_ports {sample_rst_n hresetn}]
 set_max_delay 909 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -17,10 +17,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable is held high: every flop shifts
 set_case_analysis 1 [get_ports scan_en]
 # Both resets are held inactive while the chains shift. The reset
-# synchronizers and the in-reset catcher are not on a chain and clear
-# asynchronously, so a reset during shift would change what the next capture
-# reads. This also holds the OR that keeps hreadyout high during the fabric
-# reset, a path from hresetn to a port that only the function mode times.
+# synchronizers, the in-reset catcher and the AHB slave's flops with an
+# asynchronous reset are not on a chain, so a reset during shift would change
+# what the next capture reads.
 set_case_analysis 1 [get_ports {sample_rst_n hresetn}]
 
 # DRIVERS AND LOADS

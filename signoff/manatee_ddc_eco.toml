@@ -110,8 +110,8 @@ reason = "AHB-Lite burst and protection attributes, and the bit of htrans that t
 # CLOCK-DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.u_request_fifo.read_gray", "u_ahb_slave.u_request_fifo.write_gray", "u_ahb_slave.u_response_fifo.read_gray", "u_ahb_slave.u_response_fifo.write_gray", "u_host_regs.crossing_open", "u_reset_ctrl.sweep_done"]
-reason = "Gray-coded FIFO pointers and the crossing-idle and sweep-done levels, each through a two-flop synchronizer in the other domain"
+from = ["u_ahb_slave.u_request_fifo.read_gray", "u_ahb_slave.u_request_fifo.write_gray", "u_ahb_slave.u_response_fifo.read_gray", "u_ahb_slave.u_response_fifo.write_gray", "u_host_regs.crossing_open", "u_ahb_slave.crossing_close", "u_reset_ctrl.sweep_done"]
+reason = "Gray-coded FIFO pointers and the crossing-idle, crossing-close and sweep-done levels, each through a two-flop synchronizer in the other domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -128,6 +128,13 @@ scheme = "other"
 from = ["sample_rst_n"]
 to = ["u_ahb_slave.u_reset_catch.caught"]
 reason = "the in-reset catcher is set asynchronously by the sample reset so that a pulse shorter than hclk is seen; its output is used only through a two-flop hclk synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_ahb_slave.state", "u_ahb_slave.ready_q", "u_ahb_slave.hresp"]
+reason = "the AHB slave's transfer-control flops take hresetn as an asynchronous reset, so that the address phase at the first hclk edge after its release is taken; AHB-Lite releases hresetn synchronously with IDLE on the bus, so their data inputs equal their reset values at the release edge"
 
 [[crossing]]
 scheme = "reset"
