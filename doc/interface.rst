@@ -171,8 +171,8 @@ OKAY. Only 32-bit accesses (``hsize`` = 2) to word addresses are accepted.
    * - Access
      - Response
    * - write to the sample domain
-     - posted: OKAY as soon as the request FIFO takes it, wait states while it
-       is full
+     - posted: 3 wait states, then OKAY as the request FIFO takes it, with
+       more wait states before them while the FIFO is full
    * - read from the sample domain
      - ``hreadyout`` low until the response returns, then OKAY with the data
    * - ``ID``, ``HOST_STATUS``
@@ -180,13 +180,13 @@ OKAY. Only 32-bit accesses (``hsize`` = 2) to word addresses are accepted.
    * - write to ``ID`` or ``HOST_STATUS``
      - ignored, OKAY
    * - PREDICT word 0, 1 or 2 write
-     - staged on the ``hclk`` side, OKAY
+     - staged on the ``hclk`` side after 3 wait states, OKAY
    * - PREDICT word 3 write
      - sends the staged words and word 3 as one 128-bit request, posted
    * - ``hsize`` other than 2, ``haddr[1:0]`` not 0, or an unmapped address
      - ERROR
    * - any access other than ``ID`` and ``HOST_STATUS`` while the in-reset
-       flag is set
+       flag is set or whose address phase comes after ``sample_rst_n`` fell
      - ERROR
 
 An ERROR response takes two cycles: ``hreadyout`` low with ``hresp`` high, then
@@ -369,13 +369,14 @@ Where requests meet
        still answer.
    * - read waiting when ``sample_rst_n`` falls
      - ends with ERROR
-   * - write posted just before ``sample_rst_n`` falls
-     - lost, with its OKAY already given, and the host programs the block again
+   * - write whose address phase comes just before ``sample_rst_n`` falls
+     - ERROR if the reset falls within the ``hclk`` cycle after its address
+       phase, else OKAY. Either way it is lost unless it executed before the
+       reset, and the host programs the block again.
    * - host access while ``hresetn`` is low
-     - none is taken. ``hreadyout`` is high while ``hresetn`` is low and low
-       for the first four ``hclk`` edges after it rises (the reset
-       synchronizer, its registered fan-out and the ready flop), so a transfer
-       started in the first cycle after the reset waits, and ``hresp`` is low
+     - none is taken. ``hreadyout`` is high and ``hresp`` low while
+       ``hresetn`` is low. The address phase at the first ``hclk`` edge after
+       ``hresetn`` rises is taken, IDLE and BUSY with a zero-wait OKAY.
    * - samples during ``hresetn``
      - processed as usual. A request already executing completes and its
        response is discarded. Posted writes still in the request FIFO are
@@ -389,11 +390,15 @@ subbands (disabled) and the packet state. It also sets the in-reset flag on
 the ``hclk`` side, through an asynchronous catcher and two ``hclk`` flops, so
 the flag shows in ``HOST_STATUS`` within three ``hclk`` cycles of
 ``sample_rst_n`` falling, however short the pulse. The flag clears only on a
-rising edge of the synchronized sweep-done after it was set. Posted writes in
-those three cycles get OKAY and are lost.
+rising edge of the synchronized sweep-done after it was set. A posted write or
+staged word is answered only after its 3 wait states, when the flag shows
+every sample reset that fell before its address phase, so it then gets ERROR.
+Reads wait for their response and end with ERROR in the same case.
 
 A fabric reset clears the slave, the staging words and both crossing FIFOs.
-The sample domain keeps running and keeps its registers.
+The sample domain keeps running and keeps its registers. After a reset of any
+length the slave waits until the sample side has closed the crossing and
+opened it again.
 
 First access after each reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

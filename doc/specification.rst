@@ -842,9 +842,11 @@ Resets and the initialization sweep
 Both resets assert asynchronously at their port and deassert through a
 two-flop synchronizer in their own domain. All other logic uses synchronous
 reset, carried to each unit by registered fan-out, because the kit's scan
-flops have no asynchronous pins. Every clock gate's enable includes its unit's
-reset and the sweep, so gated registers see the reset too. Memories are not
-reset.
+flops have no asynchronous pins. The exceptions are five flops of the AHB
+slave that ``hresetn`` clears directly and two that the ``hclk`` reset
+synchronizer's output clears (section "Fabric domain alone"). Every clock
+gate's enable includes its unit's reset and the sweep, so gated registers see
+the reset too. Memories are not reset.
 
 Sample domain alone
 ~~~~~~~~~~~~~~~~~~~
@@ -874,20 +876,57 @@ the sample domain gets ERROR, a read already waiting ends with ERROR, the
 executed are lost. ``ID`` and ``HOST_STATUS`` stay readable. The host programs
 the block again after the flag clears.
 
+PREDICT words 0 to 2 are staged on the ``hclk`` side, but they belong to a
+sample-domain register and are treated like posted writes. A posted write or
+staged word is held for 3 wait states and answered at the end of the third,
+only then entering the request FIFO or the staging word. A sample reset that
+falls before the address phase sets the catcher before that edge. The first
+synchronizer stage may go metastable there and settle at 0, so it holds 1
+after the next edge at the latest and the second stage one edge later. The
+third edge after the address phase therefore sees the flag, and the access
+ends with ERROR. Reads wait for their response, which cannot come from a
+sample domain in reset, and end with ERROR as the flag shows. No access to the
+sample domain whose address phase follows the fall of ``sample_rst_n`` ends
+with OKAY.
+
 Fabric domain alone
 ~~~~~~~~~~~~~~~~~~~
 
 While ``hresetn`` is low, processing in the sample domain continues. The reset
 is synchronized into the sample domain and holds the sample side of both
 FIFOs empty, so posted writes still queued are lost. A request already in
-execution completes, and its response is discarded. ``hreadyout`` is high
-while ``hresetn`` is low, as AHB-Lite requires, and low for the first four
-``hclk`` edges after it rises (synchronizer, registered fan-out and ready
-flop), so a transfer in that window waits. After
-``hresetn`` ends, the slave holds every transfer with wait states until the
-sample side reports the crossing idle, through a synchronized idle flag that
-the ``hclk`` reset clears first. The first transfer after either reset is then
-served normally.
+execution completes, and its response is discarded.
+
+``hresetn`` clears the slave's state, ready and response flops directly, so
+``hreadyout`` is high and ``hresp`` low during the reset, as AHB-Lite
+requires, and the address phase at the first ``hclk`` edge after the release
+is taken. AHB-Lite releases ``hresetn`` just after a rising ``hclk`` edge with
+IDLE on the bus, so these flops leave reset cleanly. The rest of the slave
+leaves reset two and three edges later, through the synchronizer and its
+registered fan-out. It cannot disturb a transfer taken in that window, because
+the address and kind need no reset, and every transfer other than an ERROR
+waits for ``crossing_ready``, which the synchronizer's output clears
+asynchronously.
+
+The crossing is handed over by a request and acknowledge pair:
+
+- Every fabric reset, however short, sets the close request on the ``hclk``
+  side asynchronously.
+- The sample side sees the request through a two-flop synchronizer and holds
+  ``crossing_open`` low while it sees it.
+- The ``hclk`` side clears the request once its reset is over and it sees
+  ``crossing_open`` low through its own synchronizer.
+- The sample side opens again when the request is gone and its end of the
+  crossing is idle, and ``crossing_ready`` is set when the ``hclk`` side sees
+  it open with both FIFOs empty.
+
+The low of ``crossing_open`` thus lasts until the ``hclk`` side has seen it,
+whatever the pulse width. A high level from before the reset, or one that the
+sample side sets in the cycle before it sees the reset, cannot set
+``crossing_ready``. The request clears at the fourth ``hclk`` edge after the
+release at the earliest, and such a level has left the synchronizer by then as
+long as the ``hclk`` period is longer than the sample-clock period. The first
+transfer after either reset is then served normally.
 
 
 Floorplan
@@ -1209,9 +1248,10 @@ never gated.
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
 clocks at 100 MHz from their own ports, both resets held high). Full scan uses 16 chains. The ``hclk``
 flops have chains of their own, so no chain mixes clocks and no lockup latch is
-needed. Every flop except the synchronizer stages and the in-reset catcher is
-on a chain. Flops are swapped to scan flops after the floorplan and stitched by
-location after global placement. Chains 0 to 13 hold ``sample_clk`` flops and
+needed. Every flop except the synchronizer stages, the in-reset catcher and
+the seven AHB slave flops with an asynchronous reset is on a chain. Flops are
+swapped to scan flops after the floorplan and stitched by location after
+global placement. Chains 0 to 13 hold ``sample_clk`` flops and
 chains 14 and 15 the ``hclk`` flops. Once the clock tree is built, each chain
 is re-ordered by clock leaf, latest leaf first, so that shift paths from an
 early-clocked flop to a late-clocked one, which need hold cells, are few.
