@@ -14,7 +14,8 @@ foreach lef $env(LEFS) {
 # CELLS
 # Every plain flop must be a DFFHQN, which has a scan twin (SDFH) for the
 # later swap, so DFFHQx4, falling-edge flops and latches are barred. The
-# asynchronous flop stays for the reset synchronizers and the in-reset catcher.
+# asynchronous flop stays for the reset synchronizers, the in-reset catcher
+# and the host port's flops that a fabric reset clears at once.
 # Scan flops come with the swap, and clock gates only where the RTL places them.
 set barred {
     *_ASAP7_75t_R
