@@ -9,7 +9,10 @@ now in the specification, and what exercises it. A second round on the revised
 plan added five cases, and the ECO revision's layout one more (3-1), at the
 end of the table. Round 4 reviewed the clock gates that release 1.1 added
 after RTL freeze for power, in two passes: the first plan (4-1 to 4-4) was
-rejected and replaced by the second (4-5 to 4-7). "Exercised by" names a bench run
+rejected and replaced by the second (4-5 to 4-7). Round 5 reviewed the
+repairs after release 1.1 (the host port after each reset, the crossing
+hand-over, posted writes after a sample reset, the engine's issue order and
+the stream's valid at reset), on the plan's text alone (5-1 to 5-8). "Exercised by" names a bench run
 (``test=NAME``), a section of the model report (``make model``), or a flow
 run. It says what exercises the case, not that it has passed.
 
@@ -74,7 +77,9 @@ run. It says what exercises the case, not that it has passed.
      - major
      - The flag is set by an asynchronous catcher on the reset port and
        cleared only by the synchronized sweep-done. A waiting read ends with
-       ERROR. Writes lost in the lag are specified.
+       ERROR. A posted write is held for three wait states, until the
+       flag's synchronizer shows a reset that fell before its address
+       phase, and then ends with ERROR.
      - ``test=sample_reset``
    * - DR-7
      - A register group behind a clock gate enabled by its write strobe gets
@@ -316,3 +321,74 @@ run. It says what exercises the case, not that it has passed.
        the window at both corners.
      - ``make skew`` and sign-off's port check on both revisions of the
        release run
+   * - 5-1
+     - A read of ``ID`` or ``HOST_STATUS`` in the first ``hclk`` cycle after a
+       fabric reset that falls into a long sample reset: the plan held every
+       transfer for ``crossing_ready``, which cannot come while the sample
+       side is in reset, and its two reset rows gave a sample-domain write
+       there both OKAY and ERROR.
+     - major
+     - ``ID`` and ``HOST_STATUS`` are answered while the flag's synchronized
+       catcher shows a sample reset, and other accesses then end with ERROR.
+       The interface says that the sample reset's row wins.
+     - ``test=fabric_reset`` (accesses after ``hresetn``); the overlap of both
+       resets is not in the bench
+   * - 5-2
+     - A fabric reset in the sweep after a sample reset clears the in-reset
+       flag, so ``HOST_STATUS`` bit 0 reads 0 for the rest of the sweep, and
+       the plan did not say whether a write then meets the sweep.
+     - major
+     - The crossing opens only after the sweep, so such accesses wait and are
+       executed after it, and the specification states both. The flag's
+       clearing by a fabric reset is unchanged from release 1.0.
+     - not in the bench
+   * - 5-3
+     - The plan answered a held posted write from the in-reset flag, one
+       edge behind the synchronizer's second stage, so a fall just before the
+       address phase could still end OKAY.
+     - major
+     - The response at the end of the third wait state is decided on the
+       second stage, and the specification counts the edges.
+     - ``test=sample_reset`` (falls at every phase among ten posted writes)
+   * - 5-4
+     - The direct ``hresetn`` clear of the slave's transfer control needs a
+       release clear of the flops' recovery and removal times, which an
+       ``hresetn`` released at any time does not give.
+     - major
+     - The bus is IDLE while ``hresetn`` is low and at the release edge
+       (AHB-Lite, section 7.1.2), so the flops' data inputs equal their reset
+       values there and a release at any phase leaves them clean. The
+       integration notes state this.
+     - ``test=fabric_reset`` (pulses at many phases)
+   * - 5-5
+     - A runt ``hresetn`` pulse can clear some asynchronous flops and not
+       others, which leaves the crossing one response behind.
+     - minor
+     - A reset pulse must last at least 100 ps, which covers the cells'
+       minimum pulse width at SS. The interface and integration notes say so.
+     - not in the bench
+   * - 5-6
+     - The hand-over after a fabric reset needs an ``hclk`` period longer than
+       the sample-clock period and both clocks running, which the interface
+       did not state.
+     - minor
+     - Stated in the interface and the integration notes.
+     - ``test=fabric_reset`` at 2 ns and 909 ps
+   * - 5-7
+     - The engine's new issue order bounds a head comb's wait only by a
+       search, and adding every worst wait in the worst order gives more
+       than the 4 lane queue entries absorb.
+     - major
+     - No overrun case could be built. The specification gives the model's
+       cycle-level search over mixed rates (at most 3 of 4 entries) and says
+       that it is a search and not a proof.
+     - ``test=rate_mix`` and ``make model`` (section "engine schedule")
+   * - 5-8
+     - ``tvalid`` is still high between the fall of ``sample_rst_n`` and the
+       first edge, and the clear reaches the valid flop through a path from
+       an asynchronously asserted output.
+     - minor
+     - Kept: ``tvalid`` goes low at the first edge, or the second when the
+       fall comes within the flop's setup time, and the interface states
+       this edge exactly. The path is timed at the sample clock.
+     - ``test=sample_reset`` (held and flowing beats)

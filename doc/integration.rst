@@ -85,8 +85,18 @@ Resets
 ------
 
 ``sample_rst_n`` and ``hresetn`` are asynchronous, active low, and may be
-asserted and released in any order and at any time. Each is synchronized
-inside the block, and each domain can be reset alone.
+asserted and released in any order and at any time, with both clocks running.
+Each is synchronized inside the block, and each domain can be reset alone. A
+reset pulse must last at least 100 ps at the block's pin, which covers the
+asynchronous flops' minimum pulse width at the slow corner.
+
+The AHB slave's transfer control takes ``hresetn`` directly, so that it
+serves an address phase at the first ``hclk`` edge after the release. This
+relies on the bus being IDLE at every edge while ``hresetn`` is low and at
+the edge where it rises, as AHB-Lite requires (AMBA 3 AHB-Lite Protocol
+Specification, section 7.1.2), so the release needs no particular phase to
+``hclk``. The crossing hand-over after a fabric reset assumes an ``hclk``
+period longer than the sample-clock period (2 ns against 909 ps).
 
 - Sample reset alone: samples are ignored, ``m_axis_tvalid`` stays low, and
   the AHB slave answers every access except ``ID`` and ``HOST_STATUS`` with

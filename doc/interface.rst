@@ -416,4 +416,10 @@ First access after each reset
    * - fabric reset
      - an access in the first ``hclk`` cycle after ``hresetn`` rises is held
        with wait states until the sample side reports the crossing idle, then
-       served normally. It is neither lost nor answered with ERROR.
+       served normally. It is neither lost nor answered with ERROR, unless a
+       sample reset sets the in-reset flag meanwhile, when the row above
+       applies.
+
+Both clocks must run through a reset, the ``hclk`` period must be longer than
+the sample-clock period, and a reset pulse must last at least 100 ps. The bus
+is IDLE while ``hresetn`` is low, as AHB-Lite requires.

@@ -883,7 +883,9 @@ only then entering the request FIFO or the staging word. A sample reset that
 falls before the address phase sets the catcher before that edge. The first
 synchronizer stage may go metastable there and settle at 0, so it holds 1
 after the next edge at the latest and the second stage one edge later. The
-third edge after the address phase therefore sees the flag, and the access
+third edge after the address phase therefore sees the second stage high,
+which is what the response is decided on (the flag follows it one edge
+later), and the access
 ends with ERROR. Reads wait for their response, which cannot come from a
 sample domain in reset, and end with ERROR as the flag shows. No access to the
 sample domain whose address phase follows the fall of ``sample_rst_n`` ends
@@ -903,10 +905,15 @@ requires, and the address phase at the first ``hclk`` edge after the release
 is taken. AHB-Lite releases ``hresetn`` just after a rising ``hclk`` edge with
 IDLE on the bus, so these flops leave reset cleanly. The rest of the slave
 leaves reset two and three edges later, through the synchronizer and its
-registered fan-out. It cannot disturb a transfer taken in that window, because
-the address and kind need no reset, and every transfer other than an ERROR
-waits for ``crossing_ready``, which the synchronizer's output clears
-asynchronously.
+registered fan-out. It cannot disturb a transfer taken in that window,
+because the address and kind need no reset, and every transfer waits for
+``crossing_ready``, which the synchronizer's output clears asynchronously.
+Only an ERROR, or ``ID`` and ``HOST_STATUS`` while the in-reset flag shows a
+sample reset, are answered without it. While ``hresetn`` is low the bus is
+IDLE, so the data inputs of the directly cleared flops equal their reset
+values at the release, and a release at any phase to ``hclk`` leaves them
+clean. A pulse must last at least 100 ps, the asynchronous flops' minimum
+pulse width at the slow corner with margin.
 
 The crossing is handed over by a request and acknowledge pair:
 
@@ -916,9 +923,14 @@ The crossing is handed over by a request and acknowledge pair:
   ``crossing_open`` low while it sees it.
 - The ``hclk`` side clears the request once its reset is over and it sees
   ``crossing_open`` low through its own synchronizer.
-- The sample side opens again when the request is gone and its end of the
-  crossing is idle, and ``crossing_ready`` is set when the ``hclk`` side sees
-  it open with both FIFOs empty.
+- The sample side opens again when the request is gone, its end of the
+  crossing is idle and its sweep has ended, and ``crossing_ready`` is set
+  when the ``hclk`` side sees it open with both FIFOs empty.
+
+A fabric reset also clears the in-reset flag. When it falls into the sweep
+after a sample reset, ``HOST_STATUS`` bit 0 reads 0 for the rest of the sweep,
+and accesses to the sample domain wait for the crossing, which opens only
+after the sweep, so none is executed while the sample domain sweeps.
 
 The low of ``crossing_open`` thus lasts until the ``hclk`` side has seen it,
 whatever the pulse width. A high level from before the reset, or one that the
