@@ -73,7 +73,7 @@ reason = "scan chains are stitched after global placement"
 # COVERAGE
 [[coverage.exclude]]
 module = "ddc_ahb_slave"
-text = ["end else if (state == STATE_WRITE && kind == KIND_STAGE) begin"]
+text = ["end else if (stage_write) begin"]
 reason = "the staging clock gate opens only for a staging write or the fabric reset, so with scan_en low every edge takes one of those two branches"
 
 [[coverage.exclude]]
