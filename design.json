@@ -81,7 +81,8 @@
    "+test=fabric_reset",
    "+test=ports",
    "+test=reconfig",
-   "+test=alias"
+   "+test=alias",
+   "+test=rate_mix"
   ],
   "timescale": "1ns/1ps"
  },
