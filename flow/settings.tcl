@@ -102,13 +102,17 @@ set port_leaf_floor -25.0
 # ends up to 30 ps read 8.6 and 11.3 ps less. Run rel12 then read one register
 # data input 10.1 ps below the flow's 14.4 ps (+4.3 ps at FF, a capture branch
 # whose gated clock buffers sign-off read 10 ps slower), so register data
-# inputs keep 10.1 plus 5, rounded up. The tree and global routes keep
+# inputs keep 10.1 plus 5, rounded up. Trial trial2 then read the stream
+# port's data inputs from m_axis_tready at -2.5 ps at FF where the flow read
+# +16.7 ps (sign-off's reference register 13 ps earlier, its capture leaves
+# 8 ps later), so the stream port's ends keep 19.2 plus 5, rounded up, above
+# the input ports' 16. The tree and global routes keep
 # none: an end that only misses the margin there is left to the extraction,
 # because a cell added early is never taken out.
 set hold_margin_cts 0
 set hold_margin_route 0
 set hold_margin_eco_scan 13
-set hold_margin_eco_stream 13
+set hold_margin_eco_stream 25
 set hold_margin_eco_data 16
 set hold_margin_eco_port 16
 set hold_margin_eco_macro 17
