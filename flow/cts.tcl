@@ -622,22 +622,34 @@ puts "CTS $retimed late register leaves driven from higher up"
 # width tables allow no width between the minimum and five times it, and
 # the router tapers any other to the minimum, so the trunks take the first
 # wide width (0.12 um on M5, 0.16 um on M6 and M7) with the 0.072 um
-# spacing that the kit asks for it: more than double both.
+# spacing that the kit asks for it: more than double both. The trees
+# below the clock gates have trunks of their own, which take the same rule.
 create_ndr -name clock_trunk -width {M5 0.12 M6:M7 0.16} -spacing {M5:M7 0.072}
-set trunks 0
+set roots {}
 foreach clock [get_clocks *] {
     foreach source [get_property $clock sources] {
-        set root [[$block findBTerm [get_full_name $source]] getNet]
-        foreach item [tree_nets $root 0] {
-            set net [lindex $item 0]
-            if {[register_sinks $net] == 0 && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
-                assign_ndr -ndr clock_trunk -net [$net getName]
-                incr trunks
-            }
+        lappend roots [[$block findBTerm [get_full_name $source]] getNet]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set net [output_net $inst]
+        if {$net ne "NULL"} {
+            lappend roots $net
         }
     }
 }
-puts "CTS $trunks trunk nets on the wide rule"
+set trunks 0
+foreach root $roots {
+    foreach item [tree_nets $root 0] {
+        set net [lindex $item 0]
+        if {[register_sinks $net] == 0 && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr trunks
+        }
+    }
+}
+puts "CTS $trunks trunk nets on the wide rule, [llength $roots] roots"
 
 # PORT BUDGETS
 # The budgets count from the mean clock arrival, which only the built tree
