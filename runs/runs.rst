@@ -351,6 +351,77 @@ follows the table. Macro timing rests on the macros' typical-only views
      - 124,048 placed (106,530 synthesized); 5,173 hold cells; ECO
        708 touched (both counts); 37.40 mW in standard cells
      - 18,124.5
+   * - ``trial1``
+     - ``fdd3fe1`` to ``023c076`` (stream and engine repairs), empty folder, 8 threads
+     - both revisions to GDS; sign-off slack and electrical pass on the ECO revision
+     - +17.9 base, -0.8 ECO (flow, SS); sign-off +7.4 ECO
+     - -1.4 ECO (flow)
+     - +12.8 base (flow, FF); sign-off +8.8 ECO
+     - 0
+     - 0
+     - 124,467 placed; ECO 1,142 touched
+     - n/a
+   * - ``trial2``
+     - ``5e7019d`` (all repairs), empty folder, 8 threads
+     - both revisions to GDS; sign-off: slack fails hold at FF on the base (35 stream port ends), electrical and clocks pass; skew script 92.7 ps at SS
+     - +22.2 (flow); sign-off +28.6
+     - 0
+     - +8.2 (flow, FF); sign-off -2.5 (FF)
+     - 0
+     - 0
+     - 124,021 placed (103,911 synthesized); ECO 1,091 touched
+     - 17,887.1
+   * - ``trial4``
+     - ``9ed6547`` (stream ends' hold margin 25 ps), empty folder, 8 threads
+     - both revisions to GDS; skew script 93.2 ps, stream registers +25.0 ps at SS
+     - -0.5 base (flow, ECO budgets), -9.1 ECO (flow)
+     - -54.3 ECO (flow)
+     - +7.9 base, +6.6 ECO (flow, FF)
+     - 0
+     - 0
+     - 124,955 placed; ECO 2,056 touched
+     - 17,887.1
+   * - ``trial5``
+     - flow of ``2384f05`` (gated trunks on the wide rule), empty folder, 8 threads
+     - both revisions to GDS (layouts equal ``rel14``'s); sign-off slack passes on the base; skew script 93.7 ps at SS
+     - +6.7 base, met ECO (flow); sign-off +14.3 base
+     - 0
+     - +12.6 base, +11.7 ECO (flow, FF); sign-off +7.1 base
+     - 0
+     - 0
+     - 124,408 placed; 6,334 hold cells; ECO 2,346 touched
+     - 17,887.1
+   * - ``trial6``
+     - ``trial5`` with late gated leaves tuned at the tree stage
+     - stopped after the tree stage: no gated leaf over 20 ps late at the estimate, so nothing changed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``trial7``
+     - ``trial5``'s folder from the power recovery stage, with SLVT twins for the drivers of slew misses (not kept)
+     - power recovery stage: one scan input still at 343 ps (from 364); stopped before sign-off
+     - +6.7 (flow)
+     - 0
+     - +12.6 (flow, FF)
+     - 0
+     - 0
+     - 124,408 placed
+     - 17,887.1
+   * - ``rel14``
+     - ``2384f05``, fresh clone, 8 threads (release 1.2)
+     - both revisions to GDS; base SIGNOFF FAIL (26 passed; electrical: one scan input at 337.5 ps of slew against 320; clocks: one clock pin at 60.61 ps against 60 at TT); ECO revision SIGNOFF FAIL (28 passed; clocks: the same pin at 61.56 ps); skew script 93.7 ps at SS
+     - sign-off +14.3 base, +9.6 ECO
+     - 0
+     - sign-off +7.1 base, +7.1 ECO (FF)
+     - 0
+     - 0
+     - 124,408 placed (103,911 synthesized); 6,334 hold cells; ECO
+       2,346 touched; 36.43 mW in standard cells
+     - 17,887.1
    * - ``lanes1``
      - RTL of ``973fab8`` with ``LANES`` = 1
      - synthesis
@@ -387,3 +458,4 @@ Records
    18_clock_gating
    19_tree_slew
    20_release_1_1
+   21_repairs
