@@ -6,13 +6,19 @@ chip places four times, once per IF feed. The copies have nothing in common but
 supplies. Each takes its front-end DDC's samples on the west edge, sends its
 packets to the recorder's network engine on the east edge (or the north edge in
 the ECO revision), and is programmed by the host fabric on the south edge.
-Two revisions are delivered in release 1.1 (commit ``ba7444b``), the base
-and the ECO revision with the stream pins on the north edge. Both are
-signed off (run ``rel13``, run record "Release 1.1"). ``make handoff``
-builds the views of both: GDS, LEF, Liberty, netlist, SPEF and SDC. Release
-1.0 (commit ``6f505c9``, run ``release2``) had the same ports, pins,
-outline and budgets; release 1.1 spends less power and its clock trees
-arrive later (tables below, release 1.0's figures in brackets).
+Two revisions are delivered, the base and the ECO revision with the stream
+pins on the north edge. Release 1.1 (commit ``ba7444b``, run ``rel13``,
+run record "Release 1.1") is the last release that is signed off. The
+design at this commit repairs six faults of release 1.1 (run record
+"Repairs after release 1.1"): among them, the AHB slave now takes an
+address phase at the first ``hclk`` edge after ``hresetn`` rises and holds
+posted writes for three wait states (interface, "AHB-Lite slave"). Its
+layout, run ``rel14`` of commit ``2384f05``, is not signed off yet: the
+base misses sign-off's slew limits at one scan input and at one clock pin
+(README, Status). ``make handoff`` builds the views of both revisions: GDS,
+LEF, Liberty, netlist, SPEF and SDC. The ports, outline and budgets are
+those of releases 1.0 and 1.1. The tables below give ``rel14``'s figures,
+release 1.1's in brackets.
 
 
 Clocks
@@ -39,10 +45,8 @@ between them. Every crossing inside is synchronized. The stream and sample
 ports are in the ``sample_clk`` domain, the AHB-Lite ports in the ``hclk``
 domain. The block's own trees start at its clock pins, and the Liberty view
 gives the timing at every port. The mean clock arrival at the registers,
-from the clock pin, as sign-off measured it in run ``rel13``. The ECO
-revision's tree is the base's, frozen, and sign-off read the same means to
-0.1 ps. Release 1.1's tree leaves aim at a slower edge (55 ps at SS), which
-made them later than release 1.0's.
+from the clock pin, as sign-off measured it in run ``rel14``. The ECO
+revision's tree is the base's, frozen.
 
 .. list-table::
    :header-rows: 1
@@ -54,31 +58,32 @@ made them later than release 1.0's.
      - FF
    * - base
      - ``sample_clk``
-     - 352.0 ps [339.4]
-     - 266.7 ps [258.4]
-     - 218.7 ps [213.2]
+     - 363.6 ps [352.0]
+     - 281.8 ps [266.7]
+     - 235.4 ps [218.7]
    * - base
      - ``hclk``
-     - 236.4 ps [220.7]
-     - 182.1 ps [169.9]
-     - 151.2 ps [141.3]
+     - 215.8 ps [236.4]
+     - 164.3 ps [182.1]
+     - 135.6 ps [151.2]
    * - ECO
      - ``sample_clk``
-     - 352.0 ps [339.4]
-     - 266.7 ps [258.4]
-     - 218.7 ps [213.2]
+     - 364.6 ps [352.0]
+     - 282.7 ps [266.7]
+     - 236.2 ps [218.7]
    * - ECO
      - ``hclk``
-     - 236.4 ps [220.7]
-     - 182.1 ps [169.9]
-     - 151.2 ps [141.3]
+     - 215.8 ps [236.4]
+     - 164.3 ps [182.1]
+     - 135.6 ps [151.2]
 
 The port flops arrive within 25 ps of their domain's mean in both
-revisions. The stream port's flops arrive 1.8 to 7.1 ps after the mean at
-SS in the base and +5.9 to +8.1 ps in the ECO revision, 2.0 to 6.0 ps and
-+4.3 to +6.7 ps at FF (``make eco-report``, in trial ``trB``, whose layouts
-equal ``rel13``'s). The sample port's flops arrive up to 13.7 ps before it at
-SS and 8.1 ps at FF (the project's skew script).
+revisions. The stream port's flops arrive 5.7 to 20.1 ps after the mean at
+SS in the base and 15.2 to 20.2 ps in the ECO revision, 8.5 to 18.5 ps and
+15.2 to 19.0 ps at FF (``make eco-report``, in trial ``trial5``, whose
+layouts equal ``rel14``'s). The sample port's flops arrive up to 21.6 ps
+before it at SS and 22.6 ps at FF in the base, and up to 23.5 ps at FF in
+the ECO revision.
 
 
 Resets
@@ -202,7 +207,7 @@ analysis is an estimate (76 mW per copy). The standard-cell power is taken
 from the sustained workload run.
 
 Sign-off's power of one copy at SS (0.63 V, 100 C) on the sustained
-workload, run ``rel13``. The macros' share is their stated figure, the same
+workload, run ``rel14``. The macros' share is their stated figure, the same
 in both revisions and releases; their power views are typical-only, so
 every figure here is an estimate in that respect.
 
@@ -213,26 +218,26 @@ every figure here is an estimate in that respect.
      - Base
      - ECO revision
    * - whole block
-     - 202.06 [210.12]
-     - 202.07 [210.13]
+     - 201.15 [202.06]
+     - 201.21 [202.07]
    * - macros (stated)
-     - 164.66 [164.8]
-     - 164.66 [164.8]
+     - 164.72 [164.66]
+     - 164.72 [164.66]
    * - standard cells
-     - 37.40 [45.31]
-     - 37.40 [45.31]
+     - 36.43 [37.40]
+     - 36.49 [37.40]
    * - of them sequential
-     - 16.04 [21.18]
-     - 16.05
+     - 15.61 [16.04]
+     - 15.61 [16.05]
    * - of them clock tree
-     - 6.70 [9.03]
-     - 6.70
+     - 6.61 [6.70]
+     - 6.62 [6.70]
    * - of them combinational
-     - 14.65 [15.10]
-     - 14.65
+     - 14.21 [14.65]
+     - 14.26 [14.65]
    * - leakage (all cells)
-     - 5.07 [5.5]
-     - 5.07
+     - 5.13 [5.07]
+     - 5.16 [5.07]
 
 
 Macros
@@ -315,9 +320,11 @@ macros have typical-only timing views (derated by 10% inside the block), so
 every slack, latency and model arc that passes through a macro is an
 estimate in that respect, as is the macros' share of the power and drop
 figures. ``make handoff`` compares each revision's slow and fast Liberty
-views (``scripts/view_check.py``): in ``rel13`` the largest fast/slow
-ratio of the 720 clock-to-output arcs was 0.632 in both revisions (0.629 in ``release2``). The
-views were not read back into a chip-level timing run here.
+views (``scripts/view_check.py``): on ``rel14``'s layouts (in trial
+``trial5``) the largest fast/slow ratio of the 720 clock-to-output arcs was
+0.677 in the base and 0.664 in the ECO revision (0.632 in both in
+``rel13``). The views were not read back into a chip-level timing run
+here.
 
 ECO revision
 ------------
@@ -327,12 +334,10 @@ revisions are delivered. Their RTL is the same. In the ECO revision the 131
 stream pins stand on the north edge near the north-east corner, and their
 input and output delays are 591 ps (``signoff/manatee_ddc_eco.limits.toml``).
 Everything else is as in the base revision: outline, macros, power grid,
-clock tree, the other pins and their budgets. The ECO touched 708 of the
-base's 124,048 standard cells (0.57%), by sign-off's count and the ECO
-script's alike; the netlist is proved equivalent to the RTL. Sign-off passed
-it whole in run ``rel13`` (SIGNOFF PASS ``manatee_ddc_eco``, run record
-"Release 1.1"). Its worst slacks are +30.4 ps of setup at SS and +6.9 ps
-of hold at FF, against the base's +34.6 and +6.9 ps.
+clock tree, the other pins and their budgets. In run ``rel14`` the ECO
+touched 2,346 of the base's 124,408 standard cells (1.89%) by the ECO
+script's count (sign-off's count is the same, class by class), and its netlist is proved
+equivalent to the RTL (``make eco-equivalence``). Its sign-off in that run passed 28 checks, the frozen ones among them, and failed the clocks check at the clock pin where the base fails it (61.56 ps of slew at TT against 60 ps). Its worst slacks are +9.6 ps of setup at SS and +7.1 ps of hold at FF, against the base's +14.3 and +7.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -356,17 +361,17 @@ of hold at FF, against the base's +34.6 and +6.9 ps.
      - 455 ps in and out
      - 591 ps in and out
    * - stream port flops against the mean, SS
-     - +1.8 to +7.1 ps [+17.8 to +21.4]
-     - +5.9 to +8.1 ps [+21.0 to +22.9]
+     - +5.7 to +20.1 ps [+1.8 to +7.1]
+     - +15.2 to +20.2 ps [+5.9 to +8.1]
 
 Stream pins of the ECO revision, as the ECO script places them (pin centres
 in um from the die's lower left corner; every pin is 0.024 um wide and
 0.084 um deep on M5,
 the size of the base revision's south pins). The script centres the row over
 the cells that feed the port logic, so the row follows the base's placement:
-in release 1.1 every pin stands 1.248 um (13 pin pitches of 0.096 um) west
-of its place in release 1.0, in the same order. The table is release 1.1's,
-from run ``rel13`` (``make eco-pin-table``):
+in run ``rel14`` every pin stands 1.008 um west of its place in release 1.1,
+and 2.256 um west of release 1.0's, in the same order. The table is
+``rel14``'s (``make eco-pin-table``):
 
 .. literalinclude:: eco_stream_pins.txt
    :language: none

@@ -997,7 +997,10 @@ RTL changes need a reason from a report, a review or a failing test. Release
 (section "Standard-cell power"): the NCO rings at commit ``7b861b7`` and the
 job flags' gates at ``24b69fa``. Its synthesis gives 106,530 cells, whose
 18,124.5 um2 fill the frozen core to 53.99% with taps and macros, 0.01 point
-inside 53% +- 1.
+inside 53% +- 1. The repairs after release 1.1 changed it again (the host
+port after each reset, the engine's issue order and the stream's valid at
+reset; run record "Repairs after release 1.1"). Their synthesis gives
+103,911 cells, whose 17,887.1 um2 fill the frozen core to 53.60%.
 
 The planned size is therefore about 105,000 synthesized cells, against a first
 estimate of about 55,000. The synthesis of ``run4`` (RTL of ``973fab8``) gives
@@ -1167,8 +1170,8 @@ than a tree of its own. Skew is held to 50 ps at clock-tree synthesis against
 the 80 ps limit. Port registers on the west and east edges arrive within 25 ps
 of the domain's mean at every corner, inside sign-off's window for port
 registers. Macros may be clocked at most 20 ps early, inside the skew limit.
-Trunks run on M5 to M7 with double width and spacing. ``hclk`` has its own
-tree in the south.
+Trunks run on M5 to M7 with double width and spacing, below the clock gates
+as well. ``hclk`` has its own tree in the south.
 
 The tree's leaves aim at 55 ps of clock slew at the registers at SS, against
 sign-off's limit of 60 ps at TT, where the same tree reads some 20% less.
@@ -1466,7 +1469,9 @@ release 1.0, 38.1 mW for release 1.1): registers behind a clock gate 16.5
 to 11.2 mW, clock tree buffers 9.1 to 6.8 mW, hold cells 0.75 to 0.61 mW,
 while other logic (14.6 to 14.3 mW), registers clocked every cycle (4.8 to
 4.9 mW) and clock gates (0.3 mW) stayed. Sign-off's leakage of the whole
-block fell from 5.5 to 5.1 mW.
+block fell from 5.5 to 5.1 mW. On the repaired design's layout (run
+``rel14``, not signed off) sign-off reads 36.43 mW in the standard cells of
+the base.
 
 Timing budgets
 --------------

@@ -10,107 +10,142 @@ seventh halfband and a compensation filter) to a rate between 4 kS/s and
 2 MS/s, and leaves as time-tagged packets on a 128-bit AXI4-Stream. A host
 programs it over AHB-Lite. The block holds 21 SRAM macros.
 
-![Routed base revision of release 1.1, run rel13](doc/images/layout.png)
+![Routed base revision of the repaired design, run rel14](doc/images/layout.png)
 
 ## Status
 
-**Release 1.1 is commit `ba7444b`.** Release 1.0 was commit `6f505c9`.
-Both revisions of release 1.1 are signed off from one clean checkout:
-`rel13`, a fresh clone of `ba7444b` built into an empty folder by one
-`make signoff` (8 threads, signoff 1.6d, the two sign-offs one after the
-other on 14 cores), gave SIGNOFF PASS for `manatee_ddc` and
-`manatee_ddc_eco`, and the project's own checks passed on both layouts
-([runs/20_release_1_1.rst](runs/20_release_1_1.rst)). `make handoff` then
-wrote both revisions' views in the same build folder.
+**Release 1.1 (commit `ba7444b`) is the last signed-off release.** Release
+1.0 was commit `6f505c9`. The design at this commit repairs six faults that
+release 1.1 showed with legal inputs; for each, the bench or a unit test has
+a check that fails on release 1.1 and passes now
+([runs/21_repairs.rst](runs/21_repairs.rst)):
 
-- **Base revision**, stream pins at the north end of the east edge: SIGNOFF
-  PASS `manatee_ddc`, 28 checks passed.
+- The first transfer after `hresetn` rose was answered OKAY and not
+  executed. The slave now takes every address phase with `hsel`, `hready`
+  and `htrans[1]` high, and `hresetn` clears its transfer control directly.
+- A short `hresetn` pulse could hang the slave. The crossing's idle flag is
+  now handed over by a close request that lasts until the `hclk` side has
+  seen it.
+- The filter engine overran its lane queues at some legal mixes of rates.
+  The ring jobs of the subbands at the lane queue heads now issue first.
+- Posted writes in the three `hclk` cycles after `sample_rst_n` fell were
+  answered OKAY and lost. Posted writes and staged PREDICT words now take
+  three wait states and then end with ERROR if a sample reset fell before
+  their address phase.
+- `m_axis_tvalid` stayed high for three edges of the stream's reset. It is
+  now low from the first edge at which `sample_rst_n` is low, or from the
+  second when the fall comes within the valid flop's setup time.
+- The ECO revision's frozen-placement exceptions named every changed
+  instance, macros and taps among them. They now name the intended cells and
+  repaired standard cells only (`eco/frozen_except.py`).
+
+The repairs are in the RTL and the scripts; no metal-only ECO or patch was
+made. Both revisions were laid out again in one run, `rel14`: a fresh clone
+of commit `2384f05` built into an empty folder by one `make signoff` (8
+threads, signoff 1.6d, the two sign-offs one after the other on 14 cores).
+**It is not signed off.** Sign-off of the base ended SIGNOFF FAIL with 26 checks passed and two failed by small margins: electrical (one scan input at 337.5 ps of slew against 320 ps at SS) and clocks (one clock pin at 60.61 ps against 60 ps at TT). Sign-off of the ECO revision ended SIGNOFF FAIL with 28 checks passed, among them the frozen check on the new exception list, and the same clock pin failing (61.56 ps). The project's skew check failed on both, and the hold cells exceed the plan. The misses stand in
+[signoff/pending](signoff/pending) with their causes; mending them in the
+flow and a new `make signoff` are the next work.
+
+- **Base revision**, stream pins at the north end of the east edge.
 - **ECO revision**, stream pins on the north edge, made by a script on the
   base's routed database ([runs/12_eco_new_base.rst](runs/12_eco_new_base.rst),
-  [runs/17_eco_margins.rst](runs/17_eco_margins.rst)): SIGNOFF PASS
-  `manatee_ddc_eco`, 29 checks passed, among them the frozen outline,
-  logic, clock tree and placement. Its stream pins stand 1.248 um west of
-  release 1.0's, in the same order, since the ECO script centres them over
-  the port's feeding cells
+  [runs/17_eco_margins.rst](runs/17_eco_margins.rst)). Its stream pins stand
+  1.008 um west of release 1.1's, in the same order, since the ECO script
+  centres them over the port's feeding cells
   ([doc/integration.rst](doc/integration.rst), ECO revision).
 
-Release 1.1 gives back standard-cell power that served no function: clock
-gates on the NCO rings and the engine's job flags (an RTL change after
-freeze, commits `7b861b7` and `24b69fa`), clock tree leaves at a 55 ps slew,
-hold repair of misses only with a margin for each class of end, and a stage
-after routing that swaps SLVT cells to LVT where setup allows. What the
-block does is unchanged: the same testbench, whose files are locked, passes
-with the same throughput. RTL freeze was commit `973fab8`; the RTL of
-release 1.1 is that of `24b69fa`.
-
-Every figure below is from `rel13` (commit `ba7444b`) unless it names
-another run; in brackets, release 1.0's figure from its release run
-`release2` (commit `6f505c9`) where it changed.
+Every figure below is from `rel14` (commit `2384f05`) unless it names
+another run; in brackets, release 1.1's figure from its release run `rel13`
+(commit `ba7444b`) where it changed. Trial `trial5` built the same flow into
+another folder, and its final DEFs equal `rel14`'s byte for byte; the
+figures marked `trial5` come from it.
 
 | Target (requirements) | Limit | Base revision | ECO revision | State |
 |---|---|---|---|---|
-| Sample clock 1.1 GHz, setup at SS, 5% OCV | met; release 1.1 aims at +5 ps | `func` worst +34.6 ps (SS) [+3.2], +58.1 ps (TT) [+63.5], +71.2 ps (FF) [+74.4]; `shift` +557.4 ps (SS) [+642.6] | `func` +30.4 ps (SS) [+9.4], +58.1 ps (TT) [+63.5], +71.2 ps (FF) [+74.4]; `shift` +557.4 ps (SS) [+642.6] | met |
+| Sample clock 1.1 GHz, setup at SS, 5% OCV | met | `func` worst +14.3 ps (SS) [+34.6], +139.2 ps (TT) [+58.1], +177.2 ps (FF) [+71.2]; `shift` +553.3 ps (SS) [+557.4] | `func` +9.6 ps (SS) [+30.4], +88.1 ps (TT) [+58.1], +129.6 ps (FF) [+71.2]; `shift` +553.3 ps (SS) [+557.4] | met |
 | Fabric clock 500 MHz | met | `hclk` setup and hold met in every corner (sign-off's slack check) | the same | met |
-| Hold at SS, TT and FF | met; release 1.1 aims at +5 ps at FF | +24.7 ps (SS) [+23.3], +17.3 ps (TT) [+10.9], +6.9 ps (FF) [+4.6], both modes | +24.7 ps (SS) [+22.7], +17.5 ps (TT) [+10.5], +6.9 ps (FF) [+3.6] | met |
-| Standard-cell power at SS on the workload (power less the macros' stated figure) | release 1.1 aims at 40.8 mW or less | 37.40 mW [45.31]: sequential 16.04 [21.18], combinational 14.65 [15.10], clock 6.70 [9.03]; whole block 202.06 mW [210.1], of which 164.7 mW macros | 37.40 mW [45.31]; whole block 202.07 mW [210.1] | met, estimate (typical-only macro views) |
+| Hold at SS, TT and FF | met | +20.3 ps (SS) [+24.7], +13.5 ps (TT) [+17.3], +7.1 ps (FF) [+6.9], both modes | +21.3 ps (SS) [+24.7], +15.3 ps (TT) [+17.5], +7.1 ps (FF) [+6.9] | met |
+| Standard-cell power at SS on the workload (power less the macros' stated figure) | release 1.1 aimed at 40.8 mW or less | 36.43 mW [37.40]: sequential 15.61 [16.04], combinational 14.21 [14.65], clock 6.61 [6.70]; whole block 201.15 mW [202.06], of which 164.72 mW macros | 36.49 mW [37.40]; whole block 201.21 mW [202.07] | met, estimate (typical-only macro views) |
 | Stream port budgets | 455 ps (base), 591 ps (ECO) in and out | met in sign-off's slack check | met in sign-off's slack check, with the ECO's own constraints | met |
-| Sample-domain skew | at most 80 ps | 56.8 ps (SS) [68.9], 39.5 ps (FF) [64.7] over every flop and macro clock pin (project script); sign-off's clock skew 51.2 ps [47.9] | the same tree (project script); sign-off's clock skew 51.2 ps [47.9] | met |
-| Port registers against the mean | within 25 ps; the ECO's stream port registers 5 ps inside it (release 1.1) | -13.7 ps (SS) [+21.4], -8.1 ps (FF) [+17.3] at worst (project script); sign-off's port skew 22.9 ps [23.0] | stream port registers +5.9 to +8.1 ps (SS) [+21.0 to +22.9], +4.3 to +6.7 ps (FF) [+16.7 to +18.5] (`make eco-report`); sign-off's port skew 22.9 ps [24.1] | met |
-| Clock slew at clock pins | 60 ps at TT (sign-off) | 45.2 ps [27.5]; the leaves now aim at 55 ps at SS | 45.2 ps [27.5] | met |
-| SLVT share | at most 32% of cells | 11.23% [16.76%] of the final netlist | 11.24% [16.78%] | met |
+| Sample-domain skew | at most 80 ps | **93.7 ps (SS)** [56.8], 77.8 ps (FF) [39.5] over every flop and macro clock pin (project script); sign-off's clock skew 88.2 ps [51.2] | **95.5 ps (SS)**, 79.4 ps (FF) (`make eco-report`, in `trial5`); sign-off's clock skew 90.5 ps [51.2] | **missed** at SS (signoff/pending) |
+| Port registers against the mean | within 25 ps | -21.6 ps (SS) [-13.7], -22.6 ps (FF) [-8.1] at worst, the sample input's `port_pps` (project script); stream port registers +5.7 to +20.1 ps (SS) [+1.8 to +7.1]; sign-off's port skew 26.1 ps [22.9] | stream port registers +15.2 to +20.2 ps (SS) [+5.9 to +8.1], +15.2 to +19.0 ps (FF) [+4.3 to +6.7], sample input registers down to -23.5 ps (FF) (`make eco-report`, in `trial5`); sign-off's port skew 27.1 ps [22.9] | met |
+| Clock slew at clock pins | 60 ps at TT (sign-off) | **60.61 ps** [45.2] at one of 33,094 pins | **61.56 ps** [45.2] at the same pin | **missed** by 0.61 ps (signoff/pending) |
+| Slew and capacitance (sign-off's electrical check) | Liberty's and the SDC's limits | **one scan input at 337.5 ps against 320 ps at SS**, in both modes | passed (13 of 13) | **missed** (signoff/pending) |
+| SLVT share | at most 32% of cells | 12.01% [11.23%] of the final netlist | 12.51% [11.24%] | met |
 | Static IR drop | 3% per rail | 1.81% (11.4 mV) worst [1.81%], with the workload's activity | 1.81% | met, estimate (typical-only macro views) |
-| Starting utilization, outline | 53 +- 1%, about 2:1 | 53.99% with taps [53.60%], 53.56% without (project script), on the outline frozen at RTL freeze: core 349.92 x 174.96 um | the same outline | met, 0.01 point inside the limit |
+| Starting utilization, outline | 53 +- 1%, about 2:1 | 53.60% with taps [53.99%], 53.17% without (project script), on the outline frozen at RTL freeze: core 349.92 x 174.96 um | the same outline | met |
 | Die area (locked goal) | at most 63,600 um2 | 63,508 um2 (354.24 x 179.28 um) | the same | met |
 | Signals on M1 to M7 | M1 to M7 | M2 to M7 | M2 to M7 | met |
 | Throughput (`FIGURE output_msps`) | at least 63.9 MS/s | 64.006 MS/s | 64.006 MS/s | met |
-| Cells | about 50,000 | 106,530 synthesized [104,410], 124,048 placed and routed [123,929] (fillers and taps aside); the specification's budget now plans about 105,000 | 123,930 [123,822] | far over the first plan: see [runs/01_first_synthesis.rst](runs/01_first_synthesis.rst) |
-| Hold cells (plan) | 2,000 to 6,000 | 5,173 [6,571]: 1,700 on register data inputs, 1,989 on scan inputs, 1,045 at macro pins, 302 on other inputs, 137 buffers at output ports (`make hold-cells`, in trial `trB`, the same layout) | the base's, less 145 taken out of the stream port's logic, and 26 added at the relocated registers' inputs [140 taken out] | met |
+| Cells | about 50,000 | 103,911 synthesized [106,530], 124,408 placed and routed [124,048] (fillers and taps aside); the specification's budget plans about 105,000 | 124,198 [123,930] | far over the first plan: see [runs/01_first_synthesis.rst](runs/01_first_synthesis.rst) |
+| Hold cells (plan) | 2,000 to 6,000 | **6,334** [5,173]: 1,914 on register data inputs, 2,638 on scan inputs, 1,036 at macro pins, 710 on other inputs, 36 buffers at output ports (`make hold-cells`, in `trial5`) | the base's, less 374 taken out of the stream port's logic, and those added at the relocated registers' inputs | **missed** (signoff/pending) |
 | SRAM macros | 21 | 21 | 21 | met |
 | Coverage of lines and branches | 90% | 100% and 100%, 6 reasoned exclusions | the same RTL and bench | met |
-| Mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passed, 93.3% and 95.0% in control (three survivors, none with an effect on a port; see below) | passed | met |
+| Mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passed, 93.3% and 90.0% in control (four survivors, none with an effect on a port at the specified clocks; see below) | passed | met |
 | Scan | 16 chains, shift simulation | 16 chains shift through on the final netlist | 16 chains shift through | met |
 | Four-state check | no unknown control output after reset | pass | the same RTL | met |
-| ECO: touched cells | at most 3% of the base's cells (goal 3,650) | | 708 by sign-off and by the ECO script, equal in every class: 27 added, 536 moved, 0 resized, 145 removed [889 and 855] | met |
-| ECO: frozen parts | outline, logic, clock tree, placement with named exceptions | | sign-off's frozen check passed (6 of 6) | met |
-| ECO: equivalence with the frozen RTL | proved | | sign-off's equiv and rtl checks passed; `make eco-equivalence`: EQUIVALENT | met |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (29 checks) | met |
+| ECO: touched cells | at most 3% of the base's cells (goal 3,650) | | 2,346 by sign-off and by the ECO script, equal in every class: 164 added, 677 moved, 1,131 resized, 374 removed [708] | met |
+| ECO: frozen parts | outline, logic, clock tree, placement with named exceptions | | sign-off's frozen check passed (6 of 6) on the new exception list: 649 relocated cells, 374 hold cells taken out, 28 repaired standard cells, no macro or tap | met |
+| ECO: equivalence with the frozen RTL | proved | | sign-off's equiv and rtl checks passed; `make eco-equivalence` (in `trial5`): EQUIVALENT | met |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks passed, clocks and electrical failed | **SIGNOFF FAIL**: 28 checks passed, clocks failed | **not signed off** |
 
 The macros have typical-only timing and power views (derated by 10% in
 timing), so every slack, power and drop figure above is an estimate in that
 respect. The skew, port-register, SLVT, utilization, scan and four-state
 figures come from the project's own scripts (`make checks`, `make
-eco-checks`), which cover what sign-off does not measure. The power table
-(`make power-table`) splits the base's standard-cell power by group on the
-flow's extraction: registers behind a clock gate 11.22 mW [16.51], other logic 14.31 [14.61], clock tree buffers 6.76 [9.12], registers clocked every cycle 4.92 [4.78], hold cells 0.61 [0.75], clock gates 0.29 [0.27]; 38.11 mW in all, 1.9% above sign-off's 37.40 (trial `trB`'s database, the same layout, with `rel13`'s activity)
-([runs/14_power_table.rst](runs/14_power_table.rst) for release 1.0's).
+eco-checks`), which cover what sign-off does not measure.
+
+The power table by unit and group (`make power-table`) was not run on
+`rel14`; release 1.1's is in
+[runs/20_release_1_1.rst](runs/20_release_1_1.rst).
 
 Open and known weaknesses:
 
-- The flow's hold figures at FF run ahead of sign-off's by up to about
-  10 ps, so hold repair keeps a margin for each class of end (13 to 17 ps).
-  The first full run of release 1.1, `rel12` (commit `3897571`), passed
-  sign-off in both revisions but read +4.3 ps of hold at FF at one register
-  data input, where the flow read +14.4 ps; the data inputs' margin went
-  from 14 to 16 ps for `rel13`. The gap comes from gated clock buffers on
-  the capture branch that sign-off reads slower; its cause in the
-  extraction was not traced.
+- The sample-domain skew misses the specification's 80 ps at SS: 93.7 ps
+  in the base and 95.5 ps in the ECO revision (77.8 and 79.4 ps at FF),
+  while sign-off's own clock check passes. The latest sinks are the
+  packetizer's drop counters of subbands 8 and 24, on two leaves below one
+  clock gate: a BUFx4 leaf at the end of some 80 um of wire from its gate's
+  root buffer arrives 55 ps after the mean once routed. At the tree's
+  estimate no gated leaf stood more than 20 ps late, so a fix at the tree
+  stage found nothing to change (trial `trial6`); a fix on the routed
+  database was not tried. It stands in `signoff/pending`.
+- The base has 6,334 hold cells, over the plan's 6,000 (release 1.1: 5,173),
+  in `signoff/pending`. The rise is spread over the classes of end and was
+  not traced further.
+- The flow's hold figures at FF run ahead of sign-off's: by up to about
+  10 ps at register data inputs (`rel12`) and by 19.2 ps at the stream
+  port's data inputs from `m_axis_tready` (`trial2`), where sign-off takes
+  the input's reference register at FF alone, 13 ps earlier than the flow's
+  two-corner session, and reads the capture leaves 8 ps later. Hold repair
+  keeps a margin for each class of end (13 to 25 ps). The extraction's
+  part of the gap was not traced.
+- The engine's 4-entry lane queues rest on the model's cycle-level search
+  over 330 configurations (at most 3 entries needed), not on a proof
+  (specification, "Load and lane queues").
+- The crossing hand-over after a fabric reset assumes an `hclk` period
+  longer than the sample-clock period, and a fabric reset during the sweep
+  after a sample reset clears the in-reset flag, as in release 1.1: accesses
+  then wait for the sweep, and `HOST_STATUS` bit 0 reads 0 meanwhile. Both
+  are stated in the interface and specification.
 - Alias rejection falls to 15.1 dB at worst (class 2, `rho` just above
   0.625) for a resampling ratio between 0.625 and about 0.85, against 34 to
   44 dB elsewhere. The prefilter that cures it is switched off above
   `rho` = 0.625, since running it up to 0.9 would raise the engine's worst
   load from 81% to 95%; with it on the model gives 34 to 43 dB there
   (specification, Configuration classes and responses, from `make model`).
-- The starting utilization is 53.99%, 0.01 point inside 53% +- 1, since the
-  clock gates of release 1.1 added cells after the outline was frozen.
-- Three mutants survive sign-off's mutant check, none of which changes a
-  port, so sign-off's bench, which sees ports only, cannot catch them: lane
-  1's predict RAM chip enable stuck at 1, the engine's busy term of the
-  in-flight flags stuck at 1, and bit 28 of an NCO ring select stuck at 0.
-  The checkers of `tb/manatee_ddc_enable_checks.sv`, bound into the RTL in
-  the four-state bench (`make bench-fourstate`, in CI), fail on the first
-  two in scratch copies of the RTL (the first at release 1.0, the second
-  again on the RTL of release 1.1); the NCO's own bench (`make nco-bench`,
-  in CI) fails on the third.
+- Four mutants survive sign-off's mutant check, none of which changes a
+  port at the specified clocks: lane 1's predict RAM chip enable stuck at 1,
+  the engine's busy term of the in-flight flags stuck at 1, bit 28 of an NCO
+  ring select stuck at 0, and the close request's clearing condition
+  inverted. The checkers of `tb/manatee_ddc_enable_checks.sv`, bound into
+  the RTL in the four-state bench (`make bench-fourstate`, in CI), fail on
+  the first two in scratch copies of the RTL, and the NCO's own bench
+  (`make nco-bench`, in CI) on the third. For the fourth, a probe with
+  `hclk` at 0.96 to 1.18 ns and 276 short `hresetn` pulses, each followed by
+  an access, found no port effect, since the sample side's clear ends before
+  a request can reach it; no test catches it.
 - The hand-off views were not read back into a chip-level timing run. Only
   their slow and fast Liberty views were compared with each other
   (`scripts/view_check.py`, run by `make handoff`).
