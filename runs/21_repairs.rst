@@ -246,6 +246,11 @@ check failed (95.5 ps at SS, 79.4 ps at FF).
      - 124,408
      - 124,198
 
+CI (``bash .ci/run`` with an empty ``HOME``, run ``ci15``, in a fresh
+clone of commit ``2384f05``): 8 passed, 0 failed. An earlier attempt
+(``ci14``) failed its bench step only because a run of another attempt
+still held the same output folder.
+
 Neither revision is signed off. What stays open is in ``signoff/pending``:
 the two sign-off misses above, the project's skew check and the hold-cell
 plan. Not run on ``rel14``: the power table by unit (``make
