@@ -105,18 +105,21 @@ must be 0 whenever the block works.
 Sample input
 ------------
 
-A sample is taken on every rising ``sample_clk`` edge with ``smp_valid`` high,
-on any cycle, back to back or with any gap. It is accepted once the sample
-domain is out of reset and the initialization sweep is done. Until then valid
-samples are ignored, and they take no index. Accepted samples are numbered by
-the 48-bit sample index, from 0 after reset or from the value the host preset.
+A sample is taken on every rising ``sample_clk`` edge with ``smp_valid`` high.
+It is accepted once the sample domain is out of reset and the initialization
+sweep is done. Until then valid samples are ignored, and they take no index.
+Accepted samples are numbered by the 48-bit sample index, from 0 after reset
+or from the value the host preset.
 
-The nominal rate is one sample per 16 cycles. The block starts one 16-cycle
-rotation per sample and holds up to two more in its buffer. A sample that
-arrives with the buffer full is dropped, takes its index all the same, and
-increments the overflow count of ``INPUT_STATUS``. ``smp_pps`` is looked at
-only with ``smp_valid``. Its sample's index goes into ``PPS_LO`` and
-``PPS_HI``, and the marker count increments.
+The source keeps to one sample per 16 cycles. The block starts one 16-cycle
+rotation per sample and holds up to two more in its buffer, which takes up
+only uneven spacing of samples at that rate. A sample that arrives with the
+buffer full is dropped, takes its index all the same, and increments the
+overflow count of ``INPUT_STATUS``. After an overflow the NCO phases lag the
+index until the next sample reset, a running subband's tags may stand one CIC
+period off its data until it is enabled again, and the engine may overrun.
+``smp_pps`` is looked at only with ``smp_valid``. Its sample's index goes into
+``PPS_LO`` and ``PPS_HI``, and the marker count increments.
 
 
 Stream output

@@ -103,13 +103,21 @@ Sample index and input
 port. A registered valid sample is accepted when the sample domain is out of
 reset and the initialization sweep is done. Each accepted sample takes the
 index ``next_index`` (48 bits, 0 after reset), which then increments modulo
-2^48. Valid may fall on any cycle.
+2^48. Valid may fall on any cycle, and the source keeps to one sample per 16
+cycles.
 
-An accepted sample goes into a 2-entry buffer. A sample that finds the buffer
-full is dropped, its index is still used, and the saturating 16-bit overflow
-count increments. ``smp_pps`` is read only with ``smp_valid``. The accepted
-sample's index is kept as the marker index, and the 16-bit marker count
-increments.
+An accepted sample goes into a 2-entry buffer, which takes up only uneven
+spacing of samples at that rate. A sample that finds the buffer full is
+dropped, its index is still used, and the saturating 16-bit overflow count
+increments. A dropped sample starts no rotation, so every NCO, enabled or not,
+falls one phase step behind the index for each dropped sample and stays there
+until the next sample reset. A running subband whose decimation instant is
+dropped loses that CIC output, and each of its later tags then stands one CIC
+period (R samples) before the true instant of its sample until the subband is
+enabled again. Input above the rated rate can also overrun the engine.
+
+``smp_pps`` is read only with ``smp_valid``. The accepted sample's index is
+kept as the marker index, and the 16-bit marker count increments.
 
 A host write of ``INDEX_HI`` sets ``next_index`` to the high word and the
 staged low word. Samples already in the buffer keep their index.
@@ -340,8 +348,9 @@ decimation instants of different subbands are staggered by their number, so
 the engine sees an even load. The grid origin is always on the index grid
 ``n = k mod D``, and it is the instant of the first sample that reaches the
 resampler, because every later stage's first output also falls at ``n_first``.
-Each tag is computed from ``n_first`` and gives the true instant of its
-sample, so it does not depend on the cycle in which the enable write landed.
+Each tag is computed from ``n_first``, and with input at the rated rate it
+gives the true instant of its sample, so it does not depend on the cycle in
+which the enable write landed.
 With ``START`` in the future, ``n_first`` and every output instant are fixed
 by ``START`` alone. The largest comb output, ``370,552 x 64^3``, is
 below 2^37, so the wrap is harmless.
@@ -682,8 +691,8 @@ a comb that waits longer at the head than the search found is not excluded
 by a proof, only by the search.
 
 If a lane push ever finds its queue full, the entry is dropped and the sticky
-``ENGINE_OVERRUN`` bit of ``INPUT_STATUS`` is set. At the specified rates this
-never happens.
+``ENGINE_OVERRUN`` bit of ``INPUT_STATUS`` is set. At the specified rates, with
+input at one sample per 16 cycles, this never happens.
 
 The engine runs on a clock gate of its own. Its enable is high while the
 engine holds work: its reset or the sweep, a CIC value arriving or queued, a
