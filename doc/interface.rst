@@ -245,7 +245,7 @@ alone. All reset values are 0, except ``STEP``, which resets to 0x40000000
    * - 0x001C
      - ``PPS_HI``
      - RO
-     - [15:0] index [47:32], [31:16] marker count
+     - [15:0] index [47:32], [31:16] marker count (wrapping)
    * - 0x0020
      - ``INPUT_STATUS``
      - RO

@@ -117,7 +117,8 @@ period (R samples) before the true instant of its sample until the subband is
 enabled again. Input above the rated rate can also overrun the engine.
 
 ``smp_pps`` is read only with ``smp_valid``. The accepted sample's index is
-kept as the marker index, and the 16-bit marker count increments.
+kept as the marker index, and the 16-bit marker count increments and wraps
+from 0xFFFF to 0.
 
 A host write of ``INDEX_HI`` sets ``next_index`` to the high word and the
 staged low word. Samples already in the buffer keep their index.
@@ -281,9 +282,9 @@ first-order Taylor term over the fine bits:
      - ``s0``
 
 Both outputs are 18-bit signed. Over every phase the result stays within 3.9
-LSB of ``131008 sin`` and ``131008 cos``, and its magnitude never exceeds
-131,010. The quarter-wave table with mirrored halves and a sine/cosine pair,
-held in logic rather than ROM, follows *Ein konfigurierbarer ASIC für
+LSB of ``131008 sin`` and ``131008 cos``, and each output's magnitude never
+exceeds 131,010. The quarter-wave table with mirrored halves and a sine/cosine
+pair, held in logic rather than ROM, follows *Ein konfigurierbarer ASIC für
 nachrichtentechnische Anwendungen*, section 3.8 (Implementationsmöglichkeiten
 und Ergebnisse). Section 3.7.2 there notes that a Taylor correction needs no
 second table, because the derivative of each function is the other's table.
@@ -335,7 +336,8 @@ A subband is DISABLED, ARMED or RUNNING:
   the integration at the next rotation and drops ARMED and RUNNING.
 
 The integrators are third order, 38 bits (20 + 3 log2 64) with two's-complement
-wrap, and their state is taken as zero at ``n_first``:
+wrap. The update at ``n_first`` starts from zero, so the first value pushed is
+``mix(n_first)``. Each update is:
 
 .. code-block:: text
 
