@@ -294,8 +294,10 @@ give ERROR. Unused bits read 0 and are ignored on writes. Writes to the RO
 registers of the sample domain are ignored.
 
 ``CTRL.BUSY`` is set while the subband is disabled and its flush wait, a
-queued half or a draining half is pending. ``CTRL.RUNNING`` is set from the
-subband's first aligned sample until it is disabled.
+queued half or a draining half is pending. BUSY clears once the last half has
+left the packet buffer, while up to three of its beats may still wait in the
+stream port. They leave before any beat of a new enable. ``CTRL.RUNNING`` is
+set from the subband's first aligned sample until it is disabled.
 
 A predict entry holds the segment start ``S`` in words 0 and 1 [15:0], the
 frequency ``G`` (48 bits of phase step) in word 1 [31:16] and word 2, and the
@@ -313,10 +315,10 @@ Configuration of a running subband
 
 Writes to ``CONFIG``, ``STEP``, ``START_LO`` and ``START_HI`` while ``ENABLE``
 is 1 are refused. A ``CONFIG`` write with H = 7 and a ``STEP`` write outside
-0x40000000 to 0x80000000 are refused too, as is any ``CTRL`` write while BUSY.
-A refused write changes nothing and sets ``SUB_STATUS.REFUSED``. The response
-is OKAY, since writes are posted. ``ENABLE`` written with the value it already
-has changes nothing.
+0x40000000 to 0x80000000 are refused too, and any ``CTRL`` write while BUSY,
+``ENABLE`` = 0 included, is refused. A refused write changes nothing and sets
+``SUB_STATUS.REFUSED``. The response is OKAY, since writes are posted. Outside
+BUSY, ``ENABLE`` written with the value it already has changes nothing.
 
 ``COMMIT`` and ``PREDICT`` may be written at any time. The host owns every
 entry from ``C`` to ``RD - 1`` (modulo 32) and keeps ``(C - RD) mod 32 <=
@@ -361,8 +363,7 @@ Where requests meet
        instants and tags. The host presets the index only with every
        subband disabled.
    * - ``ENABLE`` cleared and set again while BUSY
-     - the set is refused (REFUSED) until the short packet and queued halves
-       have drained
+     - the set is refused (REFUSED) until BUSY clears
    * - ``tready`` low and packet drain
      - the beat on the port holds, and the drain resumes with the next beat
    * - ``tready`` low for long and buffer overflow

@@ -829,10 +829,12 @@ Samples that reach the packetizer while a subband is disabled are discarded.
 2048 sample-clock cycles after ``ENABLE`` falls, a FILLING half that holds
 1 to 27 samples is closed as a short packet, its header giving the count, and
 queued. ``CTRL.BUSY`` is set while the subband is disabled and the flush wait,
-a queued half or a draining half is pending. An enable write while BUSY is
-refused. A new enable clears the sequence number, the drop count and GAP,
-keeps a pending LATE, sets RESTART for the next header, and starts with half 0
-FILLING.
+a queued half or a draining half is pending. BUSY clears once the last half
+has left the packet buffer, while up to three of its beats may still wait in
+the stream port. They leave before any beat of a new enable. An enable write
+while BUSY is refused. A new enable clears the sequence number, the drop count
+and GAP, keeps a pending LATE, sets RESTART for the next header, and starts
+with half 0 FILLING.
 
 Stream port
 ~~~~~~~~~~~
