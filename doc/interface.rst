@@ -196,7 +196,8 @@ An ERROR response takes two cycles: ``hreadyout`` low with ``hresp`` high, then
 both high. ``hrdata`` carries no data with an ERROR. Requests execute in the
 sample domain in the order they were accepted, so a read always returns the
 effect of every earlier write. A write's effect lands in the sample domain
-within about 20 sample-clock cycles of its transfer.
+within 20 sample-clock cycles of the end of its data phase when no earlier
+request waits.
 
 There is one set of PREDICT staging words for all entries. The host writes
 words 0 to 3 of one entry in order, because word 3 sends whatever is staged
@@ -397,7 +398,9 @@ the flag shows in ``HOST_STATUS`` within three ``hclk`` cycles of
 rising edge of the synchronized sweep-done after it was set. A posted write or
 staged word is answered only after its 3 wait states, when the flag shows
 every sample reset that fell before its address phase, so it then gets ERROR.
-Reads wait for their response and end with ERROR in the same case.
+Reads wait for their response and end with ERROR in the same case. A staged
+word answered ERROR stages nothing, and only the fabric reset clears the
+staging words.
 
 A fabric reset clears the slave, the staging words and both crossing FIFOs.
 The sample domain keeps running and keeps its registers. After a reset of any
