@@ -941,9 +941,10 @@ The crossing is handed over by a request and acknowledge pair:
   when the ``hclk`` side sees it open with both FIFOs empty.
 
 A fabric reset also clears the in-reset flag. When it falls into the sweep
-after a sample reset, ``HOST_STATUS`` bit 0 reads 0 for the rest of the sweep,
-and accesses to the sample domain wait for the crossing, which opens only
-after the sweep, so none is executed while the sample domain sweeps.
+after a sample reset, or when ``sample_rst_n`` rises before the first ``hclk``
+edge after ``hresetn`` rises, ``HOST_STATUS`` bit 0 reads 0 for the rest of the
+sweep. Accesses to the sample domain then wait for the crossing, which opens
+only after the sweep, so none is executed while the sample domain sweeps.
 
 The low of ``crossing_open`` thus lasts until the ``hclk`` side has seen it,
 whatever the pulse width. A high level from before the reset, or one that the
