@@ -41,9 +41,11 @@ Clocks
      - 60 ps and 8 ps
 
 The two clocks are asynchronous, and the block needs no phase relation
-between them. Every crossing inside is synchronized. The stream and sample
-ports are in the ``sample_clk`` domain, the AHB-Lite ports in the ``hclk``
-domain. The block's own trees start at its clock pins, and the Liberty view
+between them. Every crossing inside is synchronized. In function mode either
+clock may run slower than its rated frequency as long as the ``hclk`` period
+stays longer than the sample-clock period. The stream and sample ports are in
+the ``sample_clk`` domain, the AHB-Lite ports in the ``hclk`` domain. The
+block's own trees start at its clock pins, and the Liberty view
 gives the timing at every port. The mean clock arrival at the registers,
 from the clock pin, as sign-off measured it in run ``rel14``. The ECO
 revision's tree is the base's, frozen.
