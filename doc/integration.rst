@@ -263,10 +263,12 @@ chains 14 and 15 the ``hclk`` flops, so the chains need no lockup latches.
 Each link inverts the data (the kit's scan flop has an inverted output only),
 and the chain order is written with the layout. ``scan_en`` must be low in
 function mode. Both resets, ``sample_rst_n`` and ``hresetn``, must be held high
-while the chains shift: the reset synchronizers and the in-reset catcher are
-not on a chain and clear asynchronously, so a reset during shift changes what
-the next capture reads. The shift-mode constraints hold them high by case
-analysis.
+while the chains shift. The reset synchronizers, the in-reset catcher and the
+seven AHB slave flops with an asynchronous reset (the three transfer state
+bits, the ``hreadyout`` and ``hresp`` flops, the crossing's close request and
+its ready flag) are not on a chain and take a reset asynchronously, so a reset
+during shift changes what the next capture reads. The shift-mode constraints
+hold them high by case analysis.
 
 
 Hand-off views
