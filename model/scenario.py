@@ -145,7 +145,9 @@ class Run:
             else:
                 expected = op.get("expect")
                 if expected is None:
-                    expected = value
+                    # The model keeps no engine queues, so a case that overruns them
+                    # names ENGINE_OVERRUN in expect_set.
+                    expected = value | op.get("expect_set", 0)
                 elif expected != value:
                     self.warn(f"{self.case['name']}: read 0x{address:04x} at sample {trigger}: "
                               f"case expects 0x{expected:08x}, model gives 0x{value:08x}")
