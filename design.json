@@ -82,7 +82,8 @@
    "+test=ports",
    "+test=reconfig",
    "+test=alias",
-   "+test=rate_mix"
+   "+test=rate_mix",
+   "+test=overrun"
   ],
   "timescale": "1ns/1ps"
  },
