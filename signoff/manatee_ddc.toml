@@ -64,11 +64,6 @@ text = ["if (prep_valid && sampler_again) begin"]
 reason = "a second resampler output from one input needs STEP below 0x40000000, which the STEP register refuses"
 
 [[coverage.exclude]]
-module = "ddc_engine"
-text = ["end else if ((cic0_valid && lane_full[0]) || (cic1_valid && lane_full[1])) begin"]
-reason = "a lane sends at most two CIC outputs a rotation, the ring jobs of the head subbands issue first, and the model's cycle-level search over uniform and mixed rates (up to 81.2% load) needs at most 3 of the 4 entries, so no legal input overruns it"
-
-[[coverage.exclude]]
 module = "ddc_engine_filter"
 text = ["if (rounded[part] > 48'sh7FFFFF) begin", "end else if (rounded[part] < -48'sh800000) begin"]
 reason = "a comb output is at most 2.97e6 (full-scale I and Q at 45 degrees, CIC gain 8), and no filter path after it sums its tap magnitudes above 1.51, so no legal input exceeds 24 bits here"
