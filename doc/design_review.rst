@@ -379,9 +379,9 @@ run. It says what exercises the case, not that it has passed.
        search, and adding every worst wait in the worst order gives more
        than the 4 lane queue entries absorb.
      - major
-     - No overrun case could be built. The specification gives the model's
-       cycle-level search over mixed rates (at most 3 of 4 entries) and says
-       that it is a search and not a proof.
+     - No overrun case at the rated input could be built. The specification
+       gives the model's cycle-level search over mixed rates (at most 3 of 4
+       entries) and says that it is a search and not a proof.
      - ``test=rate_mix`` and ``make model`` (section "engine schedule")
    * - 5-8
      - ``tvalid`` is still high between the fall of ``sample_rst_n`` and the

@@ -187,7 +187,7 @@ content.
 | `make handoff` | both revisions' GDS, abstract LEF, slow and fast Liberty, netlist, SPEF and the SDC of each mode, then compares each revision's slow and fast Liberty (`make base-handoff`, `make eco-handoff` for one) |
 | `make eco-revision`, `make eco-report`, `make eco-equivalence`, `make eco-signoff` | the ECO revision on the base's routed database, its touched-cell and clock-tree report, its equivalence proof, its own sign-off and checks |
 | `make base-pin-table`, `make eco-pin-table` | the stream pin tables of each revision in `doc/` |
-| `make bench` | the testbench's eleven runs through `signoff --only lock,design,bench` |
+| `make bench` | the testbench's twelve runs through `signoff --only lock,design,bench` |
 | `make hold-cells` | hold cells of the final database, by the kind of pin each drives |
 | `make power-table` | standard-cell power of the signed routed database by unit, group and kind, with a sign-off run's activity (`ACTIVITY`, `REPORT`) |
 | `make nco-bench` | the NCO alone against a model of its 16 subbands (in CI) |
