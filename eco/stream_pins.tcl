@@ -652,7 +652,7 @@ route_changes 1 $before $sizes_before [lmap name $pin_order {[$block findBTerm $
 set setup_margin 5
 set hold_margin -0.1
 set setup_moves {unbuffer size vt_swap}
-set repair_rounds 6
+set repair_rounds 10
 
 # The tready paths must fit between 591 ps of input delay and the hold
 # check. The latest registers bind hold and the earliest setup, so hold is
