@@ -693,8 +693,33 @@ proc pad_port_inputs {} {
     puts "ECO $added hold cells at the relocated registers' data and scan inputs"
 }
 
+# Scan inputs across the block keep scan_hold_floor ps at FF. Sign-off read
+# up to 7.7 ps less hold than the flow at scan inputs (settings, hold
+# margins), and in trial trial8 it read -2.4 ps at total_drops[222]/SI,
+# which the margin above had left at a few picoseconds. The floor is that
+# figure plus 2. Other ends are out of the check for that pass.
+set scan_hold_floor 10
+set scan_hold_shortfall 3
+set other_ends [concat [all_outputs] [get_pins -of_objects [all_registers -cells] \
+    -filter "direction == input && is_clock == false && name != SI"]]
+
+proc scan_hold_slack {} {
+    global other_ends
+    set_false_path -hold -to $other_ends
+    set slack [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]
+    unset_path_exceptions -hold -to $other_ends
+    return $slack
+}
+
+proc repair_scan_hold {} {
+    global other_ends scan_hold_floor
+    set_false_path -hold -to $other_ends
+    repair_timing -hold -hold_margin $scan_hold_floor -hold_missed_only -skip_pin_swap
+    unset_path_exceptions -hold -to $other_ends
+}
+
 proc misses {} {
-    global padded_inputs
+    global padded_inputs scan_hold_floor scan_hold_shortfall
     set count 0
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
@@ -710,6 +735,9 @@ proc misses {} {
     }
     incr count [sta::max_slew_violation_count]
     incr count [sta::max_capacitance_violation_count]
+    if {[scan_hold_slack] < $scan_hold_floor - $scan_hold_shortfall} {
+        incr count
+    }
     set_case_analysis 0 [get_ports scan_en]
     return $count
 }
@@ -728,6 +756,7 @@ while {[misses] > 0 && $round < $repair_rounds} {
         -skip_buffering -skip_gate_cloning -max_passes 3
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+    repair_scan_hold
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $setup_margin -sequence [join $setup_moves ,] -skip_pin_swap -skip_last_gasp \
         -skip_buffering -skip_gate_cloning -max_passes 3
