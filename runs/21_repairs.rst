@@ -255,3 +255,170 @@ Neither revision is signed off. What stays open is in ``signoff/pending``:
 the two sign-off misses above, the project's skew check and the hold-cell
 plan. Not run on ``rel14``: the power table by unit (``make
 power-table``) and a chip-level timing run on the hand-off views.
+
+After ``rel14``: the ECO stage's rounds
+---------------------------------------
+
+The two sign-off misses of ``rel14`` came from the ECO stage
+(``flow/eco.tcl``), which repaired once on estimated wires and then only
+reported its extraction, and from the flow reading clock slew at SS alone.
+The stage now repairs in rounds on each new extraction until no slew,
+capacitance or hold miss is left, and it loads the typical corner, where it
+holds every clock pin to 55 ps by making the driving leaf one size larger
+(commit ``740c5e9``). On ``rel14``'s database the flow read 64.0 ps at TT
+at ``start_low[29]/CLK`` where sign-off read 60.61 ps. The ratio of SS to
+TT clock slew over the block's clock pins runs from 1.13 to 1.54, so no
+single bound at SS stands for sign-off's limit.
+
+``trial8``: ``rel14``'s route stage and this ECO stage, 8 threads, to both
+revisions' GDS. The one-shot repair before the rounds was unchanged (3,401
+cells added, as in ``rel14``). One round added 15 cells, made the leaf
+``clkbuf_leaf_1_u_host_regs__00480_`` a BUFx6f in place of a BUFx4, and
+left nothing to repair:
+
+::
+
+   ECO clock pin u_host_regs.g_subband[14].start_low[29]$_DFF_P_/CLK at 63.95 ps: clkbuf_leaf_1_u_host_regs__00480_ from BUFx4_ASAP7_75t_L to BUFx6f_ASAP7_75t_L
+   ECO round 1 15 cells added, 6 resized or moved, 0 removed, 40 nets routed again
+   ECO 0 kinds of slew, capacitance or hold miss left after 1 rounds
+
+Sign-off of the base, ``--only electrical,clocks,slack``: all three passed
+(setup +14.3 ps, hold +7.1 ps at FF); they failed only on the two pending
+rows, which named misses that were gone. The project's skew script read
+94.2 ps at SS and 78.2 ps at FF, and ``make hold-cells`` counted 6,347 hold
+cells (1,917 data inputs, 2,647 scan inputs, 1,036 macro pins, 710 other
+inputs, 37 output buffers).
+
+The ECO revision on this base did not settle within its six rounds: setup
+at SS read -72.9, -5.4, 0.0, -8.0, -2.3 and -12.3 ps in the flow, and hold
+at FF +2.8 ps. Sign-off, ``--only electrical,clocks,slack``: electrical and
+clocks passed, slack failed on hold at FF alone:
+
+::
+
+   FAIL  slack        46 of 48 items passed, 1114 s
+         fail hold/func/FF: -0.002404 ns (at least 0), u_packetizer.total_drops[73]$_DFF_P_/QN to u_packetizer.total_drops[222]$_DFF_P_/SI; 1 of 68434 endpoints miss, by 0.002404 ns in all
+   figures: period_ns=0.909 setup_slack_ns=0.003956 hold_slack_ns=-0.002404
+
+Setup passed at +4.0 ps where the flow read -12.3 ps. The scan input's
+path holds a hold buffer that the ECO script added with its margin just
+under zero, which keeps hold repair off the shared ``m_axis_tready`` net
+but leaves other ends at a few picoseconds. On this database three scan
+inputs stood under 10 ps at FF (worst 2.8 ps), against none under 12.9 ps
+in the base. The ECO script now repairs scan inputs across the block to
+10 ps in each round, sign-off's largest shortfall at scan inputs (7.7 ps)
+plus 2 (commit ``cce0d43``); on ``trial8``'s ECO database that took 3 hold
+buffers and left the worst scan input at 11.2 ps.
+
+``trial9``: ``trial8``'s base, the ECO script with ten rounds in place of
+six (commit ``63e691c``). Rounds 7 to 10 changed one cell and left setup
+at -12.3 ps in the flow, so the extra rounds only make room for a loop that
+settles late, as ``rel14``'s did in its sixth.
+
+Layout run: ``rel15``
+---------------------
+
+``rel15`` is a fresh clone into an empty folder
+(``/var/cache/manatee/rel15``, with ``build`` a link to an empty
+``/var/cache/manatee/rel15_build`` and the locked limits beside the clone),
+built and signed off by one command:
+
+::
+
+   make signoff THREADS=8 SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--record
+
+It was started at commit ``63e691c``. While its ECO revision's first stage
+ran, ``trial8``'s sign-off showed the scan-input hold miss above, so the
+run was stopped, the clone moved to commit ``cce0d43`` (which changes only
+``eco/stream_pins.tcl``) and the same command run again. Every stage before
+the ECO revision's was kept, since their inputs' content was unchanged, and
+the ECO revision was built anew, so the layouts are those of ``cce0d43``.
+The base's final DEF equals ``trial8``'s byte for byte (sha256
+``95e1f805``), so ``make hold-cells`` ran in ``trial8``'s folder;
+``make eco-report``, the pin tables and the README picture ran in
+``rel15b``, a copy of ``rel15``'s folder. The pin tables came out as
+``rel14``'s.
+
+The ECO revision's rounds on this base:
+
+::
+
+   ECO round 2 slow setup WNS -3.2 ps, TNS -3.2 ps, hold WNS 16.7 ps
+   ECO round 6 slow setup WNS -1.4 ps, TNS -2.5 ps, hold WNS 18.1 ps
+   ECO round 10 slow setup WNS -1.4 ps, TNS -2.5 ps, hold WNS 18.1 ps
+   ECO round 10 fast setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 12.3 ps
+   ECO 1 kinds of timing, slew or capacitance miss left after 10 rounds
+   ECO touched 2257 of 124423 standard cells (1.81%), 2042 distinct: added 150 moved 665 resized 1067 removed 375
+
+Rounds 7 to 10 changed nothing: the setup repair's moves (sizes, threshold
+swaps, buffer removal) found nothing more on the ``m_axis_tready`` paths.
+
+Sign-off of the base:
+
+::
+
+   PASS  electrical   13 of 13 items passed, 2029 s
+   PASS  slack        48 of 48 items passed, 2044 s
+   PASS  clocks       16 of 16 items passed, 2812 s
+   PASS  routing      5 of 5 items passed, 4145 s
+   figures: ... power_mw=201.16 period_ns=0.909 setup_slack_ns=0.014267 hold_slack_ns=0.007055 ...
+   SIGNOFF PASS manatee_ddc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Coverage passed at 100% of lines and branches with five reasoned
+exclusions; the engine's overrun branch is reached by the bench's
+``overrun`` run. Mutants: 93.3%, 90.0% in control. ``make checks`` after it: scan shift, four-state, SLVT share
+(12.08%) and utilization (53.60%) passed, the skew check failed (94.2 ps at
+SS, 78.2 ps at FF).
+
+Sign-off of the ECO revision:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 580 s
+   PASS  electrical   13 of 13 items passed, 1917 s
+   PASS  slack        48 of 48 items passed, 1924 s
+   PASS  clocks       16 of 16 items passed, 2610 s
+   PASS  routing      5 of 5 items passed, 3675 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: ... power_mw=201.21 period_ns=0.909 setup_slack_ns=0.005358 hold_slack_ns=0.006355 ... touched_cells=2257
+   SIGNOFF PASS manatee_ddc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check passed on the exception list of 649 relocated cells, 375
+hold cells taken out of the stream port's logic and 16 repaired standard
+cells, and sign-off's touched count equals the ECO script's in every class.
+Setup passed at +5.4 ps at SS where the flow read -1.4 ps. ``make
+eco-checks``: scan shift and SLVT share (12.58%) passed, the skew check
+failed (93.3 ps at SS, 77.4 ps at FF). ``make signoff`` therefore exits 1,
+on the project's skew check alone, which stands in ``signoff/pending``.
+
+.. list-table:: ``rel15``, sign-off's figures (``rel14`` in brackets)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO revision
+   * - setup, ``func``, SS / TT / FF
+     - +14.3 / +139.7 / +177.1 ps [+14.3 / +139.2 / +177.2]
+     - +5.4 / +85.2 / +127.1 ps [+9.6 / +88.1 / +129.6]
+   * - hold, ``func``, SS / TT / FF
+     - +20.3 / +12.7 / +7.1 ps [+20.3 / +13.5 / +7.1]
+     - +21.0 / +15.3 / +6.4 ps [+21.3 / +15.3 / +7.1]
+   * - standard-cell power (power less macros)
+     - 36.44 mW [36.43]
+     - 36.49 mW [36.49]
+   * - clock skew, port skew, clock slew at TT
+     - 88.5, 26.3, 48.56 ps [88.2, 26.1, 60.61]
+     - 89.4, 26.3, 48.49 ps [90.5, 27.1, 61.56]
+   * - placed cells
+     - 124,423 [124,408]
+     - 124,198 [124,198]
+
+Sign-off's worst clock pin slew at TT fell from 60.61 to 48.56 ps.
+
+CI (``bash .ci/run`` with an empty ``HOME``, run ``ci16``, in a fresh
+clone of commit ``cce0d43``): 8 passed, 0 failed.
+
+Both revisions are signed off. What stays open is in ``signoff/pending``:
+the project's skew check and the hold-cell plan. Not run on ``rel15``: the
+power table by unit (``make power-table``), ``make eco-equivalence``
+(sign-off's equiv check passed on both revisions) and ``make handoff``.

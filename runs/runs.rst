@@ -422,6 +422,37 @@ follows the table. Macro timing rests on the macros' typical-only views
      - 124,408 placed (103,911 synthesized); 6,334 hold cells; ECO
        2,346 touched; 36.43 mW in standard cells
      - 17,887.1
+   * - ``trial8``
+     - ``rel14``'s route stage with the ECO stage of ``740c5e9`` (repair rounds, clock pins at TT), 8 threads
+     - both revisions to GDS (base equals ``rel15``'s); base sign-off electrical, clocks and slack pass; ECO revision sign-off slack fails (hold -2.4 ps at FF on one scan input); skew script 94.2 ps at SS
+     - sign-off +14.3 base, +4.0 ECO (flow -12.3 ECO)
+     - 0
+     - sign-off +7.1 base, -2.4 ECO (FF)
+     - 0
+     - 0
+     - 124,423 placed; 6,347 hold cells; ECO 2,150 touched
+     - 17,887.1
+   * - ``trial9``
+     - ``trial8``'s base, ECO script with ten rounds (``63e691c``)
+     - ECO revision to GDS: rounds 7 to 10 changed one cell, flow setup -12.3 ps at SS stayed; no sign-off
+     - -12.3 ECO (flow)
+     - -12.6 ECO (flow)
+     - +2.8 ECO (flow, FF)
+     - 0
+     - 0
+     - ECO 2,151 touched
+     - 17,887.1
+   * - ``rel15``
+     - ``cce0d43``, fresh clone, 8 threads (started at ``63e691c``, run again from the ECO revision on)
+     - both revisions to GDS; base SIGNOFF PASS (28 passed); ECO revision SIGNOFF PASS (29 passed); skew script 94.2 ps (base) and 93.3 ps (ECO) at SS
+     - sign-off +14.3 base, +5.4 ECO
+     - 0
+     - sign-off +7.1 base, +6.4 ECO (FF)
+     - 0
+     - 0
+     - 124,423 placed (103,911 synthesized); 6,347 hold cells; ECO
+       2,257 touched; 36.44 mW in standard cells
+     - 17,887.1
    * - ``lanes1``
      - RTL of ``973fab8`` with ``LANES`` = 1
      - synthesis
