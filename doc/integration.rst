@@ -8,17 +8,14 @@ packets to the recorder's network engine on the east edge (or the north edge in
 the ECO revision), and is programmed by the host fabric on the south edge.
 Two revisions are delivered, the base and the ECO revision with the stream
 pins on the north edge. Release 1.1 (commit ``ba7444b``, run ``rel13``,
-run record "Release 1.1") is the last release that is signed off. The
-design at this commit repairs six faults of release 1.1 (run record
-"Repairs after release 1.1"): among them, the AHB slave now takes an
-address phase at the first ``hclk`` edge after ``hresetn`` rises and holds
-posted writes for three wait states (interface, "AHB-Lite slave"). Its
-layout, run ``rel14`` of commit ``2384f05``, is not signed off yet: the
-base misses sign-off's slew limits at one scan input and at one clock pin
-(README, Status). ``make handoff`` builds the views of both revisions: GDS,
-LEF, Liberty, netlist, SPEF and SDC. The ports, outline and budgets are
-those of releases 1.0 and 1.1. The tables below give ``rel14``'s figures,
-release 1.1's in brackets.
+run record "Release 1.1") is the last release. The design at this commit
+differs from it by the repairs listed in the run record "Repairs after
+release 1.1", which change the AHB slave's behaviour after ``hresetn``
+rises and around a sample reset (interface, "AHB-Lite slave"). Its layout
+is run ``rel15`` of commit ``cce0d43``: both revisions are signed off (SIGNOFF PASS), and the project's skew check misses its target (README, Status). ``make handoff``
+builds the views of both revisions: GDS, LEF, Liberty, netlist, SPEF and
+SDC. The ports, outline and budgets are those of releases 1.0 and 1.1. The
+tables below give ``rel15``'s figures, release 1.1's in brackets.
 
 
 Clocks
@@ -47,7 +44,7 @@ stays longer than the sample-clock period. The stream and sample ports are in
 the ``sample_clk`` domain, the AHB-Lite ports in the ``hclk`` domain. The
 block's own trees start at its clock pins, and the Liberty view
 gives the timing at every port. The mean clock arrival at the registers,
-from the clock pin, as sign-off measured it in run ``rel14``. The ECO
+from the clock pin, as sign-off measured it in run ``rel15``. The ECO
 revision's tree is the base's, frozen.
 
 .. list-table::
@@ -60,9 +57,9 @@ revision's tree is the base's, frozen.
      - FF
    * - base
      - ``sample_clk``
-     - 363.6 ps [352.0]
-     - 281.8 ps [266.7]
-     - 235.4 ps [218.7]
+     - 363.8 ps [352.0]
+     - 281.9 ps [266.7]
+     - 235.5 ps [218.7]
    * - base
      - ``hclk``
      - 215.8 ps [236.4]
@@ -70,9 +67,9 @@ revision's tree is the base's, frozen.
      - 135.6 ps [151.2]
    * - ECO
      - ``sample_clk``
-     - 364.6 ps [352.0]
-     - 282.7 ps [266.7]
-     - 236.2 ps [218.7]
+     - 363.8 ps [352.0]
+     - 281.9 ps [266.7]
+     - 235.5 ps [218.7]
    * - ECO
      - ``hclk``
      - 215.8 ps [236.4]
@@ -80,12 +77,11 @@ revision's tree is the base's, frozen.
      - 135.6 ps [151.2]
 
 The port flops arrive within 25 ps of their domain's mean in both
-revisions. The stream port's flops arrive 5.7 to 20.1 ps after the mean at
-SS in the base and 15.2 to 20.2 ps in the ECO revision, 8.5 to 18.5 ps and
-15.2 to 19.0 ps at FF (``make eco-report``, in trial ``trial5``, whose
-layouts equal ``rel14``'s). The sample port's flops arrive up to 21.6 ps
-before it at SS and 22.6 ps at FF in the base, and up to 23.5 ps at FF in
-the ECO revision.
+revisions. The stream port's flops arrive 5.8 to 20.2 ps after the mean at
+SS in the base and 15.8 to 21.3 ps in the ECO revision, 8.6 to 18.6 ps and
+15.2 to 19.5 ps at FF (``make eco-report`` on ``rel15``'s layouts). The
+sample port's flops arrive up to 21.8 ps before it at SS and 22.7 ps at FF
+in the base, and up to 22.8 ps at FF in the ECO revision.
 
 
 Resets
@@ -209,7 +205,7 @@ analysis is an estimate (76 mW per copy). The standard-cell power is taken
 from the sustained workload run.
 
 Sign-off's power of one copy at SS (0.63 V, 100 C) on the sustained
-workload, run ``rel14``. The macros' share is their stated figure, the same
+workload, run ``rel15``. The macros' share is their stated figure, the same
 in both revisions and releases; their power views are typical-only, so
 every figure here is an estimate in that respect.
 
@@ -220,13 +216,13 @@ every figure here is an estimate in that respect.
      - Base
      - ECO revision
    * - whole block
-     - 201.15 [202.06]
+     - 201.16 [202.06]
      - 201.21 [202.07]
    * - macros (stated)
      - 164.72 [164.66]
      - 164.72 [164.66]
    * - standard cells
-     - 36.43 [37.40]
+     - 36.44 [37.40]
      - 36.49 [37.40]
    * - of them sequential
      - 15.61 [16.04]
@@ -238,7 +234,7 @@ every figure here is an estimate in that respect.
      - 14.21 [14.65]
      - 14.26 [14.65]
    * - leakage (all cells)
-     - 5.13 [5.07]
+     - 5.14 [5.07]
      - 5.16 [5.07]
 
 
@@ -324,10 +320,10 @@ macros have typical-only timing views (derated by 10% inside the block), so
 every slack, latency and model arc that passes through a macro is an
 estimate in that respect, as is the macros' share of the power and drop
 figures. ``make handoff`` compares each revision's slow and fast Liberty
-views (``scripts/view_check.py``): on ``rel14``'s layouts (in trial
-``trial5``) the largest fast/slow ratio of the 720 clock-to-output arcs was
-0.677 in the base and 0.664 in the ECO revision (0.632 in both in
-``rel13``). The views were not read back into a chip-level timing run
+views (``scripts/view_check.py``): on ``rel14``'s layouts the largest
+fast/slow ratio of the 720 clock-to-output arcs was 0.677 in the base and
+0.664 in the ECO revision (0.632 in both in ``rel13``); the views were not
+built on ``rel15``'s. They were not read back into a chip-level timing run
 here.
 
 ECO revision
@@ -338,44 +334,23 @@ revisions are delivered. Their RTL is the same. In the ECO revision the 131
 stream pins stand on the north edge near the north-east corner, and their
 input and output delays are 591 ps (``signoff/manatee_ddc_eco.limits.toml``).
 Everything else is as in the base revision: outline, macros, power grid,
-clock tree, the other pins and their budgets. In run ``rel14`` the ECO
-touched 2,346 of the base's 124,408 standard cells (1.89%) by the ECO
-script's count (sign-off's count is the same, class by class), and its netlist is proved
-equivalent to the RTL (``make eco-equivalence``). Its sign-off in that run passed 28 checks, the frozen ones among them, and failed the clocks check at the clock pin where the base fails it (61.56 ps of slew at TT against 60 ps). Its worst slacks are +9.6 ps of setup at SS and +7.1 ps of hold at FF, against the base's +14.3 and +7.1 ps.
+clock tree, the other pins and their budgets. In run ``rel15`` the ECO
+touched 2,257 of the base's 124,423 standard cells (1.81%) by the ECO
+script's count (sign-off's count is the same, class by class), and its
+netlist passed sign-off's equivalence check against the RTL. Its sign-off
+in that run passed (SIGNOFF PASS, 29 checks, the frozen ones among them).
+Its worst slacks are +5.4 ps of setup at SS and +6.4 ps of hold at FF,
+against the base's +14.3 and +7.1 ps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Base revision
-     - ECO revision
-   * - views
-     - ``build/handoff/``
-     - ``build/eco/handoff/``
-   * - corners of the timing views
-     - SS and FF
-     - SS and FF
-   * - modes
-     - function (Liberty, SDC), shift (SDC)
-     - function (Liberty, SDC), shift (SDC)
-   * - stream pins
-     - east edge, north end (table above)
-     - north edge (table below)
-   * - stream budgets
-     - 455 ps in and out
-     - 591 ps in and out
-   * - stream port flops against the mean, SS
-     - +5.7 to +20.1 ps [+1.8 to +7.1]
-     - +15.2 to +20.2 ps [+5.9 to +8.1]
 
 Stream pins of the ECO revision, as the ECO script places them (pin centres
 in um from the die's lower left corner; every pin is 0.024 um wide and
 0.084 um deep on M5,
 the size of the base revision's south pins). The script centres the row over
 the cells that feed the port logic, so the row follows the base's placement:
-in run ``rel14`` every pin stands 1.008 um west of its place in release 1.1,
+in run ``rel15`` every pin stands 1.008 um west of its place in release 1.1,
 and 2.256 um west of release 1.0's, in the same order. The table is
-``rel14``'s (``make eco-pin-table``):
+``rel15``'s (``make eco-pin-table``):
 
 .. literalinclude:: eco_stream_pins.txt
    :language: none

@@ -1196,6 +1196,10 @@ smaller buffers. On release 1.0's placement (trial ``ctsC``, run record
 "Clock tree slew") this took the tree to 7.7 mW and the standard cells
 1.1 mW lower, since the registers took 0.3 mW more on the slower edge, and
 the routed block read 44.8 ps of slew at TT and 74.8 ps of skew at SS.
+The ratio of SS to TT slew at the routed block's clock pins runs from 1.13
+to 1.54, so the ECO stage on the routed database reads clock pin slew at
+TT itself and makes a leaf that drives a pin over 55 ps there one size
+larger (run record "Repairs after release 1.1").
 
 Each macro's clock pins hang on two buffers of their own: a BUFx8 leaf
 buffer in the macro's pin channel and a drive buffer beside the driver of
@@ -1484,7 +1488,7 @@ to 11.2 mW, clock tree buffers 9.1 to 6.8 mW, hold cells 0.75 to 0.61 mW,
 while other logic (14.6 to 14.3 mW), registers clocked every cycle (4.8 to
 4.9 mW) and clock gates (0.3 mW) stayed. Sign-off's leakage of the whole
 block fell from 5.5 to 5.1 mW. On the repaired design's layout (run
-``rel14``, not signed off) sign-off reads 36.43 mW in the standard cells of
+``rel15``) sign-off reads 36.44 mW in the standard cells of
 the base.
 
 Timing budgets

@@ -10,42 +10,52 @@ seventh halfband and a compensation filter) to a rate between 4 kS/s and
 2 MS/s, and leaves as time-tagged packets on a 128-bit AXI4-Stream. A host
 programs it over AHB-Lite. The block holds 21 SRAM macros.
 
-![Routed base revision of the repaired design, run rel14](doc/images/layout.png)
+![Routed base revision of the repaired design, run rel15](doc/images/layout.png)
 
 ## Status
 
-**Release 1.1 (commit `ba7444b`) is the last signed-off release.** Release
-1.0 was commit `6f505c9`. The design at this commit repairs six faults that
-release 1.1 showed with legal inputs; for each, the bench or a unit test has
-a check that fails on release 1.1 and passes now
+**Release 1.1 (commit `ba7444b`) is the last released design.** Release
+1.0 was commit `6f505c9`. The design at this commit differs from release
+1.1 by six repairs of faults that release 1.1 showed with legal inputs; for
+each, the bench or a unit test has a check that fails on release 1.1
 ([runs/21_repairs.rst](runs/21_repairs.rst)):
 
 - The first transfer after `hresetn` rose was answered OKAY and not
-  executed. The slave now takes every address phase with `hsel`, `hready`
-  and `htrans[1]` high, and `hresetn` clears its transfer control directly.
+  executed. The slave takes every address phase with `hsel`, `hready` and
+  `htrans[1]` high, and `hresetn` clears its transfer control directly.
 - A short `hresetn` pulse could hang the slave. The crossing's idle flag is
-  now handed over by a close request that lasts until the `hclk` side has
-  seen it.
+  handed over by a close request that lasts until the `hclk` side has seen
+  it.
 - The filter engine overran its lane queues at some legal mixes of rates.
-  The ring jobs of the subbands at the lane queue heads now issue first.
+  The ring jobs of the subbands at the lane queue heads issue first.
 - Posted writes in the three `hclk` cycles after `sample_rst_n` fell were
-  answered OKAY and lost. Posted writes and staged PREDICT words now take
-  three wait states and then end with ERROR if a sample reset fell before
-  their address phase.
+  answered OKAY and lost. Posted writes and staged PREDICT words take three
+  wait states and then end with ERROR if a sample reset fell before their
+  address phase.
 - `m_axis_tvalid` stayed high for three edges of the stream's reset. It is
-  now low from the first edge at which `sample_rst_n` is low, or from the
+  low from the first edge at which `sample_rst_n` is low, or from the
   second when the fall comes within the valid flop's setup time.
 - The ECO revision's frozen-placement exceptions named every changed
-  instance, macros and taps among them. They now name the intended cells and
+  instance, macros and taps among them. They name the intended cells and
   repaired standard cells only (`eco/frozen_except.py`).
 
 The repairs are in the RTL and the scripts; no metal-only ECO or patch was
-made. Both revisions were laid out again in one run, `rel14`: a fresh clone
-of commit `2384f05` built into an empty folder by one `make signoff` (8
-threads, signoff 1.6d, the two sign-offs one after the other on 14 cores).
-**It is not signed off.** Sign-off of the base ended SIGNOFF FAIL with 26 checks passed and two failed by small margins: electrical (one scan input at 337.5 ps of slew against 320 ps at SS) and clocks (one clock pin at 60.61 ps against 60 ps at TT). Sign-off of the ECO revision ended SIGNOFF FAIL with 28 checks passed, among them the frozen check on the new exception list, and the same clock pin failing (61.56 ps). The project's skew check failed on both, and the hold cells exceed the plan. The misses stand in
-[signoff/pending](signoff/pending) with their causes; mending them in the
-flow and a new `make signoff` are the next work.
+made. The bench's `overrun` run reaches the engine's overrun branch with
+input at the full clock rate, so coverage needs no exclusion there.
+
+Both revisions were laid out in run `rel15`: a fresh clone built into an
+empty folder by one `make signoff` (8 threads, signoff 1.6d, the two
+sign-offs one after the other on 14 cores). It was started at commit
+`63e691c`, stopped during the ECO revision's first stage, and run again at
+commit `cce0d43`, which changes only the ECO revision's script; every stage
+reran only where its inputs' content changed, so the layouts are those of
+`cce0d43` (runs/21_repairs.rst, "Layout run: rel15").
+
+**The base revision is signed off: SIGNOFF PASS, 28 checks passed. The ECO
+revision is signed off too: SIGNOFF PASS, 29 checks passed**, the frozen
+check among them. The project's skew check fails on both, and the hold
+cells exceed the plan; both stand in [signoff/pending](signoff/pending)
+with their causes.
 
 - **Base revision**, stream pins at the north end of the east edge.
 - **ECO revision**, stream pins on the north edge, made by a script on the
@@ -55,40 +65,41 @@ flow and a new `make signoff` are the next work.
   centres them over the port's feeding cells
   ([doc/integration.rst](doc/integration.rst), ECO revision).
 
-Every figure below is from `rel14` (commit `2384f05`) unless it names
+Every figure below is from `rel15` (commit `cce0d43`) unless it names
 another run; in brackets, release 1.1's figure from its release run `rel13`
-(commit `ba7444b`) where it changed. Trial `trial5` built the same flow into
-another folder, and its final DEFs equal `rel14`'s byte for byte; the
-figures marked `trial5` come from it.
+(commit `ba7444b`) where it changed. Trial `trial8` built the same base
+into another folder (its final DEF equals `rel15`'s byte for byte), and
+`rel15b`, a copy of `rel15`'s folder, ran `make eco-report` and the pin
+tables; the figures marked so come from them.
 
 | Target (requirements) | Limit | Base revision | ECO revision | State |
 |---|---|---|---|---|
-| Sample clock 1.1 GHz, setup at SS, 5% OCV | met | `func` worst +14.3 ps (SS) [+34.6], +139.2 ps (TT) [+58.1], +177.2 ps (FF) [+71.2]; `shift` +553.3 ps (SS) [+557.4] | `func` +9.6 ps (SS) [+30.4], +88.1 ps (TT) [+58.1], +129.6 ps (FF) [+71.2]; `shift` +553.3 ps (SS) [+557.4] | met |
+| Sample clock 1.1 GHz, setup at SS, 5% OCV | met | `func` worst +14.3 ps (SS) [+34.6], +139.7 ps (TT) [+58.1], +177.1 ps (FF) [+71.2]; `shift` +553.3 ps (SS) [+557.4] | `func` +5.4 ps (SS) [+30.4], +85.2 ps (TT) [+58.1], +127.1 ps (FF) [+71.2]; `shift` +553.3 ps (SS) [+557.4] | met |
 | Fabric clock 500 MHz | met | `hclk` setup and hold met in every corner (sign-off's slack check) | the same | met |
-| Hold at SS, TT and FF | met | +20.3 ps (SS) [+24.7], +13.5 ps (TT) [+17.3], +7.1 ps (FF) [+6.9], both modes | +21.3 ps (SS) [+24.7], +15.3 ps (TT) [+17.5], +7.1 ps (FF) [+6.9] | met |
-| Standard-cell power at SS on the workload (power less the macros' stated figure) | release 1.1 aimed at 40.8 mW or less | 36.43 mW [37.40]: sequential 15.61 [16.04], combinational 14.21 [14.65], clock 6.61 [6.70]; whole block 201.15 mW [202.06], of which 164.72 mW macros | 36.49 mW [37.40]; whole block 201.21 mW [202.07] | met, estimate (typical-only macro views) |
+| Hold at SS, TT and FF | met | +20.3 ps (SS) [+24.7], +12.7 ps (TT) [+17.3], +7.1 ps (FF) [+6.9], both modes | +21.0 ps (SS) [+24.7], +15.3 ps (TT) [+17.5], +6.4 ps (FF) [+6.9] | met |
+| Standard-cell power at SS on the workload (power less the macros' stated figure) | release 1.1 aimed at 40.8 mW or less | 36.44 mW [37.40]: sequential 15.61 [16.04], combinational 14.21 [14.65], clock 6.61 [6.70]; whole block 201.16 mW [202.06], of which 164.72 mW macros | 36.49 mW [37.40]; whole block 201.21 mW [202.07] | met, estimate (typical-only macro views) |
 | Stream port budgets | 455 ps (base), 591 ps (ECO) in and out | met in sign-off's slack check | met in sign-off's slack check, with the ECO's own constraints | met |
-| Sample-domain skew | at most 80 ps | **93.7 ps (SS)** [56.8], 77.8 ps (FF) [39.5] over every flop and macro clock pin (project script); sign-off's clock skew 88.2 ps [51.2] | **95.5 ps (SS)**, 79.4 ps (FF) (`make eco-report`, in `trial5`); sign-off's clock skew 90.5 ps [51.2] | **missed** at SS (signoff/pending) |
-| Port registers against the mean | within 25 ps | -21.6 ps (SS) [-13.7], -22.6 ps (FF) [-8.1] at worst, the sample input's `port_pps` (project script); stream port registers +5.7 to +20.1 ps (SS) [+1.8 to +7.1]; sign-off's port skew 26.1 ps [22.9] | stream port registers +15.2 to +20.2 ps (SS) [+5.9 to +8.1], +15.2 to +19.0 ps (FF) [+4.3 to +6.7], sample input registers down to -23.5 ps (FF) (`make eco-report`, in `trial5`); sign-off's port skew 27.1 ps [22.9] | met |
-| Clock slew at clock pins | 60 ps at TT (sign-off) | **60.61 ps** [45.2] at one of 33,094 pins | **61.56 ps** [45.2] at the same pin | **missed** by 0.61 ps (signoff/pending) |
-| Slew and capacitance (sign-off's electrical check) | Liberty's and the SDC's limits | **one scan input at 337.5 ps against 320 ps at SS**, in both modes | passed (13 of 13) | **missed** (signoff/pending) |
-| SLVT share | at most 32% of cells | 12.01% [11.23%] of the final netlist | 12.51% [11.24%] | met |
+| Sample-domain skew | at most 80 ps | **94.2 ps (SS)** [56.8], 78.2 ps (FF) [39.5] over every flop and macro clock pin (project script); sign-off's clock skew 88.5 ps [51.2] | **93.3 ps (SS)**, 77.4 ps (FF) (`make eco-report`, in `rel15b`); sign-off's clock skew 89.4 ps [51.2] | **missed** at SS (signoff/pending) |
+| Port registers against the mean | within 25 ps | -21.8 ps (SS) [-13.7], -22.8 ps (FF) [-8.1] at worst, the sample input's `port_pps` (project script); stream port registers +5.8 to +20.2 ps (SS) [+1.8 to +7.1]; sign-off's port skew 26.3 ps [22.9] | stream port registers +15.8 to +21.3 ps (SS) [+5.9 to +8.1], +15.2 to +19.5 ps (FF) [+4.3 to +6.7], sample input registers down to -22.8 ps (FF) (`make eco-report`, in `rel15b`); sign-off's port skew 26.3 ps [22.9] | met |
+| Clock slew at clock pins | 60 ps at TT (sign-off) | 48.56 ps [45.2] | 48.49 ps [45.2] | met |
+| Slew and capacitance (sign-off's electrical check) | Liberty's and the SDC's limits | passed (13 of 13) | passed (13 of 13) | met |
+| SLVT share | at most 32% of cells | 12.08% [11.23%] of the final netlist | 12.58% [11.24%] | met |
 | Static IR drop | 3% per rail | 1.81% (11.4 mV) worst [1.81%], with the workload's activity | 1.81% | met, estimate (typical-only macro views) |
 | Starting utilization, outline | 53 +- 1%, about 2:1 | 53.60% with taps [53.99%], 53.17% without (project script), on the outline frozen at RTL freeze: core 349.92 x 174.96 um | the same outline | met |
 | Die area (locked goal) | at most 63,600 um2 | 63,508 um2 (354.24 x 179.28 um) | the same | met |
 | Signals on M1 to M7 | M1 to M7 | M2 to M7 | M2 to M7 | met |
 | Throughput (`FIGURE output_msps`) | at least 63.9 MS/s | 64.006 MS/s | 64.006 MS/s | met |
-| Cells | about 50,000 | 103,911 synthesized [106,530], 124,408 placed and routed [124,048] (fillers and taps aside); the specification's budget plans about 105,000 | 124,198 [123,930] | far over the first plan: see [runs/01_first_synthesis.rst](runs/01_first_synthesis.rst) |
-| Hold cells (plan) | 2,000 to 6,000 | **6,334** [5,173]: 1,914 on register data inputs, 2,638 on scan inputs, 1,036 at macro pins, 710 on other inputs, 36 buffers at output ports (`make hold-cells`, in `trial5`) | the base's, less 374 taken out of the stream port's logic, and those added at the relocated registers' inputs | **missed** (signoff/pending) |
+| Cells | about 50,000 | 103,911 synthesized [106,530], 124,423 placed and routed [124,048] (fillers and taps aside); the specification's budget plans about 105,000 | 124,198 [123,930] | far over the first plan: see [runs/01_first_synthesis.rst](runs/01_first_synthesis.rst) |
+| Hold cells (plan) | 2,000 to 6,000 | **6,347** [5,173]: 1,917 on register data inputs, 2,647 on scan inputs, 1,036 at macro pins, 710 on other inputs, 37 buffers at output ports (`make hold-cells`, in `trial8`) | the base's, less 375 taken out of the stream port's logic, and those added at the relocated registers' inputs and at scan inputs | **missed** (signoff/pending) |
 | SRAM macros | 21 | 21 | 21 | met |
-| Coverage of lines and branches | 90% | 100% and 100%, 6 reasoned exclusions | the same RTL and bench | met |
-| Mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passed, 93.3% and 90.0% in control (four survivors, none with an effect on a port at the specified clocks; see below) | passed | met |
+| Coverage of lines and branches | 90% | 100% and 100%, 5 reasoned exclusions | 100% and 100%, the same exclusions | met |
+| Mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passed, 93.3% and 90.0% in control (four survivors, none with an effect on a port at the specified clocks; see below) | passed, 93.3% and 90.0% | met |
 | Scan | 16 chains, shift simulation | 16 chains shift through on the final netlist | 16 chains shift through | met |
 | Four-state check | no unknown control output after reset | pass | the same RTL | met |
-| ECO: touched cells | at most 3% of the base's cells (goal 3,650) | | 2,346 by sign-off and by the ECO script, equal in every class: 164 added, 677 moved, 1,131 resized, 374 removed [708] | met |
-| ECO: frozen parts | outline, logic, clock tree, placement with named exceptions | | sign-off's frozen check passed (6 of 6) on the new exception list: 649 relocated cells, 374 hold cells taken out, 28 repaired standard cells, no macro or tap | met |
-| ECO: equivalence with the frozen RTL | proved | | sign-off's equiv and rtl checks passed; `make eco-equivalence` (in `trial5`): EQUIVALENT | met |
-| Whole sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks passed, clocks and electrical failed | **SIGNOFF FAIL**: 28 checks passed, clocks failed | **not signed off** |
+| ECO: touched cells | at most 3% of the base's cells (goal 3,650) | | 2,257 by sign-off and by the ECO script, equal in every class: 150 added, 665 moved, 1,067 resized, 375 removed [708] | met |
+| ECO: frozen parts | outline, logic, clock tree, placement with named exceptions | | sign-off's frozen check passed (6 of 6): 649 relocated cells, 375 hold cells taken out, 16 repaired standard cells, no macro or tap | met |
+| ECO: equivalence with the frozen RTL | proved | | sign-off's equiv and rtl checks passed | met |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks passed | **SIGNOFF PASS**: 29 checks passed | **signed off**; `make signoff` exits 1 because the project's skew check fails |
 
 The macros have typical-only timing and power views (derated by 10% in
 timing), so every slack, power and drop figure above is an estimate in that
@@ -96,22 +107,25 @@ respect. The skew, port-register, SLVT, utilization, scan and four-state
 figures come from the project's own scripts (`make checks`, `make
 eco-checks`), which cover what sign-off does not measure.
 
-The power table by unit and group (`make power-table`) was not run on
-`rel14`; release 1.1's is in
-[runs/20_release_1_1.rst](runs/20_release_1_1.rst).
+Not run on `rel15`: the power table by unit and group (`make power-table`;
+release 1.1's is in [runs/20_release_1_1.rst](runs/20_release_1_1.rst)),
+`make eco-equivalence` (sign-off's own equivalence check ran) and `make
+handoff`.
+
 
 Open and known weaknesses:
 
-- The sample-domain skew misses the specification's 80 ps at SS: 93.7 ps
-  in the base and 95.5 ps in the ECO revision (77.8 and 79.4 ps at FF),
-  while sign-off's own clock check passes. The latest sinks are the
-  packetizer's drop counters of subbands 8 and 24, on two leaves below one
-  clock gate: a BUFx4 leaf at the end of some 80 um of wire from its gate's
-  root buffer arrives 55 ps after the mean once routed. At the tree's
-  estimate no gated leaf stood more than 20 ps late, so a fix at the tree
-  stage found nothing to change (trial `trial6`); a fix on the routed
-  database was not tried. It stands in `signoff/pending`.
-- The base has 6,334 hold cells, over the plan's 6,000 (release 1.1: 5,173),
+- The sample-domain skew misses the specification's 80 ps at SS: 94.2 ps
+  in the base and 93.3 ps in the ECO revision (78.2 and 77.4 ps at FF),
+  while sign-off's own clock check passes. The latest sinks are registers
+  of the packetizer below its per-subband clock gates, whose BUFx4 leaves
+  at the end of long wires from their gates' root buffers arrive up to
+  55 ps after the mean once routed. At the tree's estimate no gated leaf
+  stood more than 20 ps late, so a fix at the tree stage found nothing to
+  change (trial `trial6`). On the routed database dozens of leaves stand
+  that late, and making them earlier was not tried. It stands in
+  `signoff/pending`.
+- The base has 6,347 hold cells, over the plan's 6,000 (release 1.1: 5,173),
   in `signoff/pending`. The rise is spread over the classes of end and was
   not traced further.
 - The flow's hold figures at FF run ahead of sign-off's: by up to about
