@@ -60,11 +60,14 @@ puts "CTS [llength $macro_clock_pins] macro clock pins taken off their nets"
 
 # TREE
 # One tree a clock. The skew bound keeps the builder from spending skew on
-# data paths.
+# data paths. No tree wire may run more than 50 um between two cells: the
+# trunks below the packetizer's subband gates spanned up to 240 um from one
+# root buffer, and once routed their registers stood up to 55 ps after the
+# mean, where the placement estimate had them within 20 ps.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx24_ASAP7_75t_L \
-    -max_skew 50 -apply_ndr none -max_slew $tree_leaf_slew
+    -max_skew 50 -apply_ndr none -max_slew $tree_leaf_slew -distance_between_buffers 50
 
 # LEAVES
 # A leaf is a net of the tree that reaches register clock pins. Only nets
