@@ -609,12 +609,21 @@ proc route_changes {round cells sizes extra_nets} {
     global_route -end_incremental
 
     # Where the router leaves violations, the nets named in them are routed
-    # again from scratch, with another seed for its choices.
+    # again from scratch, with another seed for its choices. A clock trunk
+    # among them loses its wide rule, as in the route stage: the router left
+    # the same notches in a wide M6 wire on every new start.
     set violations [route_in_detail 0]
     for {set retry 1} {$violations > 0 && $retry <= 2} {incr retry} {
         foreach name [regexp -all -inline {net:(\S+)} [read [open $drc_file]]] {
             set net [$block findNet $name]
-            if {![string match net:* $name] && $net ne "NULL" && [$net getWire] ne "NULL"} {
+            if {[string match net:* $name] || $net eq "NULL"} {
+                continue
+            }
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $net setNonDefaultRule NULL
+                puts "ECO $name routed on the default rule"
+            }
+            if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
         }
