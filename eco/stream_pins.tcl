@@ -289,7 +289,10 @@ puts "ECO [llength $base_hold] hold cells of the base taken out of the stream po
 # In the base the hold cells after the tready pin stood between the port and
 # its logic, so its ECO stage gave the port no buffer of its own (release1:
 # sign-off's electrical check found the pin meeting logic). The port gets a
-# buffer in front of all of its loads again, which repair may not take out.
+# buffer in front of all of its loads again, which repair may not take out
+# or resize. It is a BUFx6f: on the deeper tree of run rel16 sign-off read
+# -4.3 ps of setup on the tready paths behind a BUFx2, and on that layout
+# the BUFx6f gave them 10.1 ps more at SS and 4.1 ps less hold at FF.
 set tready_bterm [$block findBTerm m_axis_tready]
 set port_logic 0
 foreach iterm [[$tready_bterm getNet] getITerms] {
@@ -299,7 +302,7 @@ foreach iterm [[$tready_bterm getNet] getITerms] {
     }
 }
 if {$port_logic} {
-    set port_buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports m_axis_tready]] \
+    set port_buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets -of_objects [get_ports m_axis_tready]] \
         -buffer_name port_buffer_eco -net_name port_net_eco]
     set port_buffer [$block findInst [get_name $port_buffer]]
     dict set moved [$port_buffer getName] $port_buffer
