@@ -12,10 +12,12 @@ run record "Release 1.1") is the last release. The design at this commit
 differs from it by the repairs listed in the run record "Repairs after
 release 1.1", which change the AHB slave's behaviour after ``hresetn``
 rises and around a sample reset (interface, "AHB-Lite slave"). Its layout
-is run ``rel15`` of commit ``cce0d43``: both revisions are signed off (SIGNOFF PASS), and the project's skew check misses its target (README, Status). ``make handoff``
+is run ``rel17`` of commit ``dbf3b90``, whose clock tree has no wire longer than
+50 um between two cells: both revisions are signed off (SIGNOFF PASS), and
+the project's own checks pass (README, Status). ``make handoff``
 builds the views of both revisions: GDS, LEF, Liberty, netlist, SPEF and
 SDC. The ports, outline and budgets are those of releases 1.0 and 1.1. The
-tables below give ``rel15``'s figures, release 1.1's in brackets.
+tables below give ``rel17``'s figures, release 1.1's in brackets.
 
 
 Clocks
@@ -44,8 +46,9 @@ stays longer than the sample-clock period. The stream and sample ports are in
 the ``sample_clk`` domain, the AHB-Lite ports in the ``hclk`` domain. The
 block's own trees start at its clock pins, and the Liberty view
 gives the timing at every port. The mean clock arrival at the registers,
-from the clock pin, as sign-off measured it in run ``rel15``. The ECO
-revision's tree is the base's, frozen.
+from the clock pin, as sign-off measured it in run ``rel17``. The ECO
+revision's tree is the base's, frozen. The deeper tree of this layout
+arrives some 120 ps later at SS than release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -57,31 +60,31 @@ revision's tree is the base's, frozen.
      - FF
    * - base
      - ``sample_clk``
-     - 363.8 ps [352.0]
-     - 281.9 ps [266.7]
-     - 235.5 ps [218.7]
+     - 475.2 ps [352.0]
+     - 358.8 ps [266.7]
+     - 293.0 ps [218.7]
    * - base
      - ``hclk``
-     - 215.8 ps [236.4]
-     - 164.3 ps [182.1]
-     - 135.6 ps [151.2]
+     - 339.7 ps [236.4]
+     - 257.2 ps [182.1]
+     - 211.0 ps [151.2]
    * - ECO
      - ``sample_clk``
-     - 363.8 ps [352.0]
-     - 281.9 ps [266.7]
-     - 235.5 ps [218.7]
+     - 475.6 ps [352.0]
+     - 359.1 ps [266.7]
+     - 293.3 ps [218.7]
    * - ECO
      - ``hclk``
-     - 215.8 ps [236.4]
-     - 164.3 ps [182.1]
-     - 135.6 ps [151.2]
+     - 339.7 ps [236.4]
+     - 257.1 ps [182.1]
+     - 211.0 ps [151.2]
 
 The port flops arrive within 25 ps of their domain's mean in both
-revisions. The stream port's flops arrive 5.8 to 20.2 ps after the mean at
-SS in the base and 15.8 to 21.3 ps in the ECO revision, 8.6 to 18.6 ps and
-15.2 to 19.5 ps at FF (``make eco-report`` on ``rel15``'s layouts). The
-sample port's flops arrive up to 21.8 ps before it at SS and 22.7 ps at FF
-in the base, and up to 22.8 ps at FF in the ECO revision.
+revisions. The stream port's flops arrive 8.0 to 15.5 ps after the mean at
+SS in the base and 14.1 to 17.2 ps in the ECO revision, 5.3 to 10.6 ps and
+9.2 to 11.6 ps at FF (``make eco-report`` on ``rel17``'s layouts). The
+sample port's flops arrive up to 15.8 ps before it at SS and 12.1 ps at FF
+in the base, and up to 16.0 and 12.3 ps in the ECO revision.
 
 
 Resets
@@ -205,7 +208,7 @@ analysis is an estimate (76 mW per copy). The standard-cell power is taken
 from the sustained workload run.
 
 Sign-off's power of one copy at SS (0.63 V, 100 C) on the sustained
-workload, run ``rel15``. The macros' share is their stated figure, the same
+workload, run ``rel17``. The macros' share is their stated figure, the same
 in both revisions and releases; their power views are typical-only, so
 every figure here is an estimate in that respect.
 
@@ -216,26 +219,26 @@ every figure here is an estimate in that respect.
      - Base
      - ECO revision
    * - whole block
-     - 201.16 [202.06]
-     - 201.21 [202.07]
+     - 202.74 [202.06]
+     - 202.79 [202.07]
    * - macros (stated)
      - 164.72 [164.66]
      - 164.72 [164.66]
    * - standard cells
-     - 36.44 [37.40]
-     - 36.49 [37.40]
+     - 38.02 [37.40]
+     - 38.07 [37.40]
    * - of them sequential
-     - 15.61 [16.04]
-     - 15.61 [16.05]
+     - 15.57 [16.04]
+     - 15.57 [16.05]
    * - of them clock tree
-     - 6.61 [6.70]
-     - 6.62 [6.70]
+     - 7.89 [6.70]
+     - 7.89 [6.70]
    * - of them combinational
-     - 14.21 [14.65]
-     - 14.26 [14.65]
+     - 14.56 [14.65]
+     - 14.61 [14.65]
    * - leakage (all cells)
-     - 5.14 [5.07]
-     - 5.16 [5.07]
+     - 5.28 [5.07]
+     - 5.31 [5.07]
 
 
 Macros
@@ -320,11 +323,10 @@ macros have typical-only timing views (derated by 10% inside the block), so
 every slack, latency and model arc that passes through a macro is an
 estimate in that respect, as is the macros' share of the power and drop
 figures. ``make handoff`` compares each revision's slow and fast Liberty
-views (``scripts/view_check.py``): on ``rel14``'s layouts the largest
-fast/slow ratio of the 720 clock-to-output arcs was 0.677 in the base and
-0.664 in the ECO revision (0.632 in both in ``rel13``); the views were not
-built on ``rel15``'s. They were not read back into a chip-level timing run
-here.
+views (``scripts/view_check.py``): on ``rel17``'s layouts the largest
+fast/slow ratio of the 720 clock-to-output arcs was 0.625 in both
+revisions (0.632 in ``rel13``). They were not read back into a chip-level
+timing run here.
 
 ECO revision
 ------------
@@ -334,13 +336,13 @@ revisions are delivered. Their RTL is the same. In the ECO revision the 131
 stream pins stand on the north edge near the north-east corner, and their
 input and output delays are 591 ps (``signoff/manatee_ddc_eco.limits.toml``).
 Everything else is as in the base revision: outline, macros, power grid,
-clock tree, the other pins and their budgets. In run ``rel15`` the ECO
-touched 2,257 of the base's 124,423 standard cells (1.81%) by the ECO
-script's count (sign-off's count is the same, class by class), and its
-netlist passed sign-off's equivalence check against the RTL. Its sign-off
-in that run passed (SIGNOFF PASS, 29 checks, the frozen ones among them).
-Its worst slacks are +5.4 ps of setup at SS and +6.4 ps of hold at FF,
-against the base's +14.3 and +7.1 ps.
+clock tree, the other pins and their budgets. In run ``rel17`` the ECO
+touched 2,556 of the base's 126,267 standard cells (2.02%) by the ECO
+script's count, the same as sign-off's, and its netlist passed sign-off's
+equivalence check against the RTL. Its sign-off in that run passed
+(SIGNOFF PASS, 29 checks, the frozen ones among them). Its worst slacks
+are +3.0 ps of setup at SS, on the tready paths, and +6.9 ps of hold at
+FF, against the base's +22.1 and +3.6 ps.
 
 
 Stream pins of the ECO revision, as the ECO script places them (pin centres
@@ -348,9 +350,9 @@ in um from the die's lower left corner; every pin is 0.024 um wide and
 0.084 um deep on M5,
 the size of the base revision's south pins). The script centres the row over
 the cells that feed the port logic, so the row follows the base's placement:
-in run ``rel15`` every pin stands 1.008 um west of its place in release 1.1,
-and 2.256 um west of release 1.0's, in the same order. The table is
-``rel15``'s (``make eco-pin-table``):
+in run ``rel17`` every pin stands 0.720 um west of its place in release 1.1,
+and 1.968 um west of release 1.0's, in the same order. The table is
+``rel17``'s (``make eco-pin-table``):
 
 .. literalinclude:: eco_stream_pins.txt
    :language: none

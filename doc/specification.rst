@@ -1181,7 +1181,11 @@ period in the constraints.
 ``sample_clk`` has one tree for flops, clock gates and the clock pins of all 21
 macros (both pins of each integrator file), hung on the register tree rather
 than a tree of its own. Skew is held to 50 ps at clock-tree synthesis against
-the 80 ps limit. Port registers on the west and east edges arrive within 25 ps
+the 80 ps limit. No tree wire runs more than 50 um between two cells. The
+placement estimate puts a long trunk's delay at about half of what the
+extraction gives, and with trunks of up to 240 um below the packetizer's
+subband gates the routed skew was 94 ps (run record "Sample-domain skew
+after the repairs"). Port registers on the west and east edges arrive within 25 ps
 of the domain's mean at every corner, inside sign-off's window for port
 registers. Macros may be clocked at most 20 ps early, inside the skew limit.
 Trunks run on M5 to M7 with double width and spacing, below the clock gates
@@ -1488,8 +1492,9 @@ to 11.2 mW, clock tree buffers 9.1 to 6.8 mW, hold cells 0.75 to 0.61 mW,
 while other logic (14.6 to 14.3 mW), registers clocked every cycle (4.8 to
 4.9 mW) and clock gates (0.3 mW) stayed. Sign-off's leakage of the whole
 block fell from 5.5 to 5.1 mW. On the repaired design's layout (run
-``rel15``) sign-off reads 36.44 mW in the standard cells of
-the base.
+``rel17``) sign-off reads 38.02 mW in the standard cells of the base, of
+which 7.89 mW in the clock tree, whose wires are limited to 50 um between
+cells (36.44 and 6.61 mW in run ``rel15``).
 
 Timing budgets
 --------------

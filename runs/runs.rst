@@ -453,6 +453,77 @@ follows the table. Macro timing rests on the macros' typical-only views
      - 124,423 placed (103,911 synthesized); 6,347 hold cells; ECO
        2,257 touched; 36.44 mW in standard cells
      - 17,887.1
+   * - ``base15``
+     - ``4d34db8``, empty folder, 8 threads
+     - base to GDS; ECO revision stopped
+     - 0.0 (flow)
+     - 0
+     - +12.9 (flow, FF)
+     - 0
+     - 0
+     - skew script 94.2 ps at SS, the same as ``rel15``
+     - 17,887.1
+   * - ``trG``
+     - ``base15``'s route stage, ECO stage with a buffer before each clock gate outside +-35 ps (not kept)
+     - ECO stage, round 2 of 4; stopped
+     - -22.8 (flow, round 2)
+     - -1,369.5
+     - +1.9 (flow, FF)
+     - 0
+     - 0
+     - first pass alone: skew script 96.1 ps at SS, stream port registers +38.9 ps
+     - 17,887.1
+   * - ``trR``
+     - ``base15``'s route stage, the router's own evening of the routed tree (not kept)
+     - two rounds, both taken back (209 and 83 routing violations)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the tool's skew figure 115.1 ps, 111.6 and 113.4 ps in the rounds
+     - 17,887.1
+   * - ``trA``
+     - ``base15``'s placement, tree wires at most 50 um (``d486c9b``), 8 threads
+     - base to GDS; sign-off slack and clocks pass (``--only slack,clocks``); ECO revision stopped on routing violations
+     - +4.7 (flow); sign-off +22.1
+     - 0
+     - sign-off +3.6 (FF)
+     - 0
+     - 0
+     - skew script 59.0 ps at SS, 44.2 ps at FF
+     - 17,887.1
+   * - ``trB``
+     - ``4d34db8`` with tree wires at most 80 um, 4 threads
+     - global route; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tree latency 397.2 to 426.2 ps (estimate)
+     - 17,887.1
+   * - ``rel16``
+     - ``d5e20f8``, fresh clone, 8 threads
+     - both revisions to GDS (base equals ``trA``'s); skew script 59.0 ps (base) and 59.4 ps (ECO) at SS; ECO sign-off slack fails (-4.3 ps at SS); stopped during the base's sign-off
+     - sign-off -4.3 ECO
+     - 0
+     - sign-off +6.5 ECO (FF)
+     - 0
+     - 0
+     - 7,194 hold cells; ECO 2,208 touched
+     - 17,887.1
+   * - ``rel17``
+     - ``dbf3b90``, fresh clone with ``rel16``'s folder (base stages kept by content), 8 threads
+     - both revisions to GDS; base SIGNOFF PASS (28 passed); ECO revision SIGNOFF PASS (29 passed); skew script 59.0 ps (base) and 60.0 ps (ECO) at SS; ``make signoff`` exits 0
+     - sign-off +22.1 base, +3.0 ECO
+     - 0
+     - sign-off +3.6 base, +6.9 ECO (FF)
+     - 0
+     - 0
+     - 126,267 placed (103,911 synthesized); 7,194 hold cells; ECO
+       2,556 touched; 38.02 mW in standard cells
+     - 17,887.1
    * - ``lanes1``
      - RTL of ``973fab8`` with ``LANES`` = 1
      - synthesis
@@ -490,3 +561,4 @@ Records
    19_tree_slew
    20_release_1_1
    21_repairs
+   22_clock_skew

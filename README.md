@@ -10,7 +10,7 @@ seventh halfband and a compensation filter) to a rate between 4 kS/s and
 2 MS/s, and leaves as time-tagged packets on a 128-bit AXI4-Stream. A host
 programs it over AHB-Lite. The block holds 21 SRAM macros.
 
-![Routed base revision of the repaired design, run rel15](doc/images/layout.png)
+![Routed base revision of the repaired design, run rel17](doc/images/layout.png)
 
 ## Status
 
@@ -43,63 +43,71 @@ The repairs are in the RTL and the scripts; no metal-only ECO or patch was
 made. The bench's `overrun` run reaches the engine's overrun branch with
 input at the full clock rate, so coverage needs no exclusion there.
 
-Both revisions were laid out in run `rel15`: a fresh clone built into an
-empty folder by one `make signoff` (8 threads, signoff 1.6d, the two
-sign-offs one after the other on 14 cores). It was started at commit
-`63e691c`, stopped during the ECO revision's first stage, and run again at
-commit `cce0d43`, which changes only the ECO revision's script; every stage
-reran only where its inputs' content changed, so the layouts are those of
-`cce0d43` (runs/21_repairs.rst, "Layout run: rel15").
+The repaired netlist's first layouts missed the sample-domain skew target
+(94.2 ps at SS in run `rel15`, against 80 ps). The clock tree now has no
+wire longer than 50 um between two cells, and the ECO revision's tready
+port buffer is a BUFx6f, since the deeper tree cost the stream port's
+input paths some 12 ps of setup
+([runs/22_clock_skew.rst](runs/22_clock_skew.rst)).
 
-**The base revision is signed off: SIGNOFF PASS, 28 checks passed. The ECO
-revision is signed off too: SIGNOFF PASS, 29 checks passed**, the frozen
-check among them. The project's skew check fails on both, and the hold
-cells exceed the plan; both stand in [signoff/pending](signoff/pending)
-with their causes.
+Both revisions were laid out in run `rel17`: a fresh clone of commit
+`dbf3b90`, built by one `make signoff` (8 threads, signoff 1.6d, the two
+sign-offs one after the other on 14 cores). Its build folder was that of
+run `rel16`, a fresh clone of commit `d5e20f8` built into an empty folder,
+whose base stages it kept because their inputs' content had not changed;
+only the ECO revision, whose script had, was built again
+(runs/22_clock_skew.rst, "Layout runs").
+
+**Both revisions are signed off: SIGNOFF PASS for the base (28 checks) and
+for the ECO revision (29 checks, the frozen check among them), and the
+project's own checks pass on both, so `make signoff` exits 0.** The hold
+cells exceed the plan, which stands in [signoff/pending](signoff/pending)
+with its cause.
 
 - **Base revision**, stream pins at the north end of the east edge.
 - **ECO revision**, stream pins on the north edge, made by a script on the
   base's routed database ([runs/12_eco_new_base.rst](runs/12_eco_new_base.rst),
   [runs/17_eco_margins.rst](runs/17_eco_margins.rst)). Its stream pins stand
-  1.008 um west of release 1.1's, in the same order, since the ECO script
+  0.720 um west of release 1.1's, in the same order, since the ECO script
   centres them over the port's feeding cells
   ([doc/integration.rst](doc/integration.rst), ECO revision).
 
-Every figure below is from `rel15` (commit `cce0d43`) unless it names
+Every figure below is from `rel17` (commit `dbf3b90`) unless it names
 another run; in brackets, release 1.1's figure from its release run `rel13`
-(commit `ba7444b`) where it changed. Trial `trial8` built the same base
-into another folder (its final DEF equals `rel15`'s byte for byte), and
-`rel15b`, a copy of `rel15`'s folder, ran `make eco-report` and the pin
-tables; the figures marked so come from them.
+(commit `ba7444b`) where it changed. `make checks`, `make eco-checks`, `make
+eco-report`, `make handoff`, the pin tables and `make hold-cells` ran in
+`rel17`'s folder after or beside its sign-offs; the hold-cell count was
+taken on `rel16`'s base, which `rel17` kept.
 
 | Target (requirements) | Limit | Base revision | ECO revision | State |
 |---|---|---|---|---|
-| Sample clock 1.1 GHz, setup at SS, 5% OCV | met | `func` worst +14.3 ps (SS) [+34.6], +139.7 ps (TT) [+58.1], +177.1 ps (FF) [+71.2]; `shift` +553.3 ps (SS) [+557.4] | `func` +5.4 ps (SS) [+30.4], +85.2 ps (TT) [+58.1], +127.1 ps (FF) [+71.2]; `shift` +553.3 ps (SS) [+557.4] | met |
+| Sample clock 1.1 GHz, setup at SS, 5% OCV | met | `func` worst +22.1 ps (SS) [+34.6], +185.2 ps (TT) [+58.1], +236.7 ps (FF) [+71.2]; `shift` +505.5 ps (SS) [+557.4] | `func` +3.0 ps (SS) [+30.4], +75.0 ps (TT) [+58.1], +116.5 ps (FF) [+71.2]; `shift` +505.5 ps (SS) [+557.4] | met |
 | Fabric clock 500 MHz | met | `hclk` setup and hold met in every corner (sign-off's slack check) | the same | met |
-| Hold at SS, TT and FF | met | +20.3 ps (SS) [+24.7], +12.7 ps (TT) [+17.3], +7.1 ps (FF) [+6.9], both modes | +21.0 ps (SS) [+24.7], +15.3 ps (TT) [+17.5], +6.4 ps (FF) [+6.9] | met |
-| Standard-cell power at SS on the workload (power less the macros' stated figure) | release 1.1 aimed at 40.8 mW or less | 36.44 mW [37.40]: sequential 15.61 [16.04], combinational 14.21 [14.65], clock 6.61 [6.70]; whole block 201.16 mW [202.06], of which 164.72 mW macros | 36.49 mW [37.40]; whole block 201.21 mW [202.07] | met, estimate (typical-only macro views) |
+| Hold at SS, TT and FF | met | +9.3 ps (SS) [+24.7], +5.3 ps (TT) [+17.3], +3.6 ps (FF) [+6.9], both modes | +23.9 ps (SS) [+24.7], +15.2 ps (TT) [+17.5], +6.9 ps (FF) [+6.9] | met |
+| Standard-cell power at SS on the workload (power less the macros' stated figure) | release 1.1 aimed at 40.8 mW or less | 38.02 mW [37.40]: sequential 15.57 [16.04], combinational 14.56 [14.65], clock 7.89 [6.70]; whole block 202.74 mW [202.06], of which 164.72 mW macros | 38.07 mW [37.40]; whole block 202.79 mW [202.07] | met, estimate (typical-only macro views) |
 | Stream port budgets | 455 ps (base), 591 ps (ECO) in and out | met in sign-off's slack check | met in sign-off's slack check, with the ECO's own constraints | met |
-| Sample-domain skew | at most 80 ps | **94.2 ps (SS)** [56.8], 78.2 ps (FF) [39.5] over every flop and macro clock pin (project script); sign-off's clock skew 88.5 ps [51.2] | **93.3 ps (SS)**, 77.4 ps (FF) (`make eco-report`, in `rel15b`); sign-off's clock skew 89.4 ps [51.2] | **missed** at SS (signoff/pending) |
-| Port registers against the mean | within 25 ps | -21.8 ps (SS) [-13.7], -22.8 ps (FF) [-8.1] at worst, the sample input's `port_pps` (project script); stream port registers +5.8 to +20.2 ps (SS) [+1.8 to +7.1]; sign-off's port skew 26.3 ps [22.9] | stream port registers +15.8 to +21.3 ps (SS) [+5.9 to +8.1], +15.2 to +19.5 ps (FF) [+4.3 to +6.7], sample input registers down to -22.8 ps (FF) (`make eco-report`, in `rel15b`); sign-off's port skew 26.3 ps [22.9] | met |
-| Clock slew at clock pins | 60 ps at TT (sign-off) | 48.56 ps [45.2] | 48.49 ps [45.2] | met |
+| Sample-domain skew | at most 80 ps | 59.0 ps (SS) [56.8], 44.2 ps (FF) [39.5] over every flop and macro clock pin (project script); sign-off's clock skew 61.4 ps [51.2] | 60.0 ps (SS), 44.8 ps (FF) (project script); sign-off's clock skew 62.7 ps [51.2] | met |
+| Port registers against the mean | within 25 ps | -15.8 ps (SS) [-13.7], -12.1 ps (FF) [-8.1] at worst, the sample input's `port_q[8]` (project script); stream port registers +8.0 to +15.5 ps (SS) [+1.8 to +7.1]; sign-off's port skew 22.6 ps [22.9] | stream port registers +14.1 to +17.2 ps (SS) [+5.9 to +8.1], +9.2 to +11.6 ps (FF) [+4.3 to +6.7], sample input registers down to -16.0 ps (SS) (`make eco-report`); sign-off's port skew 22.8 ps [22.9] | met |
+| Clock slew at clock pins | 60 ps at TT (sign-off) | 44.62 ps [45.2] | 44.29 ps [45.2] | met |
+| Mean clock arrival (tree depth) | none | `sample_clk` 475.2 ps at SS [352.0] in sign-off; 498.6 ps by the project script | the base's tree | n/a |
 | Slew and capacitance (sign-off's electrical check) | Liberty's and the SDC's limits | passed (13 of 13) | passed (13 of 13) | met |
-| SLVT share | at most 32% of cells | 12.08% [11.23%] of the final netlist | 12.58% [11.24%] | met |
+| SLVT share | at most 32% of cells | 13.35% [11.23%] of the final netlist | 13.93% [11.24%] | met |
 | Static IR drop | 3% per rail | 1.81% (11.4 mV) worst [1.81%], with the workload's activity | 1.81% | met, estimate (typical-only macro views) |
 | Starting utilization, outline | 53 +- 1%, about 2:1 | 53.60% with taps [53.99%], 53.17% without (project script), on the outline frozen at RTL freeze: core 349.92 x 174.96 um | the same outline | met |
 | Die area (locked goal) | at most 63,600 um2 | 63,508 um2 (354.24 x 179.28 um) | the same | met |
 | Signals on M1 to M7 | M1 to M7 | M2 to M7 | M2 to M7 | met |
 | Throughput (`FIGURE output_msps`) | at least 63.9 MS/s | 64.006 MS/s | 64.006 MS/s | met |
-| Cells | about 50,000 | 103,911 synthesized [106,530], 124,423 placed and routed [124,048] (fillers and taps aside); the specification's budget plans about 105,000 | 124,198 [123,930] | far over the first plan: see [runs/01_first_synthesis.rst](runs/01_first_synthesis.rst) |
-| Hold cells (plan) | 2,000 to 6,000 | **6,347** [5,173]: 1,917 on register data inputs, 2,647 on scan inputs, 1,036 at macro pins, 710 on other inputs, 37 buffers at output ports (`make hold-cells`, in `trial8`) | the base's, less 375 taken out of the stream port's logic, and those added at the relocated registers' inputs and at scan inputs | **missed** (signoff/pending) |
+| Cells | about 50,000 | 103,911 synthesized [106,530], 126,267 placed and routed [124,048] (fillers and taps aside); the specification's budget plans about 105,000 | 126,179 [123,930] | far over the first plan: see [runs/01_first_synthesis.rst](runs/01_first_synthesis.rst) |
+| Hold cells (plan) | 2,000 to 6,000 | **7,194** [5,173]: 1,951 on register data inputs, 3,388 on scan inputs, 1,074 at macro pins, 754 on other inputs, 27 buffers at output ports (`make hold-cells`, on `rel16`'s base, which `rel17` kept) | the base's, less 353 taken out of the stream port's logic, and those added at the relocated registers' inputs and at scan inputs | **missed** (signoff/pending) |
 | SRAM macros | 21 | 21 | 21 | met |
 | Coverage of lines and branches | 90% | 100% and 100%, 5 reasoned exclusions | 100% and 100%, the same exclusions | met |
 | Mutants | 85% of 30, 70% of 20 in control | sign-off's mutants check passed, 93.3% and 90.0% in control (four survivors, none with an effect on a port at the specified clocks; see below) | passed, 93.3% and 90.0% | met |
 | Scan | 16 chains, shift simulation | 16 chains shift through on the final netlist | 16 chains shift through | met |
 | Four-state check | no unknown control output after reset | pass | the same RTL | met |
-| ECO: touched cells | at most 3% of the base's cells (goal 3,650) | | 2,257 by sign-off and by the ECO script, equal in every class: 150 added, 665 moved, 1,067 resized, 375 removed [708] | met |
-| ECO: frozen parts | outline, logic, clock tree, placement with named exceptions | | sign-off's frozen check passed (6 of 6): 649 relocated cells, 375 hold cells taken out, 16 repaired standard cells, no macro or tap | met |
+| ECO: touched cells | at most 3% of the base's cells (goal 3,650) | | 2,556 by sign-off and by the ECO script (`make eco-report`): 265 added, 701 moved, 1,237 resized, 353 removed [708] | met |
+| ECO: frozen parts | outline, logic, clock tree, placement with named exceptions | | sign-off's frozen check passed (6 of 6): 645 relocated cells, 353 hold cells taken out, 56 repaired standard cells, no macro or tap | met |
 | ECO: equivalence with the frozen RTL | proved | | sign-off's equiv and rtl checks passed | met |
-| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks passed | **SIGNOFF PASS**: 29 checks passed | **signed off**; `make signoff` exits 1 because the project's skew check fails |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks passed | **SIGNOFF PASS**: 29 checks passed | **signed off**; `make signoff` exits 0 |
 
 The macros have typical-only timing and power views (derated by 10% in
 timing), so every slack, power and drop figure above is an estimate in that
@@ -107,27 +115,24 @@ respect. The skew, port-register, SLVT, utilization, scan and four-state
 figures come from the project's own scripts (`make checks`, `make
 eco-checks`), which cover what sign-off does not measure.
 
-Not run on `rel15`: the power table by unit and group (`make power-table`;
-release 1.1's is in [runs/20_release_1_1.rst](runs/20_release_1_1.rst)),
-`make eco-equivalence` (sign-off's own equivalence check ran) and `make
-handoff`.
+Not run on `rel17`: the power table by unit and group (`make power-table`;
+release 1.1's is in [runs/20_release_1_1.rst](runs/20_release_1_1.rst)) and
+`make eco-equivalence` (sign-off's own equivalence check ran on both
+revisions). `make handoff` built both revisions' views, and each
+revision's slow and fast Liberty passed the view check.
 
 
 Open and known weaknesses:
 
-- The sample-domain skew misses the specification's 80 ps at SS: 94.2 ps
-  in the base and 93.3 ps in the ECO revision (78.2 and 77.4 ps at FF),
-  while sign-off's own clock check passes. The latest sinks are registers
-  of the packetizer below its per-subband clock gates, whose BUFx4 leaves
-  at the end of long wires from their gates' root buffers arrive up to
-  55 ps after the mean once routed. At the tree's estimate no gated leaf
-  stood more than 20 ps late, so a fix at the tree stage found nothing to
-  change (trial `trial6`). On the routed database dozens of leaves stand
-  that late, and making them earlier was not tried. It stands in
-  `signoff/pending`.
-- The base has 6,347 hold cells, over the plan's 6,000 (release 1.1: 5,173),
-  in `signoff/pending`. The rise is spread over the classes of end and was
-  not traced further.
+- The clock tree is deeper than release 1.1's: its mean arrival is 475 ps
+  at SS in sign-off against 352 ps. The 5% derate applies to the clock
+  paths that two registers do not share, so hold margins are thinner
+  (+3.6 ps at FF in the base) and the stream port's input paths, whose
+  budgets count from a register at the mean, lost some 12 ps of setup.
+- The base has 7,194 hold cells, over the plan's 6,000 (rel15: 6,347;
+  release 1.1: 5,173), in `signoff/pending`. Most of the rise over `rel15`
+  is at scan inputs and came with the deeper tree; it was not traced
+  further.
 - The flow's hold figures at FF run ahead of sign-off's: by up to about
   10 ps at register data inputs (`rel12`) and by 19.2 ps at the stream
   port's data inputs from `m_axis_tready` (`trial2`), where sign-off takes
